@@ -1,6 +1,9 @@
 // Box tester: moves the ray into the node's frame once a node, then slab-tests the six
 // children LANES at a time in reduced precision, rounding entries down and exits up.
-// A sideband rides along at the same latency. Arithmetic: doc/box_tester.rst.
+// The node is registered (DR), transformed per axis in T1 and T2, and its children go
+// through the lanes in ceil(6 / LANES) groups, one a cycle, each taking three cycles.
+// A sideband rides along at the same latency. The arithmetic is given in the box
+// tester specification (Arithmetic).
 
 module rt_box_tester #(
   parameter LANES  = 3,
@@ -22,5 +25,308 @@ module rt_box_tester #(
   output [95:0]           out_key,
   output [SIDE_W-1:0]     out_side
 );
+
+  localparam GROUPS = (6 + LANES - 1) / LANES;
+
+  // control
+  reg              dr_valid_q;
+  reg              t1_valid_q;
+  reg [GROUPS-1:0] feed_q;
+  reg [GROUPS-1:0] l2_group_q;
+  reg [GROUPS-1:0] l3_group_q;
+  reg              out_valid_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      dr_valid_q <= 1'b0;
+      t1_valid_q <= 1'b0;
+      feed_q <= {GROUPS{1'b0}};
+      l2_group_q <= {GROUPS{1'b0}};
+      l3_group_q <= {GROUPS{1'b0}};
+      out_valid_q <= 1'b0;
+    end else begin
+      dr_valid_q <= in_valid;
+      t1_valid_q <= dr_valid_q;
+      feed_q <= {feed_q[GROUPS-2:0], t1_valid_q};
+      l2_group_q <= feed_q;
+      l3_group_q <= l2_group_q;
+      out_valid_q <= l3_group_q[GROUPS-1];
+    end
+  end
+
+  // nodes at least GROUPS cycles apart
+  always @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (!dr_valid_q && !(GROUPS > 2 && t1_valid_q));
+    end
+  end
+
+  // clock gates
+  wire clk_dr;
+  wire clk_t1;
+  wire clk_t2;
+  wire clk_l1;
+  wire clk_l2;
+  wire clk_mid;
+
+  rt_clock_gate u_gate_dr (
+    .clk     (clk),
+    .enable  (in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_dr)
+  );
+
+  rt_clock_gate u_gate_t1 (
+    .clk     (clk),
+    .enable  (dr_valid_q),
+    .test_en (scan_en),
+    .gclk    (clk_t1)
+  );
+
+  rt_clock_gate u_gate_t2 (
+    .clk     (clk),
+    .enable  (t1_valid_q),
+    .test_en (scan_en),
+    .gclk    (clk_t2)
+  );
+
+  rt_clock_gate u_gate_l1 (
+    .clk     (clk),
+    .enable  (|feed_q),
+    .test_en (scan_en),
+    .gclk    (clk_l1)
+  );
+
+  rt_clock_gate u_gate_l2 (
+    .clk     (clk),
+    .enable  (|l2_group_q),
+    .test_en (scan_en),
+    .gclk    (clk_l2)
+  );
+
+  rt_clock_gate u_gate_mid (
+    .clk     (clk),
+    .enable  (l2_group_q[0]),
+    .test_en (scan_en),
+    .gclk    (clk_mid)
+  );
+
+  // DR: only the fields the test reads
+  reg [95:0]       frame_q;
+  reg [23:0]       scale_q;
+  reg [287:0]      boxes_q;
+  reg [11:0]       types_q;
+  reg [95:0]       origin_q;
+  reg [95:0]       rdir_q;
+  reg [31:0]       tmin_q;
+  reg [31:0]       tmax_q;
+  reg [SIDE_W-1:0] side_dr_q;
+  integer          child;
+
+  always @(posedge clk_dr) begin
+    frame_q <= in_node[95:0];
+    scale_q <= in_node[119:96];
+    boxes_q <= in_node[407:120];
+    for (child = 0; child < 6; child = child + 1) begin
+      types_q[2 * child +: 2] <= in_node[472 + 6 * child +: 2];
+    end
+    origin_q <= in_ray[127:32];
+    rdir_q <= in_ray[223:128];
+    tmin_q <= in_ray[255:224];
+    tmax_q <= in_tmax;
+    side_dr_q <= in_side;
+  end
+
+  // T1, T2: frame transform per axis
+  wire [29:0] offset_mag;
+  wire [2:0]  offset_inexact;
+  wire [2:0]  offset_neg;
+  wire [11:0] shift_clamp;
+  wire [32:0] mant_low;
+  wire [32:0] mant_high;
+  wire [32:0] exp_low;
+  wire [32:0] exp_high;
+  wire [2:0]  dir_neg;
+  wire [2:0]  dir_zero;
+  wire [2:0]  dir_inf;
+  wire [2:0]  free;
+
+  genvar axis;
+  generate
+    for (axis = 0; axis < 3; axis = axis + 1) begin : g_axis
+      rt_box_axis u_axis (
+        .clk_t1         (clk_t1),
+        .origin         (origin_q[32 * axis +: 32]),
+        .frame          (frame_q[32 * axis +: 32]),
+        .rdir           (rdir_q[32 * axis +: 32]),
+        .scale          (scale_q[8 * axis +: 8]),
+        .offset_mag     (offset_mag[10 * axis +: 10]),
+        .offset_inexact (offset_inexact[axis]),
+        .offset_neg     (offset_neg[axis]),
+        .shift_clamp    (shift_clamp[4 * axis +: 4]),
+        .mant_low       (mant_low[11 * axis +: 11]),
+        .mant_high      (mant_high[11 * axis +: 11]),
+        .exp_low        (exp_low[11 * axis +: 11]),
+        .exp_high       (exp_high[11 * axis +: 11]),
+        .dir_neg        (dir_neg[axis]),
+        .dir_zero       (dir_zero[axis]),
+        .dir_inf        (dir_inf[axis]),
+        .free           (free[axis])
+      );
+    end
+  endgenerate
+
+  // T2: t_min rounded down and t_max up to normal numbers; NaN leaves no limit
+  wire        tmin_nan = (tmin_q[30:23] == 8'hFF) && (tmin_q[22:0] != 23'd0);
+  wire        tmin_tiny = tmin_q[30:23] == 8'd0;
+  wire        tmin_neg_tiny = tmin_tiny && tmin_q[31] && (tmin_q[22:0] != 23'd0);
+  wire [31:0] tmin_bits = tmin_nan ? 32'hFF80_0000 : tmin_neg_tiny ? 32'h8080_0000 : tmin_tiny ? 32'd0 : tmin_q;
+  wire        tmax_nan = (tmax_q[30:23] == 8'hFF) && (tmax_q[22:0] != 23'd0);
+  wire        tmax_tiny = tmax_q[30:23] == 8'd0;
+  wire        tmax_pos_tiny = tmax_tiny && !tmax_q[31] && (tmax_q[22:0] != 23'd0);
+  wire [31:0] tmax_bits = tmax_nan ? 32'h7F80_0000 : tmax_pos_tiny ? 32'h0080_0000 : tmax_tiny ? 32'd0 : tmax_q;
+  wire [31:0] tmin_order = tmin_bits[31] ? ~tmin_bits : {1'b1, tmin_bits[30:0]};
+  wire [31:0] tmax_order = tmax_bits[31] ? ~tmax_bits : {1'b1, tmax_bits[30:0]};
+
+  // T2 register: axis results, boxes and node limits for the lanes
+  reg [29:0]       offset_mag_q;
+  reg [2:0]        offset_inexact_q;
+  reg [2:0]        offset_neg_q;
+  reg [11:0]       shift_clamp_q;
+  reg [32:0]       mant_low_q;
+  reg [32:0]       mant_high_q;
+  reg [32:0]       exp_low_q;
+  reg [32:0]       exp_high_q;
+  reg [2:0]        dir_neg_q;
+  reg [2:0]        dir_zero_q;
+  reg [2:0]        dir_inf_q;
+  reg [2:0]        free_q;
+  reg [287:0]      boxes_t2_q;
+  reg [11:0]       types_t2_q;
+  reg [31:0]       tmin_order_q;
+  reg [31:0]       tmax_order_q;
+  reg [SIDE_W-1:0] side_t2_q;
+
+  always @(posedge clk_t2) begin
+    offset_mag_q <= offset_mag;
+    offset_inexact_q <= offset_inexact;
+    offset_neg_q <= offset_neg;
+    shift_clamp_q <= shift_clamp;
+    mant_low_q <= mant_low;
+    mant_high_q <= mant_high;
+    exp_low_q <= exp_low;
+    exp_high_q <= exp_high;
+    dir_neg_q <= dir_neg;
+    dir_zero_q <= dir_zero;
+    dir_inf_q <= dir_inf;
+    free_q <= free;
+    boxes_t2_q <= boxes_q;
+    types_t2_q <= types_q;
+    tmin_order_q <= tmin_order;
+    tmax_order_q <= tmax_order;
+    side_t2_q <= side_dr_q;
+  end
+
+  // node values for L3, taken when the first group leaves L2's inputs
+  reg [11:0]       types_mid_q;
+  reg [31:0]       tmin_mid_q;
+  reg [31:0]       tmax_mid_q;
+  reg [SIDE_W-1:0] side_mid_q;
+
+  always @(posedge clk_mid) begin
+    types_mid_q <= types_t2_q;
+    tmin_mid_q <= tmin_order_q;
+    tmax_mid_q <= tmax_order_q;
+    side_mid_q <= side_t2_q;
+  end
+
+  // lanes
+  wire [LANES-1:0]    lane_hit;
+  wire [16*LANES-1:0] lane_key;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      reg [47:0] box;
+      reg [1:0]  child_type;
+      integer    group;
+
+      always @(*) begin
+        box = boxes_t2_q[48 * lane +: 48];
+        for (group = 1; group < GROUPS; group = group + 1) begin
+          if (feed_q[group]) begin
+            box = boxes_t2_q[48 * (group * LANES + lane) +: 48];
+          end
+        end
+      end
+
+      always @(*) begin
+        child_type = types_mid_q[2 * lane +: 2];
+        for (group = 1; group < GROUPS; group = group + 1) begin
+          if (l3_group_q[group]) begin
+            child_type = types_mid_q[2 * (group * LANES + lane) +: 2];
+          end
+        end
+      end
+
+      rt_box_lane u_lane (
+        .clk_l1         (clk_l1),
+        .clk_l2         (clk_l2),
+        .box            (box),
+        .offset_mag     (offset_mag_q),
+        .offset_inexact (offset_inexact_q),
+        .offset_neg     (offset_neg_q),
+        .shift_clamp    (shift_clamp_q),
+        .mant_low       (mant_low_q),
+        .mant_high      (mant_high_q),
+        .exp_low        (exp_low_q),
+        .exp_high       (exp_high_q),
+        .dir_neg        (dir_neg_q),
+        .dir_zero       (dir_zero_q),
+        .dir_inf        (dir_inf_q),
+        .free           (free_q),
+        .child_type     (child_type),
+        .tmin_order     (tmin_mid_q),
+        .tmax_order     (tmax_mid_q),
+        .hit            (lane_hit[lane]),
+        .key            (lane_key[16 * lane +: 16])
+      );
+    end
+  endgenerate
+
+  // output registers, one group at a time; the sideband goes with the last group
+  reg [5:0]        hit_q;
+  reg [95:0]       key_q;
+  reg [SIDE_W-1:0] side_out_q;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_out
+      wire clk_out;
+
+      rt_clock_gate u_gate_out (
+        .clk     (clk),
+        .enable  (l3_group_q[slot]),
+        .test_en (scan_en),
+        .gclk    (clk_out)
+      );
+
+      always @(posedge clk_out) begin
+        hit_q[LANES * slot +: LANES] <= lane_hit;
+        key_q[16 * LANES * slot +: 16 * LANES] <= lane_key;
+      end
+
+      if (slot == GROUPS - 1) begin : g_side
+        always @(posedge clk_out) begin
+          side_out_q <= side_mid_q;
+        end
+      end
+    end
+  endgenerate
+
+  assign out_valid = out_valid_q;
+  assign out_hit = hit_q;
+  assign out_key = key_q;
+  assign out_side = side_out_q;
 
 endmodule

@@ -1,0 +1,309 @@
+Box tester
+==========
+
+The box tester (``rt_box_tester``) decides which of a node's six children a ray
+may enter, and how far along the ray each one starts. Once a node, it moves the
+ray origin into the node's frame and scales the reciprocal direction by the
+node's exponents. Then ``LANES`` slab-test lanes take the children a group at a
+time and compute every plane distance in reduced precision. Entry distances are
+rounded down and exit distances up, so a box that the exact test hits is never
+missed. A box that the exact test just misses may still be reported as hit, which
+costs an extra node visit and nothing else.
+
+The model in ``model/boxtest.py`` is bit-exact to the RTL and is the reference for
+everything below. ``box_test_exact`` in the same file is the real-number test with
+the same rules for special inputs.
+
+Ports
+-----
+
+==============  ===  ======  ===================================================
+port            dir  bits    use
+==============  ===  ======  ===================================================
+``clk``         in   1       partition clock
+``rst_n``       in   1       synchronous reset, clears the valid bits only
+``scan_en``     in   1       test enable of the clock gates
+``in_valid``    in   1       a node enters (stage D)
+``in_node``     in   512     node line from the data SRAMs, format of
+                             :doc:`interface`
+``in_ray``      in   256     static ray fields, ``ray_data[255:0]``
+``in_tmax``     in   32      current hit distance (binary32)
+``in_side``     in   SIDE_W  carried unchanged to ``out_side``
+``out_valid``   out  1       one-cycle pulse, ``LATENCY`` cycles after
+                             ``in_valid``
+``out_hit``     out  6       bit i: child i may be entered
+``out_key``     out  96      child i's entry key in bits 16i+15:16i
+``out_side``    out  SIDE_W  the node's ``in_side``
+==============  ===  ======  ===================================================
+
+``out_hit``, ``out_key`` and ``out_side`` are only meaningful while ``out_valid``
+is high. Keys are computed for every child, hit or not, so child select must mask
+them with ``out_hit``. The ray id and flags (``in_ray[31:0]``) are not read, and
+neither are the pointers, primitive counts and reserved bits of the node.
+
+Pipeline
+--------
+
+================  ==========================================================
+stage             work
+================  ==========================================================
+D                 inputs registered (frame, exponents, planes, types, ray
+                  origin, reciprocal direction, t_min, t_max, sideband)
+T1                per axis: ray origin minus frame origin, aligned with a
+                  sticky bit
+T2                per axis: scale s and offset bounds, reciprocal bounds;
+                  t_min and t_max made normal
+S1 to S4 (S5)     group g of children enters the lanes in cycle S(g+1) and
+                  takes three cycles: L1 difference bound and
+                  normalization, L2 product and packing, L3 entry, exit, hit
+                  and key
+================  ==========================================================
+
+With three lanes children 0 to 2 form group 0 and 3 to 5 group 1. With two lanes
+there are three groups (0-1, 2-3, 4-5). Each group writes its part of the output
+register as it leaves L3, and ``out_valid`` rises with the last part.
+
+======  ======  =============  ===================
+LANES   groups  node interval  LATENCY (in cycles)
+======  ======  =============  ===================
+3       2       2              7
+2       3       3              8
+======  ======  =============  ===================
+
+A new node may enter every ``6 / LANES`` cycles and never sooner. An assertion in
+the RTL checks this, because the registers of one stage are only written once a
+node and are read for several cycles. The partition's issue rule guarantees the
+spacing.
+
+Number formats
+--------------
+
+All distances are binary32 values without subnormals, and every bound that the
+lanes produce is the exact value of a short product, so there is only one place
+where precision is given up: the transformed origin and the scaled reciprocal
+are rounded outward to short formats in T2.
+
+===================  ====================================================
+quantity             format
+===================  ====================================================
+scale ``s``          0 to 249, per axis
+unit ``u``           2^(s-2) frame units
+origin bounds        integers ``O_lo <= O_hi``, in units of ``u``, within
+                     -1024 to 1024
+plane values         ``Q_lo``, ``Q_hi``, plane q in units of ``u``, 0 to 1020
+difference bounds    integers within -2047 to 2047
+reciprocal bounds    ``A <= |d'| <= B``, 11-bit significands, exponent not
+                     limited
+plane distances      binary32 without subnormals, from an exact 22-bit
+                     product
+entry key            16 bits
+===================  ====================================================
+
+Arithmetic
+----------
+
+Per axis the node gives the frame origin ``F`` (binary32) and the exponent ``e``
+(signed 8 bits), the ray gives the origin ``o`` and the reciprocal direction
+``r``. A plane ``q`` lies at ``F + q * 2^e``, so the exact plane distance is
+
+    t(q) = (F + q * 2^e - o) * r = (q - o') * d',  o' = (o - F) * 2^-e,  d' = r * 2^e
+
+where ``o'`` is the ray origin in frame units.
+
+Transform
+~~~~~~~~~
+
+``o'`` is taken exactly, as a real number. Its scale is ``s = 0`` if
+``|o'| < 256`` and otherwise ``s = floor(log2 |o'|) - 7``, so that
+``|o'| / u < 1024`` with ``u = 2^(s-2)``. The origin bounds are
+
+    O_lo = floor(o' / u),  O_hi = ceil(o' / u)
+
+Near the node the unit is a quarter of a frame unit. Farther out the unit grows
+with the distance, so the origin always keeps about ten bits relative to its own
+size. The hardware gets these bounds exactly: T1 subtracts like a binary32 adder
+with three guard positions and a sticky bit ORed into the lowest one. Because a
+sticky bit only arises when the exponents differ by more than three, the result
+is then large and the unit lies at least fifteen positions above the sticky bit,
+so floor and ceil of the truncated sum equal those of the exact one.
+
+The scaled reciprocal is bounded by ``A`` (``|r| * 2^e`` truncated to 11
+significant bits) and ``B`` (the same rounded up, which can carry into the next
+exponent). The sign of ``r`` is kept apart as ``sign(d')``.
+
+Plane bounds
+~~~~~~~~~~~~
+
+For a plane ``q`` of an axis, with ``Q_lo = floor(q * 2^(2-s))`` and
+``Q_hi = ceil(q * 2^(2-s))``, the difference ``(q - o') / u`` lies between
+
+    D_lo = Q_lo - O_hi  and  D_hi = Q_hi - O_lo
+
+The near plane is the low plane if ``r`` has its sign bit clear and the high plane
+otherwise; the far plane is the other one. The near plane needs a lower bound of
+``t`` and the far plane an upper bound. Multiplying by the sign of ``d'`` first
+gives a signed count ``x`` whose product with ``|d'|`` is the wanted bound:
+
+=====  ===================  ===================  ============  ===========
+plane  x, sign bit of r 0   x, sign bit of r 1   x >= 0 uses   x < 0 uses
+=====  ===================  ===================  ============  ===========
+near   D_lo                 -D_hi                A             B
+far    D_hi                 -D_lo                B             A
+=====  ===================  ===================  ============  ===========
+
+The bound is ``x * M * 2^(E-10) * u`` for the chosen significand ``M`` and
+exponent ``E`` of ``A`` or ``B``. ``|x| * M`` has at most 22 bits, so the value is
+exact in binary32 unless it leaves the normal range, where it saturates outward:
+
+======================  =======================  ========================
+value                   near (lower bound)       far (upper bound)
+======================  =======================  ========================
+above the largest       largest finite           +inf
+finite
+positive, below 2^-126  0                        2^-126
+negative, below 2^-126  -2^-126                  0
+in magnitude
+below the most          -inf                     most negative finite
+negative finite
+zero                    +0                       +0
+======================  =======================  ========================
+
+No bound is ever -0, so bounds can be compared as integers after the usual
+mapping of binary32 patterns to an ordered code (flip all bits of a negative
+value, set the sign bit of a positive one).
+
+Entry, exit and hit
+~~~~~~~~~~~~~~~~~~~
+
+``t_min`` is made normal by rounding down (a positive subnormal becomes 0, a
+negative one -2^-126, -0 becomes +0) and ``t_max`` by rounding up (2^-126 and 0).
+Then, per child,
+
+    entry = max(near_x, near_y, near_z, t_min)
+    exit  = min(far_x, far_y, far_z, t_max)
+
+and the child hits if its type is 1 (internal) or 2 (leaf), ``entry <= exit``,
+entry is not +inf and exit is not -inf. Types 0 and 3 never hit.
+
+Entry key
+~~~~~~~~~
+
+The key is bits 30:15 of entry's binary32 pattern when entry is above zero, and 0
+otherwise: the exponent and the top eight fraction bits, truncated. It never
+decreases when the entry grows, so child select can order children by the key
+as an unsigned number (ties go to the lower index there). Entries at or below
+zero all get key 0, since the ray is already inside those boxes. A key has a
+resolution of 1/256 of its value, so two children whose entries are that close
+can swap places against an exact order. That costs some efficiency, never a hit.
+
+Special inputs
+~~~~~~~~~~~~~~
+
+Every rule below is applied identically by the exact test, so the reduced test
+stays conservative against it.
+
+======================================  ======================================
+input                                   rule
+======================================  ======================================
+``o`` or ``F`` infinite or NaN, or      the axis is free: near -inf, far +inf
+``r`` NaN
+``r`` = +0 or -0 (direction             every plane distance of the axis is 0
+infinite)
+``r`` infinite (direction component 0)  the ray is parallel to the slab. The
+                                        exact test hits the axis when
+                                        ``F + lo*2^e <= o <= F + hi*2^e``. The
+                                        reduced test gives near +inf if x > 0
+                                        else -inf, and far +inf if x >= 0 else
+                                        -inf, so a ray on the plane counts as
+                                        inside
+``r`` subnormal                         ``A = 0``, ``B = 2^(-126+e)``
+``o`` or ``F`` subnormal                exact, as any other value
+exponent ``e`` at -128 or 127           exact; ``s`` reaches 249 and the
+                                        bounds saturate as above
+``t_min`` NaN                           -inf
+``t_max`` NaN                           +inf
+``t_min`` negative                      used as given, so boxes behind the
+                                        origin can hit
+``t_min > t_max``                       nothing can hit exactly; the reduced
+                                        test may still hit near equality
+low plane above high plane              the exact test misses on that axis
+                                        (unless ``r`` is 0); the reduced one
+                                        may hit
+======================================  ======================================
+
+One rounded origin is not enough
+--------------------------------
+
+Rounding ``o'`` to a single value per axis, however carefully, breaks
+conservativeness, because the near plane of one child needs the origin rounded up
+and the far plane of its neighbour needs it rounded down. Take an x origin of
+9.999 frame units and a scaled reciprocal of +10,000:
+
+- rounded up to 10, a child spanning x from 5 to 10 gets an exit of 0 instead of
+  10, and with an entry of 5 on y it is rejected;
+- rounded down to 9.99, a child spanning x from 10 to 15 gets an entry of 100
+  instead of 10, and with an exit of 50 on y it is rejected.
+
+So we carry ``O_lo`` and ``O_hi``, and ``A`` and ``B``, and each plane picks the
+pair that keeps its bound on the safe side. The self-check below has both cases,
+and setting ``RT_BOXTEST_ONE_ORIGIN=1`` makes the model use one nearest origin,
+which the check then fails.
+
+Precision
+---------
+
+A bound is off from the exact distance by at most a unit ``u`` of the origin
+and one part in 1024 of ``d'``. For a ray starting inside the node that is a
+quarter of a frame unit (the node is 256 frame units wide). For a ray starting
+100 node widths away (``o'`` near 25,600), ``u`` is 32 frame units and the
+rounding of ``d'`` adds about 25, so the bounds are still within a quarter of a
+child's width. At 10,000 node widths ``u`` is 4,096 frame units, wider than the
+node, and the children on the ray's side all pass unless t_max stops them. This
+is the price of 11-bit lanes measured from the ray origin. It shows as extra node
+visits and tied keys, never as a missed box.
+
+Hardware
+--------
+
+The lanes hold one plane unit (``rt_box_plane``) for each near and far plane of
+their child. L1 shifts q into units of ``u``, adds the origin term with its carry
+bits, takes the magnitude, picks ``A`` or ``B`` and normalizes; L2 multiplies
+11 by 11 bits and packs the product, with the exponent range checks done beside
+the multiplier; L3 (``rt_box_lane``) compares the ordered codes.
+
+Register groups load only for a node and sit behind ``rt_clock_gate`` (test
+enable on ``scan_en``): the input registers, T1, T2, L1, L2, the node values
+that L3 reads, and each group's part of the output register. The valid bits are
+the only flops with a reset. Register loads follow the node at fixed cycles:
+
+=============  ===================================  =======================
+register       loaded at the end of                 read by
+=============  ===================================  =======================
+input (D)      D                                    T1, and T2 for the
+                                                    reciprocal and limits
+T1             T1                                   T2
+T2             T2                                   L1 of every group
+node values    L2 of group 0                        L3 of every group
+L1, L2         L1, L2 of each group                 next lane stage
+output part g  L3 of group g                        ``out_*``
+=============  ===================================  =======================
+
+The sideband follows the same registers (input, T2, node values, output).
+
+Verification
+------------
+
+``model/check_boxtest.py`` runs directed and random cases through both the
+reduced and the exact model and fails if any exact hit is missed, if a reduced
+entry lies above the exact one, or if a key falls while the reduced entry rises. The directed cases hold the two cases above, rays starting inside
+boxes, planes at 0 and 255, axis-parallel rays, zero, infinite, subnormal and
+NaN reciprocals, NaN and subnormal limits, exponents at both ends and distances
+at both ends of the binary32 range. The random cases aim rays at points of a
+child box from distances of zero to a million node widths, and a tenth of the
+cases are random bits.
+
+The unit bench in ``tests/unit/box_tester`` drives the vectors that
+``gen_vectors.py`` writes from the model into the RTL, first at the minimum node
+interval and then with random gaps, and compares hit masks, keys and latency
+exactly. It runs at both lane counts, in Verilator and in the four-state
+simulator (commands under ``tools/``).
