@@ -575,7 +575,7 @@ module tb_node_cache;
   endtask
 
   // ---------------------------------------------------------------------------------
-  // scenario helpers, called from the initial block at the negedge
+  // scenario tasks, called from the initial block at the negedge
   task automatic cycles(input integer count_in);
     begin
       repeat (count_in) @(negedge clk);
