@@ -78,24 +78,26 @@ spacing.
 Number formats
 --------------
 
-All distances are binary32 values without subnormals, and every bound that the
-lanes produce is the exact value of a short product, so there is only one place
-where precision is given up: the transformed origin and the scaled reciprocal
-are rounded outward to short formats in T2.
+All distances are binary32 values without subnormals and with at most 9
+fraction bits, so bits 13:0 of every bound are zero and the lanes carry the
+upper 18 bits only. Precision is given up in three places, each rounded outward:
+the transformed origin and the scaled reciprocal in T2, and the product in L2.
 
 ===================  ====================================================
 quantity             format
 ===================  ====================================================
 scale ``s``          0 to 249, per axis
-unit ``u``           2^(s-2) frame units
+unit ``u``           2^s frame units
 origin bounds        integers ``O_lo <= O_hi``, in units of ``u``, within
-                     -1024 to 1024
-plane values         ``Q_lo``, ``Q_hi``, plane q in units of ``u``, 0 to 1020
-difference bounds    integers within -2047 to 2047
-reciprocal bounds    ``A <= |d'| <= B``, 11-bit significands, exponent not
+                     -256 to 256
+plane values         ``Q_lo``, ``Q_hi``, plane q in units of ``u``, 0 to 255
+difference bounds    integers within -511 to 511
+reciprocal bounds    ``A <= |d'| <= B``, 9-bit significands, exponent not
                      limited
-plane distances      binary32 without subnormals, from an exact 22-bit
-                     product
+plane distances      binary32 without subnormals, 9 fraction bits, from a
+                     9 by 9 bit product rounded outward
+t_min, t_max         rounded down and up to 9 fraction bits
+ordered codes        18 bits
 entry key            16 bits
 ===================  ====================================================
 
@@ -115,27 +117,28 @@ Transform
 
 ``o'`` is taken exactly, as a real number. Its scale is ``s = 0`` if
 ``|o'| < 256`` and otherwise ``s = floor(log2 |o'|) - 7``, so that
-``|o'| / u < 1024`` with ``u = 2^(s-2)``. The origin bounds are
+``|o'| / u < 256`` with ``u = 2^s``. The origin bounds are
 
     O_lo = floor(o' / u),  O_hi = ceil(o' / u)
 
-Near the node the unit is a quarter of a frame unit. Farther out the unit grows
-with the distance, so the origin always keeps about ten bits relative to its own
-size. The hardware gets these bounds exactly: T1 subtracts like a binary32 adder
-with three guard positions and a sticky bit ORed into the lowest one. Because a
-sticky bit only arises when the exponents differ by more than three, the result
-is then large and the unit lies at least fifteen positions above the sticky bit,
-so floor and ceil of the truncated sum equal those of the exact one.
+Near the node the unit is one frame unit, the resolution of the planes
+themselves. Farther out the unit grows with the distance, so the origin always
+keeps eight bits relative to its own size. The hardware gets these bounds
+exactly: T1 subtracts like a binary32 adder with three guard positions and a
+sticky bit ORed into the lowest one. Because a sticky bit only arises when the
+exponents differ by more than three, the result is then large and the unit lies
+at least seventeen positions above the sticky bit, so floor and ceil of the
+truncated sum equal those of the exact one.
 
-The scaled reciprocal is bounded by ``A`` (``|r| * 2^e`` truncated to 11
+The scaled reciprocal is bounded by ``A`` (``|r| * 2^e`` truncated to 9
 significant bits) and ``B`` (the same rounded up, which can carry into the next
 exponent). The sign of ``r`` is kept apart as ``sign(d')``.
 
 Plane bounds
 ~~~~~~~~~~~~
 
-For a plane ``q`` of an axis, with ``Q_lo = floor(q * 2^(2-s))`` and
-``Q_hi = ceil(q * 2^(2-s))``, the difference ``(q - o') / u`` lies between
+For a plane ``q`` of an axis, with ``Q_lo = floor(q * 2^-s)`` and
+``Q_hi = ceil(q * 2^-s)``, the difference ``(q - o') / u`` lies between
 
     D_lo = Q_lo - O_hi  and  D_hi = Q_hi - O_lo
 
@@ -151,9 +154,23 @@ near   D_lo                 -D_hi                A             B
 far    D_hi                 -D_lo                B             A
 =====  ===================  ===================  ============  ===========
 
-The bound is ``x * M * 2^(E-10) * u`` for the chosen significand ``M`` and
-exponent ``E`` of ``A`` or ``B``. ``|x| * M`` has at most 22 bits, so the value is
-exact in binary32 unless it leaves the normal range, where it saturates outward:
+A plane whose magnitude ``|x|`` rounds up takes ``B``, the others ``A``, and this
+happens exactly where the table picks ``B``: a far plane with ``x >= 0`` and a near
+plane with ``x < 0``. With the significand ``M`` and exponent ``E`` of the chosen
+bound, ``|d'|`` is near ``M * 2^(E-8)``. The lanes normalize ``|x|`` to 9 bits,
+``N = |x| * 2^z`` with its leading one in bit 8, and form the 18-bit product
+``P = N * M``. They keep ``R = floor(P / 256)``, or ``ceil(P / 256)`` where the
+magnitude rounds up, so the bound is
+
+    t = sign(x) * R * 2^(E + s - z)
+
+``R`` lies between 256 and 1021, so it has 9 or 10 significant bits and fits
+9 fraction bits exactly. For example, ``|x| = 7`` gives ``z = 6`` and
+``N = 448``, and with ``M = 301`` the product is 134,848, or 526.75 times 256, so
+a magnitude rounded down keeps ``R = 526`` and one rounded up ``R = 527``. The hardware adds a
+row of eight ones to the product array for the ceiling, so no incrementer
+follows the multiplier. The value then saturates outward where it leaves the
+normal range:
 
 ======================  =======================  ========================
 value                   near (lower bound)       far (upper bound)
@@ -168,15 +185,19 @@ negative finite
 zero                    +0                       +0
 ======================  =======================  ========================
 
+The largest finite bound is 0x7F7FC000, the largest value with 9 fraction bits.
 No bound is ever -0, so bounds can be compared as integers after the usual
 mapping of binary32 patterns to an ordered code (flip all bits of a negative
-value, set the sign bit of a positive one).
+value, set the sign bit of a positive one). The lanes apply it to bits 31:14 and
+compare 18-bit codes.
 
 Entry, exit and hit
 ~~~~~~~~~~~~~~~~~~~
 
 ``t_min`` is made normal by rounding down (a positive subnormal becomes 0, a
 negative one -2^-126, -0 becomes +0) and ``t_max`` by rounding up (2^-126 and 0).
+Both are then rounded to 9 fraction bits, ``t_min`` down and ``t_max`` up, which
+can turn the largest finite values into infinities.
 Then, per child,
 
     entry = max(near_x, near_y, near_z, t_min)
@@ -189,7 +210,7 @@ Entry key
 ~~~~~~~~~
 
 The key is bits 30:15 of entry's binary32 pattern when entry is above zero, and 0
-otherwise: the exponent and the top eight fraction bits, truncated. It never
+otherwise: the exponent and the top eight of its nine fraction bits. It never
 decreases when the entry grows, so child select can order children by the key
 as an unsigned number (ties go to the lower index there). Entries at or below
 zero all get key 0, since the ray is already inside those boxes. A key has a
@@ -236,13 +257,13 @@ One rounded origin is not enough
 
 Rounding ``o'`` to a single value per axis, however carefully, breaks
 conservativeness, because the near plane of one child needs the origin rounded up
-and the far plane of its neighbour needs it rounded down. Take an x origin of
-9.999 frame units and a scaled reciprocal of +10,000:
+and the far plane of its neighbour needs it rounded down. Take a scaled x
+reciprocal of +10,000 and unit 1:
 
-- rounded up to 10, a child spanning x from 5 to 10 gets an exit of 0 instead of
-  10, and with an entry of 5 on y it is rejected;
-- rounded down to 9.99, a child spanning x from 10 to 15 gets an entry of 100
-  instead of 10, and with an exit of 50 on y it is rejected.
+- an x origin of 9.999 rounds to 10. A child spanning x from 5 to 10 then gets an
+  exit of 0 instead of 10, and with an entry of 5 on y it is rejected;
+- an x origin of 9.4 rounds to 9. A child spanning x from 10 to 15 then gets an
+  entry of 10,000 instead of 6,000, and with an exit of 8,000 on y it is rejected.
 
 So we carry ``O_lo`` and ``O_hi``, and ``A`` and ``B``, and each plane picks the
 pair that keeps its bound on the safe side. The self-check below has both cases,
@@ -252,27 +273,41 @@ which the check then fails.
 Precision
 ---------
 
-A bound is off from the exact distance by at most a unit ``u`` of the origin
-and one part in 1024 of ``d'``. For a ray starting inside the node that is a
-quarter of a frame unit (the node is 256 frame units wide). For a ray starting
-100 node widths away (``o'`` near 25,600), ``u`` is 32 frame units and the
-rounding of ``d'`` adds about 25, so the bounds are still within a quarter of a
-child's width. At 10,000 node widths ``u`` is 4,096 frame units, wider than the
-node, and the children on the ray's side all pass unless t_max stops them. This
-is the price of 11-bit lanes measured from the ray origin. It shows as extra node
-visits and tied keys, never as a missed box.
+A bound is off from the exact distance by at most a unit ``u`` of the origin, one
+part in 256 of ``d'`` and one part in 256 of the product. For a ray starting
+inside the node the origin term is one frame unit, the resolution of the planes
+(the node is 256 frame units wide). For a ray starting 100 node widths away
+(``o'`` near 25,600), ``u`` is 128 frame units and the two roundings add about
+200 more, so a bound can be off by about a node width. At 10,000 node widths
+``u`` is 16,384 frame units, wider than the node, and the children on the ray's
+side all pass unless t_max stops them. It shows as extra node visits and tied
+keys, never as a missed box.
+
+The cost was measured on 4,000 aimed cases of the self-check's random generator
+(rays aimed at a child from zero to a million node widths, so far rays are
+common). The exact test hits 2,107 children. The earlier arithmetic, with a
+quarter-unit origin, 11-bit reciprocal bounds and exact products, hit 3,548
+(68% above exact), and the arithmetic here hits 3,799 (80% above exact).
 
 Hardware
 --------
 
-The lanes hold one plane unit (``rt_box_plane``) for each near and far plane of
-their child. L1 shifts q into units of ``u``, adds the origin term with its carry
-bits, takes the magnitude, picks ``A`` or ``B`` and normalizes; L2 multiplies
-11 by 11 bits and packs the product, with the exponent range checks done beside
-the multiplier; L3 (``rt_box_lane``) compares the ordered codes.
+T2 folds the origin bounds of each axis into one 10-bit term and two carries, so
+that a plane adds ``-O_hi`` or ``-O_lo`` with a single adder. The lanes hold one
+plane unit (``rt_box_plane``) for each near and far plane of their child. L1
+shifts q into units of ``u``, adds the origin term and its carries, takes the
+magnitude and normalizes it, and registers only the 9-bit magnitude, its shift
+and the sign. L2 picks ``A`` or ``B``, multiplies 9 by 9 bits with the rounding
+row, and packs and saturates the 18-bit code, with the exponent range checks done
+beside the multiplier. L3 (``rt_box_lane``) compares the ordered codes.
+
+The reciprocal bounds, exponents and special flags of the three axes are read in
+L2, one cycle after the T2 register that holds them has moved on to the next node
+for the last group. They are copied once a node into an axis register shared by
+all lanes, which costs 99 flops instead of 22 in each plane.
 
 Register groups load only for a node and sit behind ``rt_clock_gate`` (test
-enable on ``scan_en``): the input registers, T1, T2, L1, L2, the node values
+enable on ``scan_en``): the input registers, T1, T2, L1, L2, the axis and node values
 that L3 reads, and each group's part of the output register. The valid bits are
 the only flops with a reset. Register loads follow the node at fixed cycles:
 
@@ -283,6 +318,7 @@ input (D)      D                                    T1, and T2 for the
                                                     reciprocal and limits
 T1             T1                                   T2
 T2             T2                                   L1 of every group
+axis values    L1 of group 0                        L2 of every group
 node values    L2 of group 0                        L3 of every group
 L1, L2         L1, L2 of each group                 next lane stage
 output part g  L3 of group g                        ``out_*``
@@ -295,7 +331,8 @@ Verification
 
 ``model/check_boxtest.py`` runs directed and random cases through both the
 reduced and the exact model and fails if any exact hit is missed, if a reduced
-entry lies above the exact one, or if a key falls while the reduced entry rises. The directed cases hold the two cases above, rays starting inside
+entry lies above the exact one, or if a key falls while the reduced entry rises.
+The directed cases hold the two cases above, rays starting inside
 boxes, planes at 0 and 255, axis-parallel rays, zero, infinite, subnormal and
 NaN reciprocals, NaN and subnormal limits, exponents at both ends and distances
 at both ends of the binary32 range. The random cases aim rays at points of a

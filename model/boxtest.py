@@ -109,15 +109,17 @@ def box_test_exact(node, ray, tmax):
     return mask, entries
 
 
-# binary32 patterns
+# binary32 patterns; every bound keeps 9 fraction bits, so bits 13:0 are zero
 POS_INF = 0x7F800000
 NEG_INF = 0xFF800000
-POS_MAX = 0x7F7FFFFF
-NEG_MAX = 0xFF7FFFFF
+POS_MAX = 0x7F7FC000
+NEG_MAX = 0xFF7FC000
 POS_MIN = 0x00800000
 NEG_MIN = 0x80800000
+LOW_BITS = 0x3FFF
 
-MANT_BITS = 11
+MANT_BITS = 9
+MAG_BITS = 9
 ONE_ORIGIN = os.environ.get('RT_BOXTEST_ONE_ORIGIN', '') not in ('', '0')
 
 
@@ -163,35 +165,37 @@ class Axis:
         if self.free:
             return
 
-        # origin in frame units, then its bounds in units of 2^(s-2)
+        # origin in frame units, then its bounds in units of 2^s
         shifted = (f32_value(o_bits) - f32_value(f_bits)) * pow2(-scale)
         if shifted != 0:
             self.s = max(0, floor_log2(abs(shifted)) - 7)
-        scaled = shifted * pow2(2 - self.s)
+        scaled = shifted * pow2(-self.s)
         if ONE_ORIGIN:
             self.o_lo = self.o_hi = round(scaled)
         else:
             self.o_lo = math.floor(scaled)
             self.o_hi = math.ceil(scaled)
-        assert -1024 <= self.o_lo <= self.o_hi <= 1024
+        assert -256 <= self.o_lo <= self.o_hi <= 256
 
-        # |d'| = |r| 2^e between A and B, 11-bit significands, value mant * 2^(exp-10)
+        # |d'| = |r| 2^e between A and B, 9-bit significands, value mant * 2^(exp-8)
+        drop = 24 - MANT_BITS
         if r_exp == 0:
             self.a_mant, self.a_exp = 0, -126 + scale
             self.b_mant, self.b_exp = 1 << (MANT_BITS - 1), -126 + scale
         elif not self.inf:
             full = (1 << 23) | r_frac
             exp = r_exp - 127 + scale
-            self.a_mant, self.a_exp = full >> 13, exp
-            self.b_mant, self.b_exp = (full >> 13) + (full & 0x1FFF != 0), exp
+            inexact = full & ((1 << drop) - 1) != 0
+            self.a_mant, self.a_exp = full >> drop, exp
+            self.b_mant, self.b_exp = (full >> drop) + inexact, exp
             if self.b_mant == 1 << MANT_BITS:
                 self.b_mant, self.b_exp = 1 << (MANT_BITS - 1), exp + 1
 
     def plane_bounds(self, q):
-        """Scaled bounds of q - o': (lower, upper), in units of 2^(s-2)."""
-        scaled = Fraction(q) * pow2(2 - self.s)
+        """Bounds of q - o' in units of 2^s: (lower, upper)."""
+        scaled = Fraction(q) * pow2(-self.s)
         low, high = math.floor(scaled) - self.o_hi, math.ceil(scaled) - self.o_lo
-        assert -2047 <= low <= high <= 2047
+        assert -511 <= low <= high <= 511
         return low, high
 
     def t_bound(self, q, upper):
@@ -209,14 +213,22 @@ class Axis:
             if upper:
                 return POS_INF if x >= 0 else NEG_INF
             return POS_INF if x > 0 else NEG_INF
-        use_b = (x >= 0) == upper
-        mant, exp = (self.b_mant, self.b_exp) if use_b else (self.a_mant, self.a_exp)
-        value = x * mant * pow2(exp - 10 + self.s - 2)
-        return to_binary32(value, upper)
+
+        # magnitude rounded up where the bound moves outward with it
+        round_up = (x >= 0) == upper
+        mant, exp = (self.b_mant, self.b_exp) if round_up else (self.a_mant, self.a_exp)
+        magnitude = abs(x)
+        if magnitude == 0 or mant == 0:
+            return 0
+        lead_zeros = MAG_BITS - magnitude.bit_length()
+        product = (magnitude << lead_zeros) * mant
+        rounded = -(-product >> 8) if round_up else product >> 8
+        value = rounded * pow2(exp + self.s - lead_zeros)
+        return to_binary32(-value if x < 0 else value, upper)
 
 
 def to_binary32(value, upper):
-    """Exact value (at most 24 significant bits) to binary32 without subnormals,
+    """Value of at most 10 significant bits to binary32 without subnormals,
     saturating toward -inf (lower bound) or +inf (upper bound)."""
     if value == 0:
         return 0
@@ -232,9 +244,17 @@ def to_binary32(value, upper):
         return POS_MIN if upper else 0
     exp = floor_log2(magnitude)
     significand = magnitude * pow2(23 - exp)
-    assert significand.denominator == 1
+    assert significand.denominator == 1 and int(significand) & LOW_BITS == 0
     bits = ((exp + 127) << 23) | (int(significand) & 0x7FFFFF)
     return bits | (0x80000000 if negative else 0)
+
+
+def round_short(bits, upper):
+    """Rounds a binary32 pattern (not NaN) to 9 fraction bits, down or up."""
+    if bits & LOW_BITS == 0:
+        return bits
+    away = (bits >> 31 == 0) == upper
+    return (bits & ~LOW_BITS) + (LOW_BITS + 1 if away else 0)
 
 
 def tmin_bound(bits):
@@ -242,7 +262,7 @@ def tmin_bound(bits):
         return NEG_INF
     if (bits >> 23) & 0xFF == 0:
         return NEG_MIN if bits >> 31 and bits & 0x7FFFFF else 0
-    return bits
+    return round_short(bits, upper=False)
 
 
 def tmax_bound(bits):
@@ -250,7 +270,7 @@ def tmax_bound(bits):
         return POS_INF
     if (bits >> 23) & 0xFF == 0:
         return POS_MIN if not bits >> 31 and bits & 0x7FFFFF else 0
-    return bits
+    return round_short(bits, upper=True)
 
 
 def order(bits):

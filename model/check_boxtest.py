@@ -138,16 +138,17 @@ def raw_case(rng):
 
 
 def trap_cases():
-    """Origin 9.999 frame units on x, scaled reciprocal 10,000, as in the specification."""
+    """The two origins of the specification that one rounded origin gets wrong."""
     frame = [0, 0, 0]
     scale = [0, 0, 0]
-    origin = [f32(9.999), 0, f32(5.0)]
-    rdir = [f32(10000.0), f32(1.0), 0x7F800000]
     full = (0, 255)
-    exit_side = [[(5, 10), (5, 60), full]] + [[(0, 0), (0, 0), (0, 0)]] * 5
-    entry_side = [[(10, 15), (0, 50), full]] + [[(0, 0), (0, 0), (0, 0)]] * 5
+    empty = [[(0, 0), (0, 0), (0, 0)]] * 5
+    exit_side = ([f32(9.999), 0, f32(5.0)], [f32(10000.0), f32(1.0), 0x7F800000],
+                 [[(5, 10), (5, 60), full]] + empty)
+    entry_side = ([f32(9.4), 0, f32(5.0)], [f32(10000.0), f32(100.0), 0x7F800000],
+                  [[(10, 15), (0, 80), full]] + empty)
     cases = []
-    for boxes in (exit_side, entry_side):
+    for origin, rdir, boxes in (exit_side, entry_side):
         node = pack_node(frame, scale, boxes, [1, 0, 0, 0, 0, 0])
         cases.append((node, pack_ray(origin, rdir, 0), POS_INF))
     return cases

@@ -67,6 +67,7 @@ module rt_box_tester #(
   wire clk_t2;
   wire clk_l1;
   wire clk_l2;
+  wire clk_axis;
   wire clk_mid;
 
   rt_clock_gate u_gate_dr (
@@ -104,6 +105,13 @@ module rt_box_tester #(
     .gclk    (clk_l2)
   );
 
+  rt_clock_gate u_gate_axis (
+    .clk     (clk),
+    .enable  (feed_q[0]),
+    .test_en (scan_en),
+    .gclk    (clk_axis)
+  );
+
   rt_clock_gate u_gate_mid (
     .clk     (clk),
     .enable  (l2_group_q[0]),
@@ -138,14 +146,14 @@ module rt_box_tester #(
   end
 
   // T1, T2: frame transform per axis
-  wire [29:0] offset_mag;
-  wire [2:0]  offset_inexact;
-  wire [2:0]  offset_neg;
+  wire [29:0] offset_term;
+  wire [2:0]  carry_high;
+  wire [2:0]  carry_low;
   wire [11:0] shift_clamp;
-  wire [32:0] mant_low;
-  wire [32:0] mant_high;
+  wire [26:0] mant_low;
+  wire [26:0] mant_high;
   wire [32:0] exp_low;
-  wire [32:0] exp_high;
+  wire [2:0]  exp_carry;
   wire [2:0]  dir_neg;
   wire [2:0]  dir_zero;
   wire [2:0]  dir_inf;
@@ -155,67 +163,72 @@ module rt_box_tester #(
   generate
     for (axis = 0; axis < 3; axis = axis + 1) begin : g_axis
       rt_box_axis u_axis (
-        .clk_t1         (clk_t1),
-        .origin         (origin_q[32 * axis +: 32]),
-        .frame          (frame_q[32 * axis +: 32]),
-        .rdir           (rdir_q[32 * axis +: 32]),
-        .scale          (scale_q[8 * axis +: 8]),
-        .offset_mag     (offset_mag[10 * axis +: 10]),
-        .offset_inexact (offset_inexact[axis]),
-        .offset_neg     (offset_neg[axis]),
-        .shift_clamp    (shift_clamp[4 * axis +: 4]),
-        .mant_low       (mant_low[11 * axis +: 11]),
-        .mant_high      (mant_high[11 * axis +: 11]),
-        .exp_low        (exp_low[11 * axis +: 11]),
-        .exp_high       (exp_high[11 * axis +: 11]),
-        .dir_neg        (dir_neg[axis]),
-        .dir_zero       (dir_zero[axis]),
-        .dir_inf        (dir_inf[axis]),
-        .free           (free[axis])
+        .clk_t1      (clk_t1),
+        .origin      (origin_q[32 * axis +: 32]),
+        .frame       (frame_q[32 * axis +: 32]),
+        .rdir        (rdir_q[32 * axis +: 32]),
+        .scale       (scale_q[8 * axis +: 8]),
+        .offset_term (offset_term[10 * axis +: 10]),
+        .carry_high  (carry_high[axis]),
+        .carry_low   (carry_low[axis]),
+        .shift_clamp (shift_clamp[4 * axis +: 4]),
+        .mant_low    (mant_low[9 * axis +: 9]),
+        .mant_high   (mant_high[9 * axis +: 9]),
+        .exp_low     (exp_low[11 * axis +: 11]),
+        .exp_carry   (exp_carry[axis]),
+        .dir_neg     (dir_neg[axis]),
+        .dir_zero    (dir_zero[axis]),
+        .dir_inf     (dir_inf[axis]),
+        .free        (free[axis])
       );
     end
   endgenerate
 
-  // T2: t_min rounded down and t_max up to normal numbers; NaN leaves no limit
+  // T2: t_min rounded down and t_max up to normal numbers with 9 fraction bits; NaN
+  // leaves no limit
   wire        tmin_nan = (tmin_q[30:23] == 8'hFF) && (tmin_q[22:0] != 23'd0);
   wire        tmin_tiny = tmin_q[30:23] == 8'd0;
   wire        tmin_neg_tiny = tmin_tiny && tmin_q[31] && (tmin_q[22:0] != 23'd0);
   wire [31:0] tmin_bits = tmin_nan ? 32'hFF80_0000 : tmin_neg_tiny ? 32'h8080_0000 : tmin_tiny ? 32'd0 : tmin_q;
+  wire        tmin_away = tmin_bits[31] && (tmin_bits[13:0] != 14'd0);
+  wire [17:0] tmin_short = tmin_bits[31:14] + {17'd0, tmin_away};
   wire        tmax_nan = (tmax_q[30:23] == 8'hFF) && (tmax_q[22:0] != 23'd0);
   wire        tmax_tiny = tmax_q[30:23] == 8'd0;
   wire        tmax_pos_tiny = tmax_tiny && !tmax_q[31] && (tmax_q[22:0] != 23'd0);
   wire [31:0] tmax_bits = tmax_nan ? 32'h7F80_0000 : tmax_pos_tiny ? 32'h0080_0000 : tmax_tiny ? 32'd0 : tmax_q;
-  wire [31:0] tmin_order = tmin_bits[31] ? ~tmin_bits : {1'b1, tmin_bits[30:0]};
-  wire [31:0] tmax_order = tmax_bits[31] ? ~tmax_bits : {1'b1, tmax_bits[30:0]};
+  wire        tmax_away = !tmax_bits[31] && (tmax_bits[13:0] != 14'd0);
+  wire [17:0] tmax_short = tmax_bits[31:14] + {17'd0, tmax_away};
+  wire [17:0] tmin_order = tmin_short[17] ? ~tmin_short : {1'b1, tmin_short[16:0]};
+  wire [17:0] tmax_order = tmax_short[17] ? ~tmax_short : {1'b1, tmax_short[16:0]};
 
   // T2 register: axis results, boxes and node limits for the lanes
-  reg [29:0]       offset_mag_q;
-  reg [2:0]        offset_inexact_q;
-  reg [2:0]        offset_neg_q;
+  reg [29:0]       offset_term_q;
+  reg [2:0]        carry_high_q;
+  reg [2:0]        carry_low_q;
   reg [11:0]       shift_clamp_q;
-  reg [32:0]       mant_low_q;
-  reg [32:0]       mant_high_q;
+  reg [26:0]       mant_low_q;
+  reg [26:0]       mant_high_q;
   reg [32:0]       exp_low_q;
-  reg [32:0]       exp_high_q;
+  reg [2:0]        exp_carry_q;
   reg [2:0]        dir_neg_q;
   reg [2:0]        dir_zero_q;
   reg [2:0]        dir_inf_q;
   reg [2:0]        free_q;
   reg [287:0]      boxes_t2_q;
   reg [11:0]       types_t2_q;
-  reg [31:0]       tmin_order_q;
-  reg [31:0]       tmax_order_q;
+  reg [17:0]       tmin_order_q;
+  reg [17:0]       tmax_order_q;
   reg [SIDE_W-1:0] side_t2_q;
 
   always @(posedge clk_t2) begin
-    offset_mag_q <= offset_mag;
-    offset_inexact_q <= offset_inexact;
-    offset_neg_q <= offset_neg;
+    offset_term_q <= offset_term;
+    carry_high_q <= carry_high;
+    carry_low_q <= carry_low;
     shift_clamp_q <= shift_clamp;
     mant_low_q <= mant_low;
     mant_high_q <= mant_high;
     exp_low_q <= exp_low;
-    exp_high_q <= exp_high;
+    exp_carry_q <= exp_carry;
     dir_neg_q <= dir_neg;
     dir_zero_q <= dir_zero;
     dir_inf_q <= dir_inf;
@@ -227,10 +240,30 @@ module rt_box_tester #(
     side_t2_q <= side_dr_q;
   end
 
+  // axis values for L2, taken when the first group leaves T2's register; the T2
+  // register itself is reloaded before the last group reaches L2
+  reg [26:0] mant_low_l2_q;
+  reg [26:0] mant_high_l2_q;
+  reg [32:0] exp_low_l2_q;
+  reg [2:0]  exp_carry_l2_q;
+  reg [2:0]  dir_zero_l2_q;
+  reg [2:0]  dir_inf_l2_q;
+  reg [2:0]  free_l2_q;
+
+  always @(posedge clk_axis) begin
+    mant_low_l2_q <= mant_low_q;
+    mant_high_l2_q <= mant_high_q;
+    exp_low_l2_q <= exp_low_q;
+    exp_carry_l2_q <= exp_carry_q;
+    dir_zero_l2_q <= dir_zero_q;
+    dir_inf_l2_q <= dir_inf_q;
+    free_l2_q <= free_q;
+  end
+
   // node values for L3, taken when the first group leaves L2's inputs
   reg [11:0]       types_mid_q;
-  reg [31:0]       tmin_mid_q;
-  reg [31:0]       tmax_mid_q;
+  reg [17:0]       tmin_mid_q;
+  reg [17:0]       tmax_mid_q;
   reg [SIDE_W-1:0] side_mid_q;
 
   always @(posedge clk_mid) begin
@@ -270,26 +303,26 @@ module rt_box_tester #(
       end
 
       rt_box_lane u_lane (
-        .clk_l1         (clk_l1),
-        .clk_l2         (clk_l2),
-        .box            (box),
-        .offset_mag     (offset_mag_q),
-        .offset_inexact (offset_inexact_q),
-        .offset_neg     (offset_neg_q),
-        .shift_clamp    (shift_clamp_q),
-        .mant_low       (mant_low_q),
-        .mant_high      (mant_high_q),
-        .exp_low        (exp_low_q),
-        .exp_high       (exp_high_q),
-        .dir_neg        (dir_neg_q),
-        .dir_zero       (dir_zero_q),
-        .dir_inf        (dir_inf_q),
-        .free           (free_q),
-        .child_type     (child_type),
-        .tmin_order     (tmin_mid_q),
-        .tmax_order     (tmax_mid_q),
-        .hit            (lane_hit[lane]),
-        .key            (lane_key[16 * lane +: 16])
+        .clk_l1      (clk_l1),
+        .clk_l2      (clk_l2),
+        .box         (box),
+        .offset_term (offset_term_q),
+        .carry_high  (carry_high_q),
+        .carry_low   (carry_low_q),
+        .shift_clamp (shift_clamp_q),
+        .dir_neg     (dir_neg_q),
+        .mant_low    (mant_low_l2_q),
+        .mant_high   (mant_high_l2_q),
+        .exp_low     (exp_low_l2_q),
+        .exp_carry   (exp_carry_l2_q),
+        .dir_zero    (dir_zero_l2_q),
+        .dir_inf     (dir_inf_l2_q),
+        .free        (free_l2_q),
+        .child_type  (child_type),
+        .tmin_order  (tmin_mid_q),
+        .tmax_order  (tmax_mid_q),
+        .hit         (lane_hit[lane]),
+        .key         (lane_key[16 * lane +: 16])
       );
     end
   endgenerate
