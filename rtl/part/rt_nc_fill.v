@@ -16,13 +16,14 @@ module rt_nc_fill (
 );
 
   reg         full_q;
+  reg         ready_q;
   reg [516:0] data_q;
   wire        accept;
   wire        data_clk;
 
-  // no transfer while in reset
-  assign fill_ready = rst_n && !full_q;
-  assign accept = fill_valid && fill_ready;
+  // Ready leaves from a flop, low in reset, so the port has no path from rst_n.
+  assign fill_ready = ready_q;
+  assign accept = fill_valid && ready_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -31,6 +32,14 @@ module rt_nc_fill (
       full_q <= 1'b1;
     end else if (take) begin
       full_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !(accept || (full_q && !take));
     end
   end
 
