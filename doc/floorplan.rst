@@ -1,0 +1,298 @@
+Tile floorplan and power grid
+=============================
+
+The tile is two rows of four hardened partitions above a south strip that holds
+the top's own logic. Partition ``u_part_k`` of the near row and ``u_part_k+4``
+of the far row form column k, numbered west to east. Every tile pin is on the
+south edge, and every partition pin is on the partition's south edge, so the far
+row is reached on M7 straight over the near partition. The partitions are on
+VDD_RT, which the package regulator switches; the strip is on VDD, which is
+always on. The scripts are in ``flow/tile/`` and the targets in
+``flow/tile/tile.mk``.
+
+Outline
+-------
+
+The top reads the partition's size from its abstract, which is written from the
+placed partition. The figures below are from run ``tile-place-1``, where the
+partition measured 186.084 x 146.340 um (its core and a 1.08 um margin).
+
+Partitions are placed on a step of 0.576 um in x and y. That is the least common
+multiple of the M3, M5 and M7 track pitches (36, 48 and 64 nm) and of M4 and M6
+(48 and 64 nm), so a partition's pins and straps stay on the top's tracks. The
+step from one column to the next is the partition and a 12 um channel, rounded
+down to that step, so a channel can only come out narrower than 12 um:
+
+=====================  ==============================================  ==========
+item                   derivation                                      um
+=====================  ==============================================  ==========
+column step            floor((186.084 + 12) / 0.576) x 0.576           197.568
+channel, columns       197.568 - 186.084                               11.484
+row step               floor((146.340 + 12) / 0.576) x 0.576           157.824
+channel, rows          157.824 - 146.340                               11.484
+west and east margin   2 um rounded up to the step                     2.304
+near row at            80 um strip rounded up to the step              80.064
+tile width             2 x 2.304 + 3 x 197.568 + 186.084               783.396
+tile height            far row's top, rounded up to rows, + 2.16       386.640
+=====================  ==============================================  ==========
+
+The tile is 783.396 x 386.640 um (0.303 mm2), 2.03:1. Against the
+plan's estimate of 724 x 362 um it has grown with the partition (186 x 146 um
+against 171 x 134 um).
+
+Every partition is placed R0. Mirroring the east columns (MY) moves their ray
+and result pins to the east end of the partition, away from the tile's ray pins
+at the west end, and brings their fill pins nearer the tile's fill pins. One
+placement of each, with the same netlist and views (before the partition outputs
+were kept free of buffers, see "Placement"), settled it:
+
+==============================  ============  ============
+figure                          R0 (east)     MY (east)
+==============================  ============  ============
+legalized wire length, um       1,767,460     1,785,520
+global route wire length, um    1,971,462     1,997,224
+setup WNS, func mode, ps        -616.8        -614.5
+setup TNS, func mode, ps        -33,568       -48,708
+worst M4 cut of the strip       57%           56%
+==============================  ============  ============
+
+R0 is 1% shorter and loses less in total, so ``east_orientation`` stays R0.
+
+South strip and channels
+------------------------
+
+The strip's height comes from the worst horizontal cut of the top's wiring,
+about 1,440 wires between columns 1 and 2 before the column arbitration. At half
+of the M4 and M6 tracks, a strip h um tall carries
+0.5 x h x (1 / 0.048 + 1 / 0.064) wires, which gives 79 um, so the strip is
+80 um. Standard-cell rows exist only there: the core spans the tile so that the
+grid covers it, and every row above the strip's top (78.84 um, one row halo
+below the near row) is removed. The channels and that halo are also placement
+blockages. Taps are 25 um apart.
+
+Pins
+----
+
+The 1,156 signal pins are spread evenly over the south edge from 4 um inside
+each corner, 0.671 um apart, on M3 and M5 in turn, each on a track of its layer.
+The order is the file ``flow/tile/pin_order.txt``: one interface a line, west to
+east, a bus from bit 0 upward. The floorplan script places the pins from it and
+the check compares the placed pins against it.
+
+============  =====  =================  ==========================================
+interface     pins   x, um              ports
+============  =====  =================  ==========================================
+rays          290    4.0 to 198.0       ``ray_valid``, ``ray_ready``, ``ray_data``
+results       34     198.7 to 220.9     ``res_*``
+leaves        66     221.5 to 265.2     ``leaf_*``
+updates       50     265.8 to 298.7     ``upd_*``
+clock         2      299.4 to 300.1     ``clk``, ``rst_n``
+fills         522    300.7 to 650.5     ``fill_*``
+requests      34     651.2 to 673.3     ``nreq_valid``, ``nreq_credit``,
+                                        ``nreq_data``
+ahb           84     674.0 to 729.7     ``hclk``, ``hresetn``, AHB-Lite
+regulator     2      730.4 to 731.1     ``rt_pwr_en``, ``rt_pwr_good``
+test          72     731.7 to 779.4     ``test_mode``, ``scan_en``, ``scan_in``,
+                                        ``scan_out``
+============  =====  =================  ==========================================
+
+Power intent
+------------
+
+``constraints/rt_tile.upf`` has the supply ports and nets VDD, VDD_RT and VSS,
+the domain ``PD_TOP`` (the top, on VDD) and ``PD_RT`` (the eight partition
+instances, on VDD_RT), and power states for VDD (on) and VDD_RT (on and off).
+There is no power switch in the tile. Isolation is at the parent: the top's own
+clamp gates (``rt_clamp``) on VDD, enabled by ``clamp_enable`` from the power
+sequencer, hold every partition output low, except ``idle``, which is held high.
+The UPF describes them as two strategies with ``-location parent`` and no
+library cells, so no isolation cell is added. A ``-no_shift`` strategy states
+that no level shifter is needed, since both supplies are 0.70 V.
+
+The floorplan stage reads the UPF with ``read_upf``, which takes every command
+in it. The layout tool's own report of the crossings between supplies (run by
+hand on the floorplan of run ``tile-place-1``) finds 4,613 crossings, and the 1,096 partition
+outputs among them lack isolation in its view: synthesis has merged the clamp
+gates into the logic behind them, so no single cell on those nets stands for the
+clamp. Keeping each ``rt_clamp`` gate as a cell of its own in synthesis, and
+naming its cells with ``use_interface_cell``, would let the crossings be matched
+to the strategies.
+
+Plain OpenROAD's ``read_upf`` lacks ``upf_version``,
+``create_supply_port``, ``create_supply_net``, ``connect_supply_net``,
+``set_domain_supply_net`` and ``add_power_state``; it stops at the first of
+them.
+
+Power grid
+----------
+
+The grid has two regions. The strip (y up to 78.84 um) is the VDD domain, and the
+rest of the tile (both rows and their channels) is the partitions' domain.
+Straps of a region stop 1 um short of its edge.
+
+=====  ==========  ==========================  ============================
+layer  width, um   strip (VDD, VSS)            partitions (VDD_RT, VSS)
+=====  ==========  ==========================  ============================
+M1     0.018       rails at the row pitch
+M2     0.018       rails at the row pitch
+M5     0.12        5.4 um pitch
+M6     0.288       5.4 um pitch                the partitions' own pins
+M7     0.544       10.8 um pitch               10.8 um pitch, via to M6
+M8     1.6         10 um pitch a net           10 um pitch a net
+M9     1.6         15 um pitch a net           15 um pitch a net
+=====  ==========  ==========================  ============================
+
+M9 has three slots in every 15 um: VSS at 2.5 um over the whole height, VDD_RT at
+7.5 um over the partitions and VDD at 12.5 um over the strip. A VDD strap
+therefore never meets a VDD_RT strap at the strip's edge, and each VSS strap of
+the strip is joined to the VSS strap above it by a short piece of M9 (52 of
+them), which makes the ground one piece of metal. The M7 straps over the
+partitions meet every M6 supply pin of every partition. The vias between M6 and
+M7 have a cut pitch of 0.078 um and those between M8 and M9 0.114 um, to keep
+the cut spacing of the kit's rules. M8 and M9 have no resistance in the kit's
+views, so the floorplan sets 8.4 and 8.9 mohm/um before checking the grid. Each
+of VDD, VDD_RT and VSS is connected in one piece (``check_power_grid``).
+
+The M7, M8 and M9 widths are values that the sign-off command's notes on
+ASAP7 (``signoff help closing``) report as passing; the drop on this grid has
+not been analyzed yet.
+
+Bumps
+-----
+
+``flow/tile/bumps.py`` writes the bump map ``flow/tile/bumps.csv`` (net, x and
+y in um) from the floorplan, and the feed points for the sign-off drop analysis
+(``power.sources``) into ``build/tile/power_sources.toml``. Bumps are on a
+50 um grid: 16 columns centred on the tile (x = 16.698 um upward), a row along
+the strip's middle at y = 40 um with VDD and VSS in turn, and six rows over the
+partitions (y = 90 to 340 um) with VDD_RT and VSS alternating in both
+directions. A row at 390 um would put its pads past the die. That gives 8 VDD,
+48 VDD_RT and 56 VSS bumps. The feed points of a bump are on the M9 straps of
+its net under its 16 um pad, three points 5 um apart along each, 336 in all.
+The bump map depends on the tile's size, so it is rebuilt with the partition,
+and ``make tile-check`` fails when the committed map is not the floorplan's.
+
+Placement
+---------
+
+After the floorplan, the top's flops are swapped for scan flops (the six flops of
+the reset synchronizers keep their asynchronous reset and stay off the chains).
+A first global placement orders the chains; chains 32 and 33 on ``clk`` and 34
+on ``hclk`` are stitched by location, as in the partition. Then come
+timing-driven global placement, design repair, setup repair and legalization.
+Timing is taken in a fresh session at SS with ideal clocks, placement
+parasitics, the SDC's 5% derates and uncertainty, and the partition's timing
+model (written from the placed partition's database at SS, its constraints less
+the input drivers).
+
+Nothing may stand between a partition output and its clamp, since an isolated
+partition's outputs float up to it. The nets from partition outputs are
+therefore ``dont_touch`` during repair. Synthesis has merged most clamps into
+the logic behind them (AO32 gates on the column merge), so those nets run
+unbuffered from the partition pin to that logic; this costs about 80 ps at the
+worst path against a placement that buffers them.
+
+Run ``tile-place-1`` (netlist: a synthesis of the top with the partition as a
+black box, 16,189 cells; partition views from the placed partition):
+
+=====================================  =============  ==================
+figure                                 target         measured
+=====================================  =============  ==================
+tile                                   about 2:1      783.4 x 386.6 um,
+                                                      2.03:1
+channels                               12 um at most  11.484 um
+top cells placed, taps aside           30,000 at most 35,101
+repair buffers among them                             18,879
+scan chains in the top                 3              2,879, 2,880 (clk),
+                                                      355 (hclk)
+setup WNS, impl and func               0              -697.1 ps
+setup TNS, func mode                                  -89,253 ps
+hold WNS before the tree                              -7.7 ps
+global route overflow, M2 to M7        none on M4,    none on any layer
+                                       M6
+M4 tracks used, worst cut of strip     50% planned    57%
+M6 tracks used, worst cut of strip     50% planned    39%
+=====================================  =============  ==================
+
+By kind of endpoint (func mode):
+
+==================================  ========  ========  ==============================
+paths to                            failing   WNS, ps   main cause
+==================================  ========  ========  ==============================
+top registers                       498       -694.1    far-row outputs (``upd_ready``,
+                                                        ``res_valid``, ``ray_ready``)
+                                                        unbuffered to merged clamps;
+                                                        ``leaf_ready`` and
+                                                        ``res_ready`` from the pins
+                                                        into the arbiters
+partition pins                      73        -332.0    ``rst_n`` and ``root_line``,
+                                                        each from one register to all
+                                                        eight partitions
+scan ports and pins                 44        -697.1    scan ports at the east end
+                                                        with 400 ps budgets at 909 ps
+``rst_n`` bound (909 ps)            84        -116.0    reset release through the
+                                                        synchronizer's clear arc
+tile ports                          0         23.4
+==================================  ========  ========  ==============================
+
+In the impl view ``scan_en`` is timed as an ordinary input with a 400 ps budget;
+it reaches 6,114 scan flops and the eight partitions (whose model asks 436 ps
+of setup behind it) from the east end of the tile. Those paths cannot close, and
+the repair spends most of its buffers on them and on the far-row outputs: the
+top's placed cells are 35,101 against a ceiling of 30,000. ``check_setup`` also
+reports ``rst_n``, ``hresetn`` and ``rt_pwr_good`` without an input delay and
+``rt_pwr_en`` without an output delay, so ``make tile-timing`` fails.
+
+The column registers and arbiters are not fenced under their columns. The placer
+puts each column's registers between the tile's pins and the column (for
+example, column 0's fill registers around x = 320 um), which splits the wire
+between the two register stages.
+
+Congestion
+----------
+
+Global routing of the placed top on M2 to M7 ends with no overflow on any layer.
+``flow/tile/strip_cut.py`` counts, at every gcell edge along the strip, the
+nets whose horizontal routes cross it:
+
+=====  ======  ===================  ====================
+layer  tracks  between columns 1,2  worst cut
+=====  ======  ===================  ====================
+M2     2,190   578 (26%)            915 (42%), x = 320
+M4     1,642   614 (37%)            937 (57%), x = 463
+M6     1,231   356 (29%)            474 (39%), x = 444
+=====  ======  ===================  ====================
+
+The worst M4 cut lies under column 2, where the fill bus fans out to the
+columns; it exceeds the plan's 50% but routes. The busiest gcells (118% of what
+detailed routing can fill, 1.2% of the die) are at the top of the strip, where
+the partition pins are reached.
+
+Checks
+------
+
+``flow/tile/check_tile.py`` holds the placed tile to the targets that the
+sign-off command does not measure at the top: eight partitions of ``rt_part``,
+each column straight above its near partition, orientation R0 (or MY in the east
+columns where set), every channel above 0 and at most 12 um, the near row above
+the strip, the aspect ratio between 1.9 and 2.1, every standard cell in the
+strip, every signal pin on the south edge in the order of the pin file, signal
+routing on M2 to M7 (settings, pins, and the global route's guides), no signal
+wire on M8 or M9, the supply nets reaching M8 and M9, and the bump map's grid
+and pattern. ``make tile-check`` also runs it on a copy of the placed DEF with
+``u_part_5`` moved 1 um east and ``ray_data[1]`` moved west of ``ray_data[0]``,
+and fails unless that copy fails:
+
+.. code-block:: text
+
+   FAIL  column 1: u_part_5 straight above u_part_1
+   FAIL  far row, channel between columns 0 and 1: 12.484 um (at most 12)
+   FAIL  south-edge pins west to east in the file's order (1 out of order, first ['ray_data[1]'])
+
+Not yet run
+-----------
+
+Clock tree, detailed routing and sign-off of the top were not run, nor any
+drop analysis of the grid. The partition's timing model comes from its placed
+database with ideal clocks, so its clock pin carries the whole unbuffered clock
+net (1.6 pF) and every figure above is an estimate.

@@ -1,0 +1,49 @@
+# Top implementation settings, by stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design_top rt_tile
+set design_sdc constraints/rt_tile/impl.sdc
+set design_upf constraints/rt_tile.upf
+
+# Libraries
+set vt_flavours {R L}
+set partition_master rt_part
+
+# Floorplan
+# The strip's height comes from the worst horizontal cut at half of the M4 and M6 tracks.
+set strip_height 80.0
+set channel_limit 12.0
+set edge_margin 2.0
+# Partitions go on a common multiple of the M3, M5 and M7 track pitches in x and of M4 and
+# M6 in y, so that their pins and straps stay on the top's tracks.
+set macro_step 0.576
+set east_orientation R0
+set row_halo 1.08
+set tap_distance 25
+
+# Pins
+set pin_order_file flow/tile/pin_order.txt
+set pin_layers {M3 M5}
+set pin_edge_margin 4.0
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set upper_strap_width 1.6
+set upper_strap_pitch 15.0
+
+# Bumps
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_file flow/tile/bumps.csv
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.30
