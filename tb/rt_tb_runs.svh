@@ -1,0 +1,799 @@
+// Runs of the tile testbench, included in rt_tile_tb
+
+  // line that is no node of any image, written to ROOT where the core must not take it
+  localparam int POISON_LINE = 'h3ff_ff00;
+
+  function automatic int in_flight_now();
+    return count_rays - count_results;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // workload: peak load, throughput and leaf share over the steady window
+
+  task automatic run_workload();
+    longint c0;
+    longint c1;
+    bit [31:0] v0;
+    bit [31:0] v1;
+    int leaves0;
+    int leaves1;
+    int peak = 0;
+    real rate;
+    real share;
+    watchdog_cycles = 40000;
+    if (!load_case("workload")) return;
+    apply_table = 1'b0;
+    l1.latency_min = 20;
+    l1.latency_max = 40;
+    prim.delay_min = 2;
+    prim.delay_max = 8;
+    start_tile(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+
+    // profile of the run, for the record
+    if ($test$plusargs("profile")) begin
+      fork
+        begin
+          longint pc;
+          bit [31:0] pv;
+          longint pc_last = 0;
+          bit [31:0] pv_last = 0;
+          int req_last = 0;
+          while (count_results < case_ray_ids.size()) begin
+            sample_counter(NODE_TESTS, pc, pv);
+            info($sformatf("profile: %0.2f node tests a cycle, %0d requests, %0d rays in flight",
+                           real'(pv - pv_last) / real'(pc - pc_last), l1.requests_total - req_last, in_flight_now()));
+            pc_last = pc;
+            pv_last = pv;
+            req_last = l1.requests_total;
+            clocks(400);
+          end
+        end
+      join_none
+    end
+
+    // window opens once every partition is full and the fill bus has calmed down
+    while (!(in_flight_now() >= ((case_ray_ids.size() < 512) ? case_ray_ids.size() : 512) - 8
+             && cycle - l1.last_request_cycle > 20) && cycle < 6000) begin
+      @(posedge clk);
+      if (in_flight_now() > peak) peak = in_flight_now();
+    end
+    sample_counter(NODE_TESTS, c0, v0);
+    leaves0 = count_leaves;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+
+    // and closes when the tile starts to run out of rays
+    while (in_flight_now() >= (peak * 7) / 8) begin
+      @(posedge clk);
+      if (in_flight_now() > peak) peak = in_flight_now();
+    end
+    sample_counter(NODE_TESTS, c1, v1);
+    leaves1 = count_leaves;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+
+    rate = real'(v1 - v0) / real'(c1 - c0);
+    share = (v1 == v0) ? 1.0 : real'(leaves1 - leaves0) / real'(v1 - v0);
+    info($sformatf("steady window: %0d cycles, %0d node tests, %0d leaf references, peak %0d rays in flight",
+                   c1 - c0, v1 - v0, leaves1 - leaves0, peak));
+    if (c1 - c0 < 1000) fail($sformatf("steady window of %0d cycles is too short to measure", c1 - c0));
+
+    wait_rays_done(30000);
+    wait_links_quiet(2000);
+    check_counters();
+    $display("FIGURE node_tests_per_cycle %0.3f", rate);
+    $display("FIGURE leaf_share %0.3f", share);
+    $display("FIGURE cycles %0d", cycle);
+    if (share > 0.25) fail($sformatf("leaf share %0.3f is above 0.25", share));
+    if (rate < 3.95) fail($sformatf("node tests per cycle %0.3f is below the goal of 3.95", rate));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // offon: one tile off/on cycle inside the workload
+
+  task automatic run_offon();
+    bit [31:0] s;
+    watchdog_cycles = 30000;
+    if (!load_case("workload")) return;
+    apply_table = 1'b0;
+    l1.latency_min = 20;
+    l1.latency_max = 60;
+    start_tile(case_root);
+    queue_case_rays(0, 600);
+    disp.enable = 1'b1;
+    clocks(1500);
+
+    ahb.write(CTRL, 32'h0);
+    wait_power(PS_OFF, 20000);
+    if (rays_in_flight() != 0) fail($sformatf("%0d rays in flight with the tile off:%s", rays_in_flight(), rays_in_flight_list()));
+    status(s);
+    if (s[6]) fail("dispatch still running with the tile off");
+    clocks(300);
+
+    start_tile(case_root);
+    wait_rays_done(25000);
+    wait_links_quiet(2000);
+    check_counters();
+    $display("FIGURE offon_cycles %0d", cycle);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // core_reset: rst_n alone in mid-traffic with misses and updates outstanding
+
+  task automatic run_core_reset();
+    longint start;
+    int late;
+    watchdog_cycles = 40000;
+    if (!load_case("updates")) return;
+    apply_table = 1'b1;
+    l1.latency_min = 40;
+    l1.latency_max = 120;
+    prim.delay_min = 20;
+    prim.delay_max = 60;
+    start_tile(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    start = cycle;
+    while (!(count_rays >= 100 && l1.fills_owed() >= 8 && prim.pending() >= 4) && cycle - start < 5000) @(posedge clk);
+
+    // a root written while dispatch runs must not be taken after the reset
+    ahb.write(ROOT, 32'(POISON_LINE) << 6);
+    info($sformatf("core reset with %0d rays in flight, %0d fills and %0d updates owed",
+                   rays_in_flight(), l1.fills_owed(), prim.pending()));
+    core_reset(6);
+
+    // a ray stays offered through the reset and from its first cycle after it
+    wait_power(PS_ON, 20000);
+    wait_status(32'hc0, 32'h40, 20000, "dispatch running after the core reset");
+    wait_rays_done(20000);
+    wait_links_quiet(3000);
+    check_counters();
+
+    // late updates and stale fills after a second reset must change nothing
+    disp.enable = 1'b0;
+    dispatch_off();
+    if (!load_case("first_hit")) return;
+    ahb.write(ROOT, 32'(case_root) << 6);
+    ahb.write(CTRL, {16'h0, partitions, 8'h03});
+    wait_status(32'hc0, 32'h40, 20000, "dispatch running");
+    queue_case_rays();
+    disp.enable = 1'b1;
+    start = cycle;
+    while (!(count_rays >= 60 && prim.pending() >= 4) && cycle - start < 5000) @(posedge clk);
+    disp.enable = 1'b0;
+    disp.withdraw();
+    prim.keep_on_reset = 1'b1;
+    late = prim.pending();
+    core_reset(3);
+    wait_power(PS_ON, 20000);
+    wait_status(32'hc0, 32'h40, 20000, "dispatch running after the second core reset");
+    wait_links_quiet(3000);
+    count_upd_drops += late;
+    prim.keep_on_reset = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 8; k++) void'(l1.inject_stale(p, k, case_root));
+    end
+    wait_links_quiet(3000);
+    check_counters();
+    disp.enable = 1'b1;
+    wait_rays_done(20000);
+    wait_links_quiet(3000);
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // fabric_reset: hresetn alone in mid-traffic, and the root against writes and hresetn
+
+  task automatic run_fabric_reset();
+    int t;
+    bit [31:0] v;
+    int root;
+    watchdog_cycles = 60000;
+    if (!load_case("workload")) return;
+    root = case_root;
+    apply_table = 1'b0;
+    start_tile(root);
+    queue_case_rays(0, 300);
+    disp.enable = 1'b1;
+    clocks(1500);
+
+    // a read of CTRL is presented through the reset and taken in its first cycle after
+    ahb.drive_in_reset = 1'b1;
+    t = ahb.post(1'b0, CTRL, 32'h0);
+    fabric_reset(3);
+    ahb.drive_in_reset = 1'b0;
+    ahb.wait_ticket(t);
+    if (ahb.result_data[t] !== 32'h0) fail($sformatf("CTRL reads %08h in the first cycle after hresetn", ahb.result_data[t]));
+
+    // CTRL is clear, so the tile drains and goes off without losing a ray
+    wait_power(PS_OFF, 30000);
+    if (rays_in_flight() != 0) fail($sformatf("%0d rays in flight after the power-down that hresetn started", rays_in_flight()));
+
+    start_tile(root);
+    clocks(500);
+
+    // root written in the cycle after the enable, then hresetn at a few offsets
+    for (int k = 0; k < 4; k++) begin
+      int t_enable;
+      disp.enable = 1'b0;
+      disp.withdraw();
+      dispatch_off();
+      wait_rays_done(20000);
+      if (k > 0) wait_power(PS_ON, 20000);
+      void'(ahb.post(1'b1, ROOT, 32'(root) << 6));
+      t_enable = ahb.post(1'b1, CTRL, {16'h0, partitions, 8'h03});
+      void'(ahb.post(1'b1, ROOT, 32'(POISON_LINE) << 6));
+      ahb.wait_ticket(t_enable);
+      if (k > 0) begin
+        hclocks(2 * k - 1);
+        fabric_reset(2);
+        wait_power(PS_OFF, 30000);
+        ahb.write(ROOT, 32'(POISON_LINE) << 6);
+        tile_on();
+        ahb.write(ROOT, 32'(root) << 6);
+        ahb.write(CTRL, {16'h0, partitions, 8'h03});
+        void'(ahb.post(1'b1, ROOT, 32'(POISON_LINE) << 6));
+      end
+      wait_status(32'hc0, 32'h40, 20000, "dispatch running");
+      disp.enable = 1'b1;
+      clocks(600);
+    end
+    wait_rays_done(30000);
+    wait_links_quiet(2000);
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // backpressure: every output held back, credits withheld, fills spaced out
+
+  task automatic run_backpressure();
+    bit done = 1'b0;
+    watchdog_cycles = 60000;
+    if (!load_case("updates")) return;
+    apply_table = 1'b1;
+    disp.res_ready_percent = 40;
+    prim.leaf_ready_percent = 50;
+    prim.delay_min = 1;
+    prim.delay_max = 30;
+    l1.gap_percent = 50;
+    l1.latency_min = 5;
+    l1.latency_max = 60;
+    ahb.other_wait_percent = 50;
+    ahb.poll_enable = 1'b1;
+    start_tile(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    disp.gap_percent = 30;
+    fork
+      begin
+        while (!done) begin
+          clocks(300);
+          prim.leaf_hold_low = 1'b1;
+          clocks(40);
+          prim.leaf_hold_low = 1'b0;
+          clocks(200);
+          l1.credit_hold = 1'b1;
+          clocks(150);
+          l1.credit_hold = 1'b0;
+          disp.res_hold_low = 1'b1;
+          clocks(60);
+          disp.res_hold_low = 1'b0;
+          prim.hold_updates = 1'b1;
+          clocks(50);
+          prim.hold_updates = 1'b0;
+          for (int k = 0; k < 4; k++) void'(ahb.post_other(1'b1, CTRL, 32'h0));
+        end
+      end
+      begin
+        wait_rays_done(50000);
+        done = 1'b1;
+      end
+    join
+    ahb.poll_enable = 1'b0;
+    wait_links_quiet(3000);
+    disp.res_ready_percent = 100;
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // misses: cache misses, fill errors, stale fills, credit exhaustion, same-set timelines
+
+  task automatic run_misses();
+    bit done = 1'b0;
+    int root;
+    int errors_planned = 0;
+    watchdog_cycles = 60000;
+    if (!load_case("misses")) return;
+    apply_table = 1'b1;
+    l1.latency_min = 5;
+    l1.latency_max = 80;
+    l1.credit_delay = 1;
+    partitions = 8'h7f;
+    foreach (line_kind[line]) begin
+      if (line_kind[line] == 1 && line != case_root && ($urandom % 200) == 0 && errors_planned < 8) begin
+        l1.error_next[line] = 1'b1;
+        errors_planned++;
+      end
+    end
+    start_tile(case_root);
+    queue_case_rays(0, 160);
+    disp.enable = 1'b1;
+    fork
+      begin
+        int k = 0;
+        while (!done) begin
+          clocks(400);
+          l1.credit_hold = 1'b1;
+          clocks(200);
+          l1.credit_hold = 1'b0;
+          // partition 7 holds no ray, so none of its miss slots is live
+          void'(l1.inject_stale(7, k % 8, case_root));
+          k++;
+        end
+      end
+      begin
+        wait_rays_done(50000);
+        done = 1'b1;
+      end
+    join
+    wait_links_quiet(3000);
+    info($sformatf("misses: %0d node requests, %0d error fills, %0d stale fills, at most %0d outstanding",
+                   l1.requests_total, l1.error_fills, l1.stale_fills, l1.max_outstanding));
+    if (l1.max_outstanding < 16) fail($sformatf("credits never ran out (at most %0d outstanding)", l1.max_outstanding));
+    check_counters();
+
+    // second miss in a set 0 to 10 cycles before the first fill; rays join in the fill cycle
+    fill_errors_seen = 1'b0;
+    l1.latency_min = 4;
+    l1.latency_max = 4;
+    root = scene_same_set();
+    for (int k = 0; k <= 10; k++) begin
+      int ids [$];
+      longint start;
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_rays_done(5000);
+      dispatch_on(root, 8'h01);
+      start = cycle;
+      l1.hold_line_until[scene_pair_x] = 64'h7fff_ffff_ffff;
+      for (int r = 0; r < 12; r++) begin
+        int id = next_bench_id();
+        void'(bench_ray(id, (r % 2 == 0) ? ray_plus_x() : ray_minus_x(), root));
+        queue_ray(id);
+      end
+      disp.enable = 1'b1;
+      while (!(l1.request_cycle_of.exists(scene_pair_y) && l1.request_cycle_of[scene_pair_y] >= start)
+             && cycle - start < 3000) @(posedge clk);
+      l1.hold_line_until[scene_pair_x] = cycle + k;
+      wait_rays_done(5000);
+    end
+    l1.hold_line_until.delete();
+    wait_links_quiet(2000);
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // updates: table hits, end-ray updates, wrong check bits, leaf-done timing, end while parked
+
+  task automatic run_updates();
+    bit done = 1'b0;
+    int root;
+    int bad = 0;
+    watchdog_cycles = 60000;
+    if (!load_case("updates")) return;
+    apply_table = 1'b1;
+    prim.delay_min = 1;
+    prim.delay_max = 40;
+    prim.end_ray_percent = 2;
+    start_tile(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    fork
+      begin
+        // updates with wrong ray check bits for rays in flight
+        while (!done) begin
+          clocks(40);
+          foreach (ray_state[id]) begin
+            if (ray_state[id] == ST_TAKEN && ray_slot[id] >= 0 && ($urandom % 4) == 0) begin
+              bit [47:0] u = '0;
+              u[8:0] = 9'(ray_slot[id]);
+              u[40:9] = 32'h3f800000;
+              u[43:41] = 3'b111;
+              u[47:44] = id[3:0] ^ 4'(1 + $urandom % 15);
+              prim.inject(-1, u, 1'b0, 0);
+              count_upd_drops++;
+              bad++;
+              break;
+            end
+          end
+        end
+      end
+      begin
+        wait_rays_done(40000);
+        done = 1'b1;
+      end
+    join
+    wait_links_quiet(2000);
+    prim.end_ray_percent = 0;
+    info($sformatf("updates: %0d updates with wrong check bits", bad));
+
+    // first-hit rays over the same scene
+    disp.enable = 1'b0;
+    dispatch_off();
+    if (load_case("first_hit")) begin
+      dispatch_on(case_root);
+      queue_case_rays();
+      disp.enable = 1'b1;
+      wait_rays_done(20000);
+      wait_links_quiet(2000);
+    end
+    check_counters();
+
+    // last leaf-done from before to after the final step
+    disp.enable = 1'b0;
+    dispatch_off();
+    root = scene_one_leaf();
+    dispatch_on(root);
+    for (int d = 0; d <= 32; d++) begin
+      int id = next_bench_id();
+      prim.delay_min = d;
+      prim.delay_max = d;
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+      disp.enable = 1'b1;
+      wait_rays_done(2000);
+      wait_links_quiet(500);
+    end
+
+    // end-ray update while the step is in flight or the ray is parked on a miss
+    root = scene_leaf_then_far();
+    prim.end_ray_percent = 100;
+    for (int d = 0; d <= 40; d += 4) begin
+      int id = next_bench_id();
+      int next = next_bench_id();
+      longint start;
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_rays_done(5000);
+      wait_links_quiet(2000);
+      dispatch_on(root, 8'h01);
+      start = cycle;
+      prim.delay_min = d;
+      prim.delay_max = d;
+      l1.hold_line_until[scene_far_line] = 64'h7fff_ffff_ffff;
+      void'(bench_ray(id, ray_plus_x(), root));
+      void'(bench_ray(next, ray_minus_x(), root));
+      queue_ray(id);
+      disp.enable = 1'b1;
+      while (!(l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start)
+             && ray_state[id] != ST_DONE && cycle - start < 2000) @(posedge clk);
+      l1.hold_line_until[scene_far_line] = cycle + 120;
+      while (ray_state[id] != ST_DONE && cycle - start < 3000) @(posedge clk);
+      prim.end_ray_percent = 0;
+      queue_ray(next);
+      if (l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start) begin
+        if (!l1.fill_cycle_of.exists(scene_far_line) || l1.fill_cycle_of[scene_far_line] < start
+            || l1.fill_cycle_of[scene_far_line] > ray_result_cycle[id]) begin
+          fail($sformatf("ray %0h sent its result while its miss on line %0h was live (end-ray delay %0d)", id, scene_far_line, d));
+        end
+      end
+      wait_rays_done(3000);
+      wait_links_quiet(2000);
+      prim.end_ray_percent = 100;
+    end
+    prim.end_ray_percent = 0;
+    l1.hold_line_until.delete();
+
+    // hits prune the far nodes of a row
+    root = scene_row();
+    disp.enable = 1'b0;
+    dispatch_off();
+    dispatch_on(root);
+    check_late_leaves = 1'b1;
+    prim.delay_min = 2;
+    prim.delay_max = 4;
+    for (int r = 0; r < 24; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x((r % 3 == 2) ? 8'h01 : 8'h00), root));
+      queue_ray(id);
+    end
+    disp.enable = 1'b1;
+    wait_rays_done(5000);
+    wait_links_quiet(1000);
+    check_late_leaves = 1'b0;
+
+    // updates to free slots of a partition without rays
+    disp.enable = 1'b0;
+    dispatch_off();
+    ahb.write(CTRL, {16'h0, 8'h7f, 8'h03});
+    clocks(200);
+    for (int k = 0; k < 4; k++) begin
+      bit [47:0] u = '0;
+      u[8:0] = {3'd7, 6'(k * 9)};
+      u[43:42] = 2'b11;
+      u[47:44] = 4'(k);
+      prim.inject(-1, u, 1'b0, 0);
+      count_upd_drops++;
+    end
+    wait_links_quiet(1000);
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // deep: trail overflow, and rays with reserved flags
+
+  task automatic run_deep();
+    watchdog_cycles = 40000;
+    apply_table = 1'b1;
+    if (load_case("deep")) begin
+      start_tile(case_root);
+      queue_case_rays();
+      disp.enable = 1'b1;
+      wait_rays_done(20000);
+      wait_links_quiet(1000);
+      if (count_code[CODE_OVERFLOW] == 0) fail("no ray ended with trail overflow");
+    end
+    if (load_case("reserved")) begin
+      disp.enable = 1'b0;
+      dispatch_off();
+      if (ahb.ctrl_model[1] == 1'b0) tile_on();
+      dispatch_on(case_root);
+      queue_case_rays();
+      disp.enable = 1'b1;
+      wait_rays_done(20000);
+      wait_links_quiet(1000);
+      if (count_code[CODE_REJECTED] == 0) fail("no ray was rejected");
+    end
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power: off requests around a ray, held results, on during drain, back-to-back off and on
+
+  task automatic run_power();
+    int root;
+    int t;
+    int stop_latency = 6;
+    watchdog_cycles = 90000;
+    ahb.poll_enable = 1'b1;
+    root = scene_one_leaf();
+    l1.latency_min = 10;
+    l1.latency_max = 20;
+
+    // how long an off request takes to stop dispatch, from a stream of rays
+    start_tile(root);
+    for (int r = 0; r < 40; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+    end
+    disp.enable = 1'b1;
+    clocks(8);
+    t = ahb.post(1'b1, CTRL, 32'h0);
+    ahb.wait_ticket(t);
+    begin
+      longint t_off = cycle;
+      wait_power(PS_OFF, 20000);
+      stop_latency = int'(disp.last_take_cycle - t_off);
+    end
+    info($sformatf("the last ray was taken %0d cycles after the off request's data phase", stop_latency));
+    start_tile(root);
+    wait_rays_done(5000);
+    disp.enable = 1'b0;
+
+    // one ray into an idle tile, offered -4 to +4 cycles from the moment dispatch stops
+    for (int offset = -4; offset <= 4; offset++) begin
+      int id = next_bench_id();
+      longint t_off;
+      regulator.rise_ns = 60.0 + real'($urandom % 300);
+      regulator.fall_ns = 20.0 + real'($urandom % 150);
+      start_tile(root);
+      wait_rays_done(3000);
+      clocks(50);
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+      t = ahb.post(1'b1, CTRL, 32'h0);
+      ahb.wait_ticket(t);
+      t_off = cycle;
+      while (cycle < t_off + stop_latency + offset) @(posedge clk);
+      disp.enable = 1'b1;
+      wait_power(PS_OFF, 20000);
+      if (rays_in_flight() != 0) fail($sformatf("ray in flight at power-off (offset %0d, off request at %0d):%s", offset, t_off, rays_in_flight_list()));
+      disp.enable = 1'b0;
+    end
+    disp.enable = 1'b1;
+    start_tile(root);
+    wait_rays_done(3000);
+
+    // result held in the output register 1,000 cycles, then tile off
+    for (int r = 0; r < 16; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+    end
+    while (count_results < 8) @(posedge clk);
+    disp.res_hold_low = 1'b1;
+    clocks(1000);
+    ahb.write(CTRL, 32'h0);
+    clocks(400);
+    disp.res_hold_low = 1'b0;
+    wait_power(PS_OFF, 20000);
+    wait_rays_done(3000);
+
+    // tile on during drain, with misses slow enough that drain lasts
+    l1.latency_min = 150;
+    l1.latency_max = 250;
+    start_tile(root);
+    dispatch_off();
+    root = scene_leaf_then_far();
+    dispatch_on(root);
+    for (int r = 0; r < 64; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, (r % 2) ? ray_plus_x() : ray_minus_x(), root));
+      queue_ray(id);
+    end
+    clocks(80);
+    ahb.write(CTRL, 32'h0);
+    hclocks(10);
+    ahb.write(CTRL, {16'h0, partitions, 8'h02});
+    wait_power(PS_ON, 40000);
+    dispatch_on(root);
+    wait_rays_done(20000);
+
+    // back-to-back off and on
+    l1.latency_min = 10;
+    l1.latency_max = 30;
+    void'(ahb.post(1'b1, CTRL, 32'h0));
+    t = ahb.post(1'b1, CTRL, {16'h0, partitions, 8'h02});
+    ahb.wait_ticket(t);
+    wait_power(PS_ON, 40000);
+    dispatch_on(root);
+    for (int r = 0; r < 32; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, (r % 2) ? ray_plus_x() : ray_minus_x(), root));
+      queue_ray(id);
+    end
+    wait_rays_done(20000);
+    ahb.poll_enable = 1'b0;
+    wait_links_quiet(2000);
+    info($sformatf("power states seen in STATUS: off %0d up %0d reset %0d on %0d drain %0d isolate %0d down %0d",
+                   ahb.state_seen[0], ahb.state_seen[1], ahb.state_seen[2], ahb.state_seen[3],
+                   ahb.state_seen[4], ahb.state_seen[5], ahb.state_seen[6]));
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power_faults: power-good never rising, power-good lost while on, owed fills and updates
+
+  task automatic run_power_faults();
+    bit [31:0] s;
+    longint start;
+    int root;
+    watchdog_cycles = 90000;
+    ahb.poll_enable = 1'b0;
+
+    // power-good never rises: time-out error, no ray taken
+    regulator.never_rise = 1'b1;
+    root = scene_one_leaf();
+    for (int r = 0; r < 2; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+    end
+    disp.enable = 1'b1;
+    ahb.write(ROOT, 32'(root) << 6);
+    ahb.write(CTRL, {16'h0, partitions, 8'h03});
+    wait_status(32'h10, 32'h10, 40000, "power-good time-out error");
+    if (count_rays != 0) fail("rays taken while power-good never rose");
+    ahb.write(CTRL, 32'h0);
+    wait_power(PS_OFF, 20000);
+    regulator.never_rise = 1'b0;
+    ahb.write(CLEAR, 32'h100);
+    wait_status(32'h30, 32'h00, 2000, "errors cleared");
+    start_tile(root);
+    wait_rays_done(5000);
+    wait_links_quiet(1000);
+
+    // power-good lost with misses and updates owed
+    if (!load_case("updates")) return;
+    disp.enable = 1'b0;
+    dispatch_off();
+    apply_table = 1'b1;
+    l1.latency_min = 60;
+    l1.latency_max = 150;
+    prim.delay_min = 30;
+    prim.delay_max = 80;
+    dispatch_on(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    start = cycle;
+    while (!(count_rays >= 100 && l1.fills_owed() >= 8 && prim.pending() >= 4) && cycle - start < 8000) @(posedge clk);
+    info($sformatf("power-good lost with %0d rays in flight, %0d fills and %0d updates owed",
+                   rays_in_flight(), l1.fills_owed(), prim.pending()));
+    regulator.drop_power();
+    // rays taken before the tile has seen power-good fall are inside as well
+    clocks(8);
+    sb_power_lost();
+    wait_status(32'h20, 32'h20, 5000, "power-good lost error");
+    wait_links_quiet(5000);
+    power_lost_active = 1'b0;
+    ahb.write(CTRL, 32'h0);
+    wait_power(PS_OFF, 20000);
+    ahb.write(CLEAR, 32'h100);
+    wait_status(32'h30, 32'h00, 2000, "errors cleared");
+    info($sformatf("%0d of the rays in flight returned a result, %0d did not", count_at_risk_done, rays_at_risk()));
+
+    // new rays after power returns are not disturbed by anything owed before
+    start_tile(case_root);
+    wait_rays_done(30000);
+    wait_links_quiet(3000);
+    info($sformatf("%0d rays inside at the loss finished after power returned", count_revived));
+    check_counters(1'b0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // refit: BVH rebuilt at the same addresses between two dispatch periods, and the register map
+
+  task automatic run_refit();
+    bit [31:0] v;
+    bit [31:0] c;
+    int t;
+    watchdog_cycles = 40000;
+    apply_table = 1'b1;
+    if (!load_case("refit_a")) return;
+    start_tile(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    wait_rays_done(20000);
+    wait_links_quiet(1000);
+    disp.enable = 1'b0;
+    dispatch_off();
+    if (!load_case("refit_b")) return;
+    dispatch_on(case_root);
+    queue_case_rays();
+    disp.enable = 1'b1;
+    wait_rays_done(20000);
+    wait_links_quiet(1000);
+    check_counters();
+
+    // accesses that must get the error response and change nothing
+    c = ahb.ctrl_model;
+    t = ahb.post(1'b0, 'h2c, 0);
+    t = ahb.post(1'b1, 'h40, 32'hffff_ffff);
+    t = ahb.post(1'b0, 'hfc, 0);
+    t = ahb.post(1'b0, 'h01, 0);
+    t = ahb.post(1'b1, CTRL, 32'h0, 0);
+    t = ahb.post(1'b1, CTRL, 32'h0, 1);
+    t = ahb.post(1'b0, ROOT, 0, 3);
+    t = ahb.post(1'b1, 'h06, 32'h0);
+    ahb.wait_ticket(t);
+    ahb.read(CTRL, v);
+
+    // read-only registers ignore writes; reserved bits read 0
+    ahb.write(STATUS, 32'hffff_ffff);
+    ahb.write(RAYS, 32'h1234_5678);
+    ahb.write(ROOT, 32'hdead_beff);
+    ahb.read(ROOT, v);
+    ahb.write(CTRL, c | 32'hffff_00fc);
+    ahb.read(CTRL, v);
+    ahb.write(CTRL, c);
+    for (int k = 0; k < 8; k++) void'(ahb.post_other(1'b1, CTRL, 32'h0));
+    ahb.other_wait_percent = 60;
+    for (int k = 0; k < 8; k++) begin
+      void'(ahb.post_other(1'b0, STATUS, 0));
+      t = ahb.post(1'b0, CTRL, 0);
+    end
+    ahb.wait_ticket(t);
+    ahb.other_wait_percent = 0;
+    check_counters();
+
+    // CLEAR empties the counters that it names
+    ahb.write(CLEAR, 32'h0000_0001);
+    count_rays = 0;
+    ahb.write(CLEAR, 32'h0000_0010);
+    count_leaves = 0;
+    check_counters();
+    ahb.write(CLEAR, 32'h0000_007f);
+    reset_counts();
+    check_counters();
+  endtask

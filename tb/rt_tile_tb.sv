@@ -1,0 +1,531 @@
+// Self-checking testbench of the ray traversal tile
+`timescale 1ns/1ps
+
+module rt_tile_tb;
+
+  import rt_tb_pkg::*;
+
+  // clocks and resets
+  real  period_ns = 0.909;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [34:0] scan_in = '0;
+  wire  [34:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(negedge clk) cycle++;
+
+  // tile ports
+  wire         ray_valid;
+  wire         ray_ready;
+  wire [287:0] ray_data;
+  wire         res_valid;
+  wire         res_ready;
+  wire [31:0]  res_data;
+  wire         leaf_valid;
+  wire         leaf_ready;
+  wire [63:0]  leaf_data;
+  wire         upd_valid;
+  wire         upd_ready;
+  wire [47:0]  upd_data;
+  wire         nreq_valid;
+  wire [31:0]  nreq_data;
+  wire         nreq_credit;
+  wire         fill_valid;
+  wire         fill_ready;
+  wire [519:0] fill_data;
+  wire         hsel;
+  wire [7:0]   haddr;
+  wire [1:0]   htrans;
+  wire         hwrite;
+  wire [2:0]   hsize;
+  wire [31:0]  hwdata;
+  wire         hready;
+  wire         hreadyout;
+  wire [31:0]  hrdata;
+  wire         hresp;
+  wire         rt_pwr_en;
+  wire         rt_pwr_good;
+
+  rt_tile dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .ray_valid   (ray_valid),
+    .ray_ready   (ray_ready),
+    .ray_data    (ray_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .leaf_valid  (leaf_valid),
+    .leaf_ready  (leaf_ready),
+    .leaf_data   (leaf_data),
+    .upd_valid   (upd_valid),
+    .upd_ready   (upd_ready),
+    .upd_data    (upd_data),
+    .nreq_valid  (nreq_valid),
+    .nreq_data   (nreq_data),
+    .nreq_credit (nreq_credit),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hrdata      (hrdata),
+    .hresp       (hresp),
+    .rt_pwr_en   (rt_pwr_en),
+    .rt_pwr_good (rt_pwr_good),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // neighbours
+  rt_tb_dispatcher disp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ray_valid (ray_valid),
+    .ray_ready (ray_ready),
+    .ray_data  (ray_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data)
+  );
+
+  rt_tb_prim_unit prim (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .leaf_valid (leaf_valid),
+    .leaf_ready (leaf_ready),
+    .leaf_data  (leaf_data),
+    .upd_valid  (upd_valid),
+    .upd_ready  (upd_ready),
+    .upd_data   (upd_data)
+  );
+
+  rt_tb_l1 l1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .nreq_valid  (nreq_valid),
+    .nreq_data   (nreq_data),
+    .nreq_credit (nreq_credit),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data)
+  );
+
+  rt_tb_regulator regulator (
+    .clk         (clk),
+    .rt_pwr_en   (rt_pwr_en),
+    .rt_pwr_good (rt_pwr_good),
+    .test_mode   (test_mode)
+  );
+
+  rt_tb_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  // -------------------------------------------------------------------------
+  // port checks that belong to no single neighbour
+
+  int core_settle = 0;
+  int fabric_settle = 0;
+
+  always @(posedge clk) begin
+    core_settle = core_reset_active ? 0 : core_settle + 1;
+    if (core_settle > 3) begin
+      if ($isunknown({ray_ready, res_valid, leaf_valid, upd_ready, nreq_valid, fill_ready, rt_pwr_en})) begin
+        fail($sformatf("control output unknown: ray_ready %b res_valid %b leaf_valid %b upd_ready %b nreq_valid %b fill_ready %b rt_pwr_en %b",
+                       ray_ready, res_valid, leaf_valid, upd_ready, nreq_valid, fill_ready, rt_pwr_en));
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    fabric_settle = fabric_reset_active ? 0 : fabric_settle + 1;
+    if (fabric_settle > 3 && $isunknown({hreadyout, hresp})) fail("hreadyout or hresp unknown");
+  end
+
+  // -------------------------------------------------------------------------
+  // reset and register helpers
+
+  localparam int CTRL = 'h00;
+  localparam int ROOT = 'h04;
+  localparam int STATUS = 'h08;
+  localparam int CLEAR = 'h0c;
+  localparam int RAYS = 'h10;
+  localparam int RESULTS = 'h14;
+  localparam int NODE_TESTS = 'h18;
+  localparam int MISSES = 'h1c;
+  localparam int LEAVES = 'h20;
+  localparam int FILL_DROPS = 'h24;
+  localparam int UPD_DROPS = 'h28;
+
+  localparam int PS_OFF = 0;
+  localparam int PS_ON = 3;
+
+  string test_name = "workload";
+  longint watchdog_cycles = 60000;
+  int    seed = 1;
+  bit [7:0] partitions = 8'hff;
+
+  task automatic clocks(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic hclocks(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  // rst_n falls between edges and rises just after a falling edge, so the next rising
+  // edge is the first cycle after the reset
+  task automatic core_reset(int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    // a transfer out of the tile at the first edge still counts, as its register clears there
+    @(posedge clk);
+    @(negedge clk);
+    core_outputs_reset = 1'b1;
+    sb_core_reset();
+    reset_counts();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_outputs_reset = 1'b0;
+  endtask
+
+  task automatic fabric_reset(int length);
+    @(posedge hclk);
+    #0.4;
+    hresetn = 1'b0;
+    fabric_reset_active = 1'b1;
+    repeat (length) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_reset_active = 1'b0;
+  endtask
+
+  task automatic status(output bit [31:0] value);
+    ahb.read(STATUS, value);
+  endtask
+
+  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int timeout_cycles, string what);
+    bit [31:0] s;
+    longint start = cycle;
+    while (1) begin
+      status(s);
+      if ((s & mask) == value) break;
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("timed out waiting for %s (STATUS %08h)", what, s));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_power(int state, int timeout_cycles = 20000);
+    wait_status(32'h7, 32'(state), timeout_cycles, $sformatf("power state %0d", state));
+  endtask
+
+  task automatic tile_on(bit [7:0] parts = partitions);
+    ahb.write(CTRL, {16'h0, parts, 8'h02});
+    wait_power(PS_ON);
+  endtask
+
+  task automatic dispatch_on(int root, bit [7:0] parts = partitions);
+    bit [31:0] v;
+    ahb.write(ROOT, 32'(root) << 6);
+    ahb.read(ROOT, v);
+    ahb.write(CTRL, {16'h0, parts, 8'h03});
+    wait_status(32'hc0, 32'h40, 20000, "dispatch running with the root taken");
+  endtask
+
+  task automatic dispatch_off(bit [7:0] parts = partitions);
+    ahb.write(CTRL, {16'h0, parts, 8'h02});
+  endtask
+
+  task automatic tile_off();
+    ahb.write(CTRL, 32'h0);
+    wait_power(PS_OFF, 40000);
+  endtask
+
+  task automatic wait_rays_done(int timeout_cycles);
+    longint start = cycle;
+    while (ray_queue.size() > 0 || disp.current >= 0 || rays_in_flight() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("timed out with %0d rays queued and %0d in flight", ray_queue.size(), rays_in_flight()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_links_quiet(int timeout_cycles);
+    longint start = cycle;
+    while (prim.pending() > 0 || l1.fills_owed() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("timed out with %0d updates and %0d fills owed", prim.pending(), l1.fills_owed()));
+        break;
+      end
+    end
+  endtask
+
+  // counters against the bench's own counts, once the shadows have caught up
+  task automatic check_counters(bit exact_drops = 1'b1);
+    bit [31:0] v;
+    hclocks(40);
+    ahb.read(RAYS, v);
+    if (v != 32'(count_rays)) fail($sformatf("RAYS reads %0d, bench counted %0d", v, count_rays));
+    ahb.read(RESULTS, v);
+    if (v != 32'(count_results)) fail($sformatf("RESULTS reads %0d, bench counted %0d", v, count_results));
+    ahb.read(LEAVES, v);
+    if (v != 32'(count_leaves)) fail($sformatf("LEAVES reads %0d, bench counted %0d", v, count_leaves));
+    ahb.read(MISSES, v);
+    // after power-good is lost a miss can be counted whose request never leaves the tile
+    if (exact_drops ? v != 32'(count_requests) : v < 32'(count_requests)) fail($sformatf("MISSES reads %0d, bench saw %0d node requests", v, count_requests));
+    ahb.read(NODE_TESTS, v);
+    // Steps repeated while a partition's leaf register waits for the leaf link are node
+    // tests too, so the model's count is a floor.
+    if (node_tests_exact && count_node_tests_expected > 0) begin
+      if (v < 32'(count_node_tests_expected)) fail($sformatf("NODE_TESTS reads %0d, below the model's %0d", v, count_node_tests_expected));
+      else info($sformatf("NODE_TESTS reads %0d, the model gives %0d without repeated steps", v, count_node_tests_expected));
+    end else if (v < 32'(count_leaves)) begin
+      fail($sformatf("NODE_TESTS reads %0d, fewer than the %0d leaf references", v, count_leaves));
+    end
+    ahb.read(FILL_DROPS, v);
+    if (exact_drops ? v != 32'(count_fill_drops) : v < 32'(count_fill_drops)) fail($sformatf("FILL_DROPS reads %0d, bench expected %0d", v, count_fill_drops));
+    ahb.read(UPD_DROPS, v);
+    if (exact_drops ? v != 32'(count_upd_drops) : v < 32'(count_upd_drops)) fail($sformatf("UPD_DROPS reads %0d, bench expected %0d", v, count_upd_drops));
+    info($sformatf("counters: rays %0d results %0d leaves %0d requests %0d fill drops %0d update drops %0d",
+                   count_rays, count_results, count_leaves, count_requests, count_fill_drops, count_upd_drops));
+  endtask
+
+  // A counter's shadow changes in steps; the cycle of a step, read back to back, dates the value
+  // to within a few cycles, and the constant lag cancels between two samples.
+  task automatic sample_counter(int addr, output longint at_cycle, output bit [31:0] value);
+    bit [31:0] first;
+    bit [31:0] v;
+    ahb.read(addr, first);
+    v = first;
+    for (int k = 0; k < 200 && v == first; k++) ahb.read(addr, v);
+    at_cycle = cycle;
+    value = v;
+  endtask
+
+  task automatic queue_case_rays(int first = 0, int count = -1);
+    int n = (count < 0) ? case_ray_ids.size() - first : count;
+    for (int k = first; k < first + n && k < case_ray_ids.size(); k++) queue_ray(case_ray_ids[k]);
+  endtask
+
+  task automatic start_tile(int root, bit [7:0] parts = partitions);
+    tile_on(parts);
+    dispatch_on(root, parts);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // bench scenes
+
+  // A single leaf under the root: the shortest ray, for timing sweeps.
+  function automatic int scene_one_leaf();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    make_child(root, 0, 2, 3, 30.0, 70.0, 30.0, 70.0, 30.0, 70.0);
+    return root;
+  endfunction
+
+  // A leaf around the origin, then a far node on +x with two leaves.
+  int scene_far_line;
+  function automatic int scene_leaf_then_far();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    int far_base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    make_child(root, 0, 2, 2, 30.0, 70.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(root, 1, 1, 0, 120.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    scene_far_line = base + 1;
+    make_node(base + 1, 64.0, 0.0, 16.0, 1, 0, -1, far_base, root);
+    make_child(base + 1, 0, 2, 5, 110.0, 150.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(base + 1, 1, 2, 7, 112.0, 148.0, 32.0, 68.0, 32.0, 68.0);
+    return root;
+  endfunction
+
+  // Two nodes in one cache set (lines 128 apart), one reached by +x rays, one by -x rays.
+  int scene_pair_x;
+  int scene_pair_y;
+  function automatic int scene_same_set();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    int a_base = alloc_lines(128);
+    int b_base = alloc_lines(6);
+    int x_base = alloc_lines(6);
+    int y_base = alloc_lines(6);
+    scene_pair_x = a_base;
+    scene_pair_y = a_base + 128;
+    b_base = scene_pair_y;
+    void'(alloc_lines(6));
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    make_child(root, 0, 1, 0, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(root, 1, 1, 0, 0.0, 20.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(base + 0, 0.0, 0.0, 0.0, 0, 0, 0, a_base, root);
+    make_child(base + 0, 0, 1, 0, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(base + 1, 0.0, 0.0, 0.0, 0, 0, 0, b_base, root);
+    make_child(base + 1, 0, 1, 0, 0.0, 20.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(scene_pair_x, 0.0, 0.0, 0.0, 0, 0, 0, x_base, base + 0);
+    make_child(scene_pair_x, 0, 2, 1, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(scene_pair_y, 0.0, 0.0, 0.0, 0, 0, 0, y_base, base + 1);
+    make_child(scene_pair_y, 0, 2, 1, 0.0, 20.0, 30.0, 70.0, 30.0, 70.0);
+    return root;
+  endfunction
+
+  // Six subtrees in a row along +x, two levels deep, each ending in one leaf; hits in the
+  // second and fourth prune the far ones.
+  function automatic int scene_row();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 1, 0, 0, base, 0);
+    for (int k = 0; k < 6; k++) begin
+      int mid_base = alloc_lines(6);
+      int leaf_base = alloc_lines(6);
+      real lo = 60.0 + 20.0 * k;
+      make_child(root, k, 1, 0, lo, lo + 10.0, 40.0, 60.0, 40.0, 60.0);
+      make_node(base + k, lo - 4.0, 32.0, 32.0, -2, -1, -1, mid_base, root);
+      make_child(base + k, 0, 1, 0, lo, lo + 10.0, 40.0, 60.0, 40.0, 60.0);
+      make_node(mid_base, lo - 8.0, 16.0, 48.0, 0, 0, -1, leaf_base, base + k);
+      make_child(mid_base, 0, 2, 1 + k, lo, lo + 10.0, 40.0, 60.0, 40.0, 60.0);
+      if (k == 1 || k == 3) bench_hit_fraction[leaf_base] = 0.5;
+    end
+    return root;
+  endfunction
+
+  int bench_id = 'hf00000;
+
+  function automatic int next_bench_id();
+    return bench_id++;
+  endfunction
+
+  function automatic bit [287:0] ray_plus_x(bit [7:0] flags = 8'h0);
+    return make_ray(50.0, 50.0 + real'($urandom % 8) * 0.25, 50.0 - real'($urandom % 8) * 0.25,
+                    1.0, 0.0078125, -0.00390625, 0.0, 1000.0, flags);
+  endfunction
+
+  function automatic bit [287:0] ray_minus_x(bit [7:0] flags = 8'h0);
+    return make_ray(50.0, 50.0 + real'($urandom % 8) * 0.25, 50.0, -1.0, 0.00390625, 0.0078125, 0.0, 1000.0, flags);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // runs
+
+  `include "rt_tb_runs.svh"
+
+  // -------------------------------------------------------------------------
+  // sequence of a run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_left));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_active = 1'b1;
+    core_outputs_reset = 1'b1;
+    fabric_reset_active = 1'b1;
+    if (test_name == "power_faults") begin
+      // rt_pwr_en must follow test_mode even in reset
+      #5;
+      test_mode = 1'b1;
+      #5;
+      if (rt_pwr_en !== 1'b1) fail("rt_pwr_en is not high while test_mode is high in reset");
+      test_mode = 1'b0;
+    end
+    #20;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_reset_active = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_outputs_reset = 1'b0;
+    clocks(4);
+    case (test_name)
+      "workload":     run_workload();
+      "offon":        run_offon();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "backpressure": run_backpressure();
+      "misses":       run_misses();
+      "updates":      run_updates();
+      "deep":         run_deep();
+      "power":        run_power();
+      "power_faults": run_power_faults();
+      "refit":        run_refit();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    sb_final();
+    $display("rays %0d taken, %0d results, %0d lost to resets, %0d leaf references, %0d node requests, %0d cycles",
+             count_rays, count_results, count_lost, count_leaves, l1.requests_total, cycle);
+    $display("end codes: finished %0d, first hit %0d, end ray %0d, fill error %0d, overflow %0d, rejected %0d",
+             count_code[0], count_code[1], count_code[2], count_code[3], count_code[4], count_code[5]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // stop early once the errors stop telling anything new
+  initial begin
+    wait (errors >= 200);
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+endmodule
