@@ -52,10 +52,11 @@ D                 inputs registered (frame, exponents, planes, types, ray
 T1                per axis: ray origin minus frame origin, aligned with a
                   sticky bit
 T2                per axis: scale s and offset bounds, reciprocal bounds;
+                  boxes with the near plane first;
                   t_min and t_max made normal
 S1 to S4 (S5)     group g of children enters the lanes in cycle S(g+1) and
                   takes three cycles: L1 difference bound and
-                  normalization, L2 product and packing, L3 entry, exit, hit
+                  normalization, L2 product and ordered code, L3 entry, hit
                   and key
 ================  ==========================================================
 
@@ -216,6 +217,10 @@ as an unsigned number (ties go to the lower index there). Entries at or below
 zero all get key 0, since the ray is already inside those boxes. A key has a
 resolution of 1/256 of its value, so two children whose entries are that close
 can swap places against an exact order. That costs some efficiency, never a hit.
+Note that the order also decides which path reaches the trail's depth limit first.
+A ray that ends on trail overflow can therefore have reached other leaves than an
+exact traversal with the same depth limit, although every box that the exact test
+hits is also hit here.
 
 Special inputs
 ~~~~~~~~~~~~~~
@@ -292,39 +297,119 @@ quarter-unit origin, 11-bit reciprocal bounds and exact products, hit 3,548
 Hardware
 --------
 
-T2 folds the origin bounds of each axis into one 10-bit term and two carries, so
-that a plane adds ``-O_hi`` or ``-O_lo`` with a single adder. The lanes hold one
-plane unit (``rt_box_plane``) for each near and far plane of their child. L1
-shifts q into units of ``u``, adds the origin term and its carries, takes the
-magnitude and normalizes it, and registers only the 9-bit magnitude, its shift
-and the sign. L2 picks ``A`` or ``B``, multiplies 9 by 9 bits with the rounding
-row, and packs and saturates the 18-bit code, with the exponent range checks done
-beside the multiplier. L3 (``rt_box_lane``) compares the ordered codes.
+The stage boundaries are fixed by the latency, so the hardware keeps every stage to
+about 20 gate levels by doing work side by side where the arithmetic above would
+chain it.
+
+T1 orders the two operands by exponent alone. When the exponents are equal and the
+magnitudes are subtracted, it forms both differences of the significands at once
+and keeps the positive one, so no 31-bit compare and no negation sit in front of the
+adder. The near shift and the exponent of the LSB are computed for both operands and
+selected by the same exponent compare.
+
+T2 computes the near offset (shift by the near shift) and the far offset (normalized
+in steps of 16, 8, 4, 2 and 1) side by side and selects at the end. The far decision,
+the far inexact bit and the leading-zero count come from a prefix OR of the
+difference, not from the normalizing steps, which settle late. The exponent of the
+bound is ``exp_base + s``, which T2 forms as ``exp_base + (lsb + 20) - lead_zeros``,
+because ``lsb + 20`` is known from T1. The origin bounds are folded into one 10-bit
+term and two carries, so that a plane adds ``-O_hi`` or ``-O_lo`` with a single
+adder, and the plane shift ``min(s, 8)`` is registered one-hot.
+
+The six boxes are loaded into T2 with the planes of each axis swapped where the
+direction is negative, so that every lane finds its near plane first. The register
+shifts down one group after each group but the last, and a lane always reads its
+child from the same bits. Loads and shifts never meet, because nodes are at least
+``6 / LANES`` cycles apart.
+
+The lanes hold one plane unit (``rt_box_plane``) for each near and far plane of
+their child. L1 shifts q into units of ``u`` with the one-hot shift, and forms
+``delta`` and ``delta - 1`` at once, because ``-delta`` is the complement of
+``delta - 1``. It then normalizes the magnitude in steps of 4, 2 and 1 and
+registers the 9-bit magnitude, its shift and the sign.
+
+L2 multiplies in base 4. Bit 8 of a normalized magnitude is always set, so its row
+is ``M`` itself, merged with the row of eight ones that makes the ceiling. The
+other eight bits form four digits, each picking 0, ``M``, ``2M`` or ``3M``, where
+``3A`` and ``3B`` come with ``A`` and ``B`` from the axis register. This gives five
+rows instead of ten. The exponent and its range checks are computed beside the
+product for both positions of the leading one, and both results are written as
+18-bit ordered codes, with the saturated and fixed codes ready in advance. The top
+bit of the product, which settles last, selects one of the two codes.
+
+L3 (``rt_box_lane``) picks the entry one-hot from the six pairwise compares of the
+three near codes and ``t_min`` (ties go to the lower index), then compares it with
+each far code and ``t_max`` side by side instead of forming the exit first. An
+infinite entry or exit can only come from one of the codes, so those checks are
+made on the codes directly. The key is taken from the entry.
 
 The reciprocal bounds, exponents and special flags of the three axes are read in
 L2, one cycle after the T2 register that holds them has moved on to the next node
 for the last group. They are copied once a node into an axis register shared by
-all lanes, which costs 99 flops instead of 22 in each plane.
+all lanes, together with ``3A`` and ``3B``, which costs 165 flops instead of 44 in
+each plane. Two registers are duplicated to split their load: the direction signs
+once per lane, and in each plane the sign that selects ``A`` or ``B``.
 
 Register groups load only for a node and sit behind ``rt_clock_gate`` (test
-enable on ``scan_en``): the input registers, T1, T2, L1, L2, the axis and node values
-that L3 reads, and each group's part of the output register. The valid bits are
-the only flops with a reset. Register loads follow the node at fixed cycles:
+enable on ``scan_en``): the input registers, T1, T2, the boxes, L1, L2, the axis and
+node values that L3 reads, and each group's part of the output register. The valid
+bits are the only flops with a reset. Register loads follow the node at fixed
+cycles:
 
 =============  ===================================  =======================
 register       loaded at the end of                 read by
 =============  ===================================  =======================
 input (D)      D                                    T1, and T2 for the
-                                                    reciprocal and limits
+                                                    reciprocal, limits and
+                                                    box swap
 T1             T1                                   T2
 T2             T2                                   L1 of every group
+boxes          T2, then shifted after L1 of every   L1 of every group
+               group but the last
 axis values    L1 of group 0                        L2 of every group
 node values    L2 of group 0                        L3 of every group
 L1, L2         L1, L2 of each group                 next lane stage
 output part g  L3 of group g                        ``out_*``
 =============  ===================================  =======================
 
-The sideband follows the same registers (input, T2, node values, output).
+The node values are ``t_min``, ``t_max``, the child types and two flags that mark an
+infinite ``t_min`` or a minus infinite ``t_max``. The sideband follows the input,
+T2, node value and output registers.
+
+Timing
+------
+
+Synthesis runs with the team's script under ``tools/`` at 909 ps, with 30 ps of
+setup uncertainty, 400 ps of input delay and 300 ps of output delay on the unit's
+own ports and the scan enable held low. The slack below is the worst of each
+register group, from the synthesis timing report, before and after the
+restructuring described above. It is a synthesis estimate without placement.
+
+=====================  ==========  ==========  ==========  ==========
+register group         3 lanes,    3 lanes,    2 lanes,    2 lanes,
+                       before      after       before      after
+=====================  ==========  ==========  ==========  ==========
+T1 ``diff_q``          -16.5       -15.0       -18.4       -18.9
+T1 ``near_amount_q``   -25.8       -11.0       -6.1        1.2
+T2 ``offset_term_q``   -16.2       -5.9        -25.9       -4.4
+T2 ``carry_low_q``     -11.8       10.0        5.1         19.9
+T2 ``exp_low_q``       -27.6       12.9        -6.1        -10.8
+T2 ``shift_*_q``       34.7        12.3        37.8        21.4
+L1 ``normalized_q``    -21.3       -38.1       -18.0       -16.5
+L2 ``near_q``          -65.4       -48.2       -55.7       -29.0
+L2 ``far_q``           -62.7       -40.7       -53.6       -30.2
+L3 ``hit_q``           -16.6       11.9        -1.6        0.2
+L3 ``key_q``           111.8       154.8       124.7       73.3
+cells                  18,818      19,334      14,557      15,414
+flops                  2,387       2,533       2,198       2,329
+=====================  ==========  ==========  ==========  ==========
+
+The unit does not meet 909 ps yet. L2 (``near_q``, ``far_q``) misses by up to
+48 ps, L1 (``normalized_q``) by up to 38 ps and T1 (``diff_q``) by up to 19 ps.
+Figures of logic that did not change move by about 10 ps from run to run. In the worst L2 paths about 200 ps pass
+before the first partial product: the select of ``A`` or ``B`` and the digit
+multiplexer behind a register with a fanout of about 20. In L1 the one-hot plane
+shift, the adder and the normalizing steps remain in series.
 
 Verification
 ------------

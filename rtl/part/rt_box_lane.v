@@ -1,6 +1,8 @@
-// One slab-test lane: six plane bounds of one child box (L1, L2), then entry, exit,
-// hit and entry key (L3). Entry is the largest near bound and t_min, exit the smallest
-// far bound and t_max, all as 18-bit ordered codes.
+// One slab-test lane: six plane bounds of one child box (L1, L2), then entry, hit and
+// entry key (L3), all on 18-bit ordered codes. Entry is the largest near bound and
+// t_min, picked one-hot from all pairwise compares. The child hits when entry lies at
+// or below every far bound and t_max, which are compared side by side instead of
+// forming the exit first.
 
 module rt_box_lane (
   input          clk_l1,
@@ -11,12 +13,14 @@ module rt_box_lane (
   input  [29:0]  offset_term,
   input  [2:0]   carry_high,
   input  [2:0]   carry_low,
-  input  [11:0]  shift_clamp,
+  input  [26:0]  shift_select,
   input  [2:0]   dir_neg,
 
   // L2
   input  [26:0]  mant_low,
   input  [26:0]  mant_high,
+  input  [32:0]  triple_low,
+  input  [32:0]  triple_high,
   input  [32:0]  exp_low,
   input  [2:0]   exp_carry,
   input  [2:0]   dir_zero,
@@ -27,6 +31,8 @@ module rt_box_lane (
   input  [1:0]   child_type,
   input  [17:0]  tmin_order,
   input  [17:0]  tmax_order,
+  input          tmin_inf,
+  input          tmax_neg_inf,
 
   output         hit,
   output [15:0]  key
@@ -41,19 +47,21 @@ module rt_box_lane (
   genvar axis;
   generate
     for (axis = 0; axis < 3; axis = axis + 1) begin : g_axis
-      wire [7:0] plane_low = box[16 * axis +: 8];
-      wire [7:0] plane_high = box[16 * axis + 8 +: 8];
+      wire [7:0] plane_near = box[16 * axis +: 8];
+      wire [7:0] plane_far = box[16 * axis + 8 +: 8];
 
       rt_box_plane #(.UPPER(0)) u_near (
         .clk_l1      (clk_l1),
-        .plane       (dir_neg[axis] ? plane_high : plane_low),
+        .plane       (plane_near),
         .offset_term (offset_term[10 * axis +: 10]),
         .carry_high  (carry_high[axis]),
         .carry_low   (carry_low[axis]),
-        .shift_clamp (shift_clamp[4 * axis +: 4]),
+        .shift_select (shift_select[9 * axis +: 9]),
         .dir_neg     (dir_neg[axis]),
         .mant_low    (mant_low[9 * axis +: 9]),
         .mant_high   (mant_high[9 * axis +: 9]),
+        .triple_low  (triple_low[11 * axis +: 11]),
+        .triple_high (triple_high[11 * axis +: 11]),
         .exp_low     (exp_low[11 * axis +: 11]),
         .exp_carry   (exp_carry[axis]),
         .dir_zero    (dir_zero[axis]),
@@ -64,14 +72,16 @@ module rt_box_lane (
 
       rt_box_plane #(.UPPER(1)) u_far (
         .clk_l1      (clk_l1),
-        .plane       (dir_neg[axis] ? plane_low : plane_high),
+        .plane       (plane_far),
         .offset_term (offset_term[10 * axis +: 10]),
         .carry_high  (carry_high[axis]),
         .carry_low   (carry_low[axis]),
-        .shift_clamp (shift_clamp[4 * axis +: 4]),
+        .shift_select (shift_select[9 * axis +: 9]),
         .dir_neg     (dir_neg[axis]),
         .mant_low    (mant_low[9 * axis +: 9]),
         .mant_high   (mant_high[9 * axis +: 9]),
+        .triple_low  (triple_low[11 * axis +: 11]),
+        .triple_high (triple_high[11 * axis +: 11]),
         .exp_low     (exp_low[11 * axis +: 11]),
         .exp_carry   (exp_carry[axis]),
         .dir_zero    (dir_zero[axis]),
@@ -93,17 +103,46 @@ module rt_box_lane (
     end
   end
 
-  // L3: entry and exit
-  wire [17:0] near_xy = (near_q[0] > near_q[1]) ? near_q[0] : near_q[1];
-  wire [17:0] near_zt = (near_q[2] > tmin_order) ? near_q[2] : tmin_order;
-  wire [17:0] entry = (near_xy > near_zt) ? near_xy : near_zt;
-  wire [17:0] far_xy = (far_q[0] < far_q[1]) ? far_q[0] : far_q[1];
-  wire [17:0] far_zt = (far_q[2] < tmax_order) ? far_q[2] : tmax_order;
-  wire [17:0] exit_order = (far_xy < far_zt) ? far_xy : far_zt;
+  // L3: entry, one-hot over the near bounds and t_min; ties go to the lower index
+  wire [17:0] candidate [0:3];
+
+  assign candidate[0] = near_q[0];
+  assign candidate[1] = near_q[1];
+  assign candidate[2] = near_q[2];
+  assign candidate[3] = tmin_order;
+
+  wire ge01 = candidate[0] >= candidate[1];
+  wire ge02 = candidate[0] >= candidate[2];
+  wire ge03 = candidate[0] >= candidate[3];
+  wire ge12 = candidate[1] >= candidate[2];
+  wire ge13 = candidate[1] >= candidate[3];
+  wire ge23 = candidate[2] >= candidate[3];
+
+  wire [3:0] largest;
+
+  assign largest[0] = ge01 & ge02 & ge03;
+  assign largest[1] = ~ge01 & ge12 & ge13;
+  assign largest[2] = ~ge02 & ~ge12 & ge23;
+  assign largest[3] = ~ge03 & ~ge13 & ~ge23;
+
+  wire [17:0] entry = ({18{largest[0]}} & candidate[0])
+                    | ({18{largest[1]}} & candidate[1])
+                    | ({18{largest[2]}} & candidate[2])
+                    | ({18{largest[3]}} & candidate[3]);
+
+  // L3: entry against each exit limit
+  wire below_far0 = entry <= far_q[0];
+  wire below_far1 = entry <= far_q[1];
+  wire below_far2 = entry <= far_q[2];
+  wire below_tmax = entry <= tmax_order;
+
+  // L3: an infinite entry or exit comes from one of the bounds, so it is found there
+  wire entry_inf = (near_q[0] == ORDER_POS_INF) || (near_q[1] == ORDER_POS_INF) || (near_q[2] == ORDER_POS_INF) || tmin_inf;
+  wire exit_neg_inf = (far_q[0] == ORDER_NEG_INF) || (far_q[1] == ORDER_NEG_INF) || (far_q[2] == ORDER_NEG_INF) || tmax_neg_inf;
 
   wire type_hit = (child_type == 2'd1) || (child_type == 2'd2);
 
-  assign hit = type_hit && (entry <= exit_order) && (entry != ORDER_POS_INF) && (exit_order != ORDER_NEG_INF);
+  assign hit = type_hit && below_far0 && below_far1 && below_far2 && below_tmax && !entry_inf && !exit_neg_inf;
 
   // L3: key from a positive entry, truncated to 8 fraction bits
   wire entry_positive = entry[17] && (entry[16:0] != 17'd0);

@@ -65,6 +65,7 @@ module rt_box_tester #(
   wire clk_dr;
   wire clk_t1;
   wire clk_t2;
+  wire clk_boxes;
   wire clk_l1;
   wire clk_l2;
   wire clk_axis;
@@ -89,6 +90,16 @@ module rt_box_tester #(
     .enable  (t1_valid_q),
     .test_en (scan_en),
     .gclk    (clk_t2)
+  );
+
+  // the boxes also shift by one group after every group but the last
+  wire shift_boxes = |feed_q[GROUPS-2:0];
+
+  rt_clock_gate u_gate_boxes (
+    .clk     (clk),
+    .enable  (t1_valid_q | shift_boxes),
+    .test_en (scan_en),
+    .gclk    (clk_boxes)
   );
 
   rt_clock_gate u_gate_l1 (
@@ -149,7 +160,7 @@ module rt_box_tester #(
   wire [29:0] offset_term;
   wire [2:0]  carry_high;
   wire [2:0]  carry_low;
-  wire [11:0] shift_clamp;
+  wire [26:0] shift_select;
   wire [26:0] mant_low;
   wire [26:0] mant_high;
   wire [32:0] exp_low;
@@ -171,7 +182,7 @@ module rt_box_tester #(
         .offset_term (offset_term[10 * axis +: 10]),
         .carry_high  (carry_high[axis]),
         .carry_low   (carry_low[axis]),
-        .shift_clamp (shift_clamp[4 * axis +: 4]),
+        .shift_select (shift_select[9 * axis +: 9]),
         .mant_low    (mant_low[9 * axis +: 9]),
         .mant_high   (mant_high[9 * axis +: 9]),
         .exp_low     (exp_low[11 * axis +: 11]),
@@ -205,12 +216,12 @@ module rt_box_tester #(
   reg [29:0]       offset_term_q;
   reg [2:0]        carry_high_q;
   reg [2:0]        carry_low_q;
-  reg [11:0]       shift_clamp_q;
+  reg [26:0]       shift_select_q;
   reg [26:0]       mant_low_q;
   reg [26:0]       mant_high_q;
   reg [32:0]       exp_low_q;
   reg [2:0]        exp_carry_q;
-  reg [2:0]        dir_neg_q;
+  reg [3*LANES-1:0] dir_neg_q;   // one copy per lane, to split the load
   reg [2:0]        dir_zero_q;
   reg [2:0]        dir_inf_q;
   reg [2:0]        free_q;
@@ -224,26 +235,66 @@ module rt_box_tester #(
     offset_term_q <= offset_term;
     carry_high_q <= carry_high;
     carry_low_q <= carry_low;
-    shift_clamp_q <= shift_clamp;
+    shift_select_q <= shift_select;
     mant_low_q <= mant_low;
     mant_high_q <= mant_high;
     exp_low_q <= exp_low;
     exp_carry_q <= exp_carry;
-    dir_neg_q <= dir_neg;
+    dir_neg_q <= {LANES{dir_neg}};
     dir_zero_q <= dir_zero;
     dir_inf_q <= dir_inf;
     free_q <= free;
-    boxes_t2_q <= boxes_q;
     types_t2_q <= types_q;
     tmin_order_q <= tmin_order;
     tmax_order_q <= tmax_order;
     side_t2_q <= side_dr_q;
   end
 
+  // planes swapped where the direction is negative, so the near plane comes first
+  reg [287:0] boxes_near_first;
+  integer     slab;
+
+  always @(*) begin
+    for (slab = 0; slab < 18; slab = slab + 1) begin
+      if (rdir_q[32 * (slab % 3) + 31]) begin
+        boxes_near_first[16 * slab +: 16] = {boxes_q[16 * slab +: 8], boxes_q[16 * slab + 8 +: 8]};
+      end else begin
+        boxes_near_first[16 * slab +: 16] = boxes_q[16 * slab +: 16];
+      end
+    end
+  end
+
+  // Boxes of T2, shifted down one group a cycle, so that a lane always reads its child
+  // from the same bits. Loads and shifts never meet, because nodes are GROUPS cycles
+  // apart.
+  always @(posedge clk_boxes) begin
+    if (t1_valid_q) begin
+      boxes_t2_q <= boxes_near_first;
+    end else begin
+      boxes_t2_q <= boxes_t2_q >> (48 * LANES);
+    end
+  end
+
+  // 3A and 3B for the base-4 products of L2
+  wire [32:0] triple_low;
+  wire [32:0] triple_high;
+
+  generate
+    for (axis = 0; axis < 3; axis = axis + 1) begin : g_triple
+      wire [10:0] low = {2'b00, mant_low_q[9 * axis +: 9]};
+      wire [10:0] high = {2'b00, mant_high_q[9 * axis +: 9]};
+
+      assign triple_low[11 * axis +: 11] = low + {low[9:0], 1'b0};
+      assign triple_high[11 * axis +: 11] = high + {high[9:0], 1'b0};
+    end
+  endgenerate
+
   // axis values for L2, taken when the first group leaves T2's register; the T2
   // register itself is reloaded before the last group reaches L2
   reg [26:0] mant_low_l2_q;
   reg [26:0] mant_high_l2_q;
+  reg [32:0] triple_low_l2_q;
+  reg [32:0] triple_high_l2_q;
   reg [32:0] exp_low_l2_q;
   reg [2:0]  exp_carry_l2_q;
   reg [2:0]  dir_zero_l2_q;
@@ -253,6 +304,8 @@ module rt_box_tester #(
   always @(posedge clk_axis) begin
     mant_low_l2_q <= mant_low_q;
     mant_high_l2_q <= mant_high_q;
+    triple_low_l2_q <= triple_low;
+    triple_high_l2_q <= triple_high;
     exp_low_l2_q <= exp_low_q;
     exp_carry_l2_q <= exp_carry_q;
     dir_zero_l2_q <= dir_zero_q;
@@ -264,12 +317,16 @@ module rt_box_tester #(
   reg [11:0]       types_mid_q;
   reg [17:0]       tmin_mid_q;
   reg [17:0]       tmax_mid_q;
+  reg              tmin_inf_mid_q;
+  reg              tmax_neg_inf_mid_q;
   reg [SIDE_W-1:0] side_mid_q;
 
   always @(posedge clk_mid) begin
     types_mid_q <= types_t2_q;
     tmin_mid_q <= tmin_order_q;
     tmax_mid_q <= tmax_order_q;
+    tmin_inf_mid_q <= tmin_order_q == 18'h3FE00;
+    tmax_neg_inf_mid_q <= tmax_order_q == 18'h001FF;
     side_mid_q <= side_t2_q;
   end
 
@@ -280,18 +337,8 @@ module rt_box_tester #(
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      reg [47:0] box;
       reg [1:0]  child_type;
       integer    group;
-
-      always @(*) begin
-        box = boxes_t2_q[48 * lane +: 48];
-        for (group = 1; group < GROUPS; group = group + 1) begin
-          if (feed_q[group]) begin
-            box = boxes_t2_q[48 * (group * LANES + lane) +: 48];
-          end
-        end
-      end
 
       always @(*) begin
         child_type = types_mid_q[2 * lane +: 2];
@@ -305,14 +352,16 @@ module rt_box_tester #(
       rt_box_lane u_lane (
         .clk_l1      (clk_l1),
         .clk_l2      (clk_l2),
-        .box         (box),
+        .box         (boxes_t2_q[48 * lane +: 48]),
         .offset_term (offset_term_q),
         .carry_high  (carry_high_q),
         .carry_low   (carry_low_q),
-        .shift_clamp (shift_clamp_q),
-        .dir_neg     (dir_neg_q),
+        .shift_select (shift_select_q),
+        .dir_neg     (dir_neg_q[3 * lane +: 3]),
         .mant_low    (mant_low_l2_q),
         .mant_high   (mant_high_l2_q),
+        .triple_low  (triple_low_l2_q),
+        .triple_high (triple_high_l2_q),
         .exp_low     (exp_low_l2_q),
         .exp_carry   (exp_carry_l2_q),
         .dir_zero    (dir_zero_l2_q),
@@ -321,6 +370,8 @@ module rt_box_tester #(
         .child_type  (child_type),
         .tmin_order  (tmin_mid_q),
         .tmax_order  (tmax_mid_q),
+        .tmin_inf    (tmin_inf_mid_q),
+        .tmax_neg_inf (tmax_neg_inf_mid_q),
         .hit         (lane_hit[lane]),
         .key         (lane_key[16 * lane +: 16])
       );
