@@ -1,0 +1,142 @@
+# Ray traversal tile: synthesis, partition floorplan and placement, sign-off runs
+#
+# Each stage restarts only when the content of its inputs changes: a stamp file holds
+# the hashes of the inputs and is rewritten only when they differ, so its date moves
+# with the content and make's date rule does the rest.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/flow.mk
+-include tools/sim.mk
+
+LANES ?= 3
+BUILD := build
+PART := $(BUILD)/part
+TILE := $(BUILD)/tile
+SIGNOFF_OUT := $(BUILD)/signoff
+
+PART_RTL := rtl/common/rt_clock_gate.v rtl/common/rt_rf_64x64.v $(wildcard rtl/common/rt_sram_*.v) $(wildcard rtl/part/*.v)
+TILE_RTL := $(wildcard rtl/common/*.v) rtl/part/rt_part.v $(wildcard rtl/top/*.v)
+SRAM_LIBS := $(foreach sram,fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+PART_FLOW := flow/part/settings.tcl flow/common/design.tcl flow/common/scan.tcl tools/layout_hooks.tcl
+
+# $(call stamp,STAMP,FILES,WORDS): the hashes of FILES and the WORDS, rewritten on change
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
+endef
+
+.PHONY: help FORCE
+help:
+	@echo "make part-place    partition: synthesis, floorplan, scan swap, global placement"
+	@echo "make part-equiv    partition: placed netlist against the RTL"
+	@echo "make part-check    partition: floorplan and scan targets on the placed design"
+	@echo "make part-early    partition: sign-off constraint and tap checks on the placed DEF"
+	@echo "make tile-synth    top: synthesis with the partition as a black box"
+	@echo "make tile-early    top: sign-off constraint checks on the synthesized netlist"
+	@echo "make design        both levels: sign-off lock, design and bench"
+	@echo "make ci            all of the above, as CI runs it"
+	@echo "make versions      versions of the implementation tools"
+
+FORCE:
+
+versions:
+	@$(tool_versions)
+
+# SRAM Liberty without internal power, for the power and drop runs
+$(BUILD)/flow/stamps/sram_libs: FORCE
+	$(call stamp,$@,$(SRAM_LIBS) flow/common/sram_power_views.tcl)
+$(BUILD)/flow/lib/.done: $(BUILD)/flow/stamps/sram_libs
+	tclsh flow/common/sram_power_views.tcl $(BUILD)/flow/lib $(SRAM_LIBS)
+	@touch $@
+sram-libs: $(BUILD)/flow/lib/.done
+
+# Partition synthesis
+$(PART)/stamps/synth: FORCE
+	$(call stamp,$@,$(PART_RTL) $(wildcard constraints/rt_part/*.sdc) tools/synth.tcl,LANES=$(LANES))
+$(PART)/synth/rt_part.v: $(PART)/stamps/synth
+	@echo "synthesize: rt_part -> $(PART)/synth"
+	@rm -rf $(PART)/synth/rtl && mkdir -p $(PART)/synth/rtl && cp --parents $(PART_RTL) $(PART)/synth/rtl/
+	@$(call synthesize,rt_part,$(PART)/synth,constraints/rt_part/impl.sdc,LANES=$(LANES),,$(addprefix $(PART)/synth/rtl/,$(PART_RTL)))
+part-synth: $(PART)/synth/rt_part.v
+
+# Partition floorplan: core, SRAMs, keep-outs, taps, power grid, pins
+$(PART)/stamps/floorplan: $(PART)/synth/rt_part.v FORCE
+	$(call stamp,$@,$< $(PART_FLOW) flow/part/floorplan.tcl $(wildcard constraints/rt_part/*.sdc))
+$(PART)/1_floorplan.odb: $(PART)/stamps/floorplan
+	@echo "layout stage: flow/part/floorplan.tcl -> $(PART)"
+	@$(call layout_stage,flow/part/floorplan.tcl,$(PART),$(PART)/1_floorplan.log,NETLIST=$(PART)/synth/rt_part.v)
+part-floorplan: $(PART)/1_floorplan.odb
+
+# Partition scan swap
+$(PART)/stamps/scan: $(PART)/1_floorplan.odb FORCE
+	$(call stamp,$@,$(PART)/1_floorplan.def $(PART_FLOW) flow/part/scan.tcl)
+$(PART)/2_scan.odb: $(PART)/stamps/scan
+	@echo "layout stage: flow/part/scan.tcl -> $(PART)"
+	@$(call layout_stage,flow/part/scan.tcl,$(PART),$(PART)/2_scan.log)
+part-scan: $(PART)/2_scan.odb
+
+# Partition global placement with chain stitching
+$(PART)/stamps/place: $(PART)/2_scan.odb FORCE
+	$(call stamp,$@,$(PART)/2_scan.def $(PART_FLOW) flow/part/place.tcl flow/part/report.tcl flow/common/check_log.sh $(wildcard constraints/rt_part/*.sdc))
+$(PART)/3_place.odb: $(PART)/stamps/place
+	@echo "layout stage: flow/part/place.tcl -> $(PART)"
+	@$(call layout_stage,flow/part/place.tcl,$(PART),$(PART)/3_place.log)
+	@echo "layout stage: flow/part/report.tcl -> $(PART)"
+	@$(call layout_stage,flow/part/report.tcl,$(PART),$(PART)/3_place_report.log,STAGE=3_place)
+	flow/common/check_log.sh $(PART)/3_place.log $(PART)/3_place_check_setup.rpt || { rm -f $@; exit 1; }
+	flow/common/check_log.sh $(PART)/3_place_report.log $(PART)/3_place_check_setup.rpt || { rm -f $@; exit 1; }
+part-place: $(PART)/3_place.odb
+
+$(PART)/3_place.png: $(PART)/3_place.odb
+	DEF=$(PART)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(PART)/picture.log 2>&1
+part-picture: $(PART)/3_place.png
+
+# Partition equivalence: placed netlist (scan stitched) against the RTL that synthesis
+# read, which synthesis keeps a copy of
+$(PART)/equiv/pass: $(PART)/3_place.odb
+	@echo "equivalence: rt_part -> $(PART)/equiv"
+	@$(call equivalence,rt_part,$(PART)/equiv,$(PART)/3_place.v,$(PART)/synth/stages,LANES=$(LANES),$(addprefix $(PART)/synth/rtl/,$(PART_RTL)),$(SRAM_LIBS))
+	@touch $@
+part-equiv: $(PART)/equiv/pass
+
+# Partition floorplan and scan targets
+part-check: $(PART)/3_place.odb
+	python3 flow/check_floorplan.py flow/part/settings.tcl $(PART)/2_scan.def $(PART)/3_place.def
+
+# Top synthesis, the partition a black box
+$(TILE)/stamps/synth: FORCE
+	$(call stamp,$@,$(TILE_RTL) $(wildcard constraints/rt_tile/*.sdc) tools/synth.tcl)
+$(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
+	@echo "synthesize: rt_tile -> $(TILE)/synth"
+	@rm -rf $(TILE)/synth/rtl && mkdir -p $(TILE)/synth/rtl && cp --parents $(TILE_RTL) $(TILE)/synth/rtl/
+	@$(call synthesize,rt_tile,$(TILE)/synth,constraints/rt_tile/impl.sdc,,rt_part,$(addprefix $(TILE)/synth/rtl/,$(TILE_RTL)))
+tile-synth: $(TILE)/synth/rt_tile.v
+
+# Sign-off runs
+part-early: $(PART)/3_place.odb sram-libs
+	signoff run signoff/rt_part.toml --early $(PART)/3_place.def --out $(SIGNOFF_OUT)/rt_part.early
+tile-early: $(TILE)/synth/rt_tile.v sram-libs
+	signoff run signoff/rt_tile.toml --early $(TILE)/synth/rt_tile.v --out $(SIGNOFF_OUT)/rt_tile.early
+design: sram-libs
+	@status=0; \
+	signoff run signoff/rt_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rt_part.design || status=1; \
+	signoff run signoff/rt_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rt_tile.design || status=1; \
+	exit $$status
+
+# Each CI check runs even when an earlier one failed; the status counts them all.
+CI_CHECKS := design part-place part-picture part-check part-equiv part-early tile-early
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_CHECKS); do \
+	    echo "=== make $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== make $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci
