@@ -14,9 +14,15 @@ rt_part  2        40,399  7,261  13,441        -110 ps
 rt_tile  (box)    16,189  6,120  2,529         -61 ps
 =======  =======  ======  =====  ============  =========================
 
-Three lanes cost 7,729 cells (19%) more than two. We keep three: with two, a
-node takes three cycles in the box tester, the tile reaches 8 / 3 = 2.67 node
-tests a cycle, and the locked goal of 3.95 cannot be met.
+Three lanes cost 7,729 cells (19%) more than two. By cell count alone two lanes
+would be chosen, since 40,399 lies nearer the 26,000-cell estimate than 48,128,
+and both stay nearer after scan, repair and hold buffers are added (each grows by
+about the same 6,000 to 8,000 cells as placed). We keep three anyway. With two, a
+node takes three cycles in the box tester, the tile reaches at most 8 / 3 = 2.67
+node tests a cycle, and neither the requirement that the tile sustain four node
+tests a cycle nor the specification's goal of 3.95 can be met. The choice costs
+about 7,700 cells a partition, 62,000 for the tile, and about 1,100 um2 of core
+a partition at 53% utilization.
 
 Both partition counts lie well over the plan's estimate of 26,000 cells
 (the limit ceiling is 52,000, and synthesis may hold 1.5 times that), so the
