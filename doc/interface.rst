@@ -133,7 +133,10 @@ or that names a free slot, is dropped and counted. The primitive unit sends a hi
 only with a distance below every distance that it has sent for the ray and below
 the ray's t_max, because the distance is written, not compared. A hit for a ray
 with the first-hit flag ends the ray (end code 1). The ray's result waits until
-every leaf reference has had its leaf-done update.
+every leaf reference has had its leaf-done update. A first-hit ray can run out of
+nodes (end code 0) while leaf references are still outstanding, and a hit taken
+for it before its result is sent then changes the end code to 1. Any other end
+code is kept once set, so the first one wins.
 
 Node request
 ~~~~~~~~~~~~

@@ -207,7 +207,8 @@ L1 has taken the request, and only then is a fill for it accepted.
 Reset and invalidation
 ----------------------
 
-``rst_n`` clears the valid, pending and LRU flops, the entries, the waiter table,
+``rst_n`` is the partition's registered reset, one cycle behind the partition's
+port. It clears the valid, pending and LRU flops, the entries, the waiter table,
 the queues and the fill register. The tag and data SRAMs keep unknown contents,
 which are never read as valid. A fill for an entry that is free, held, or not yet
 requested is dropped, so fills from before a reset are dropped as long as the
@@ -252,6 +253,10 @@ C of Y  outcome
 
 Assertions
 ----------
+
+Every assertion is off while ``rst_n`` is low or unknown (unknown as in the first
+cycles of a four-state run). A miss entry's line
+and way are read only where the entry is in use.
 
 * Every pending way has exactly one waiting entry (the counts match and each
   waiting entry's way is pending).

@@ -19,7 +19,8 @@ is valid/ready.
 port            dir  bits  use
 ==============  ===  ====  ====================================================
 ``clk``         in   1     gated partition clock from the top
-``rst_n``       in   1     synchronous reset from the top's sequencer
+``rst_n``       in   1     synchronous reset from the top's sequencer,
+                           registered once (see `Reset`_)
 ``scan_en``     in   1     scan shift enable, also the clock gates' test enable
 ``scan_in``     in   4     four chains
 ``scan_out``    out  4
@@ -240,7 +241,8 @@ stepping        1      from allocation to the first ready, and from each pick to
                        the end of that step (W, retry or wake), parked time
                        included
 finished        1      the ray has ended; never cleared by a step in flight
-end code        3      the first end code; later ones are ignored
+end code        3      the first end code; later ones are ignored, except
+                       a first hit over end code 0
 hit             1      an update with the hit bit was taken
 first hit       1      ray flag 24
 ray check       4      ray id 3:0
@@ -266,13 +268,20 @@ park                              none (the slot stays stepping)
 retry                             stepping cleared, ready unless finished
 wake                              stepping cleared; ready unless finished, or
                                   finished with end code 3 on ``wake_error``
-update, hit                       hit set; finished with end code 1 if first hit
+update, hit                       hit set; finished with end code 1 if first
+                                  hit, and end code 0 of a finished first-hit
+                                  ray becomes 1
 update, leaf done                 leaf count - 1 (never below 0)
 update, end ray                   finished with end code 2
 result handshake                  busy cleared, ``release_valid``
 ================================  ==============================================
 
-When two events end a ray in one cycle, the update's end code is kept. An update
+When two events end a ray in one cycle, the update's end code is kept. A ray
+that ran out of nodes has end code 0 and is finished, but its result still waits
+for the leaf-done updates. A hit for a first-hit ray that arrives in that time
+changes the end code to 1, because the primitive unit found a hit before the ray
+ended. Every other end code stays as first set (a ray with a trail overflow
+keeps code 4 after a late hit, for example). An update
 that ends a ready ray also clears its ready bit, and a W, retry or wake of a
 ray that an update ends in the same cycle does not set it.
 
@@ -355,12 +364,43 @@ the end code and the ray id. On the handshake the slot is freed and
 ``release_valid`` tells the node cache. A result therefore takes at least four
 cycles.
 
+Reset
+-----
+
+``rst_n`` comes from a register in the top's sequencer and goes to a single
+flop, ``reset_n_q`` in ``rt_part``, which is the reset of every unit. Before this
+register the top's reset flop drove about 7,000 loads directly, and its buffer
+tree took about 380 ps of the 909 ps cycle out of the input budget. The register
+is kept by synthesis like every other register and is named so that the
+reset tree can be found in the netlist.
+
+Every unit therefore enters and leaves reset one cycle after ``rst_n``. Take
+``rst_n`` low before edge 1. ``reset_n_q`` is low after edge 1, and the units are
+reset at edge 2 and every edge after it while ``rst_n`` stays low. To keep the
+port behaviour of a direct reset, the six handshake outputs (``ray_ready``,
+``res_valid``, ``leaf_valid``, ``upd_ready``, ``nreq_valid``, ``fill_ready``) are
+ANDed with ``reset_n_q``, so they are low from edge 1 on and no transfer completes
+on an edge that resets its unit. ``idle`` and the event outputs are reset flops
+and follow at edge 2. When ``rst_n`` rises before edge R, the units leave reset at
+edge R + 1, and the handshake outputs show their reset values (all low) until
+then, so the first transfer after reset is taken by the usual handshake. The top
+releases isolation four cycles after ``rst_n``, so this extra cycle is not seen
+at the tile ports.
+
+The top stops the partition clock when it asserts ``rst_n`` and restarts it under
+reset at power-up. ``reset_n_q`` then still holds its value from before the clock
+stopped, so the first edge after power-up can run one ordinary cycle on whatever
+state the flops hold. The partition is isolated for the whole reset (15 cycles
+with the clock running), so nothing of that cycle leaves it, and the next edge
+resets every unit.
+
 Timing
 ------
 
 Every output is driven by a flop of its own (``idle`` and ``ev_node_test``
 included), because the 400 ps output budget leaves about 100 ps inside the
-partition. The known single-cycle loop is the scheduler's pick and ready clear.
+partition. The handshake outputs add one AND gate with ``reset_n_q`` after their
+flop. The known single-cycle loop is the scheduler's pick and ready clear.
 
 Quick synthesis at SS with the implementation constraints (909 ps, 30 ps
 uncertainty, 5% derate) gives the following, as estimated with the layout
@@ -374,9 +414,10 @@ as black boxes)
 whole partition                             40,328    6,982       -22 ps
 ==========================================  ========  ==========  =============
 
-The only failing path of the whole partition is ``rst_n`` to ``fill_ready``
+The only failing path of the whole partition was ``rst_n`` to ``fill_ready``
 inside the node cache, a path from input to output that the port budgets cannot
-hold. The tightest paths of the pipeline are the output flops (``res_valid``
+hold. ``fill_ready`` now comes from a flop and ``rst_n`` feeds only ``reset_n_q``,
+which removes that path. These figures have not been rerun since. The tightest paths of the pipeline are the output flops (``res_valid``
 +0.3 ps) and the leaf counters of the slot table (+1.8 ps), which a new ray's
 allocation reaches through the lowest-free-slot search. The report of
 synthesis without layout buffering shows far worse slack on nets of high fanout
@@ -406,4 +447,15 @@ uses exact arithmetic, so with the real box tester rays that pass within its
 rounding error of a box or tie on keys get the result checks only; with the
 behavioural stand-ins in ``tests/unit/part/standin`` every ray is checked in
 full. The hit-step assertion (at most 20 cycles from pick to W, park or retry)
-and the scheduler's credit assertion run throughout.
+and the scheduler's credit assertion run throughout. The testbench also checks
+that the six handshake outputs are low and known from the second edge of reset
+on. It runs unchanged in the four-state simulator, where its check that no
+control output is unknown after reset has effect.
+
+The assertions of the partition are immediate assertions in clocked blocks or
+concurrent SVA, which Verilator (with ``--assert``) and the four-state simulator
+both run. Each is disabled while its unit is in reset. Immediate ones sit under
+``if (rst_n)``, and concurrent ones have ``disable iff (rst_n !== 1'b1)``, so an
+unknown reset in the first cycles of a four-state run also disables them. They
+read fields behind a valid bit (a miss entry's line and way, a parked slot's
+entry) only where that bit is set.

@@ -171,7 +171,7 @@ module rt_nc_hit_queue #(
   genvar g;
   generate
     for (g = 1; g < GAP; g = g + 1) begin : g_spacing
-      assert property (@(posedge clk) disable iff (!rst_n) x_valid_q |-> !$past(x_valid_q, g));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) x_valid_q |-> !$past(x_valid_q, g));
     end
   endgenerate
 

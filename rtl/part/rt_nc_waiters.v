@@ -113,7 +113,7 @@ module rt_nc_waiters (
 
   generate
     for (k = 0; k < 64; k = k + 1) begin : g_check
-      assert property (@(posedge clk) disable iff (!rst_n) parked[k] |-> entry_miss[entry[k]]);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) parked[k] |-> entry_miss[entry[k]]);
     end
   endgenerate
 

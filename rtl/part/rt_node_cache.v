@@ -396,16 +396,16 @@ module rt_node_cache #(
   end
 
   // every pending way has exactly one miss entry
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(pending_flat) == $countones(entry_miss));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(pending_flat) == $countones(entry_miss));
 
   genvar e;
   genvar f;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry_check
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         entry_miss[e] |-> pending_flat[entry_way_set[8 * e + 7:8 * e]]);
       for (f = e + 1; f < 8; f = f + 1) begin : g_pair
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(entry_used[e] && entry_used[f] && entry_way_set[8 * e + 7:8 * e] == entry_way_set[8 * f + 7:8 * f]));
       end
     end

@@ -52,6 +52,30 @@ module rt_part #(
   // scan chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // Register rst_n once and reset every unit from this flop, so the top's reset
+  // register drives a single load. The units enter and leave reset one cycle late.
+  reg reset_n_q;
+
+  always @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  // The handshakes are ANDed with reset_n_q, so they are low from the first edge of
+  // a reset on, although the units are reset one edge later.
+  wire unit_ray_ready;
+  wire unit_res_valid;
+  wire unit_leaf_valid;
+  wire unit_upd_ready;
+  wire unit_nreq_valid;
+  wire unit_fill_ready;
+
+  assign ray_ready = unit_ray_ready & reset_n_q;
+  assign res_valid = unit_res_valid & reset_n_q;
+  assign leaf_valid = unit_leaf_valid & reset_n_q;
+  assign upd_ready = unit_upd_ready & reset_n_q;
+  assign nreq_valid = unit_nreq_valid & reset_n_q;
+  assign fill_ready = unit_fill_ready & reset_n_q;
+
   // node cache outcomes
   wire         park_valid;
   wire [5:0]   park_slot;
@@ -85,7 +109,7 @@ module rt_part #(
     .LANES (LANES)
   ) u_scheduler (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .ready_set    (ready_set),
     .ready_kill   (ready_kill),
     .hold_pick    (hold_pick),
@@ -101,7 +125,7 @@ module rt_part #(
   reg [5:0]  lookup_slot_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       lookup_valid_q <= 1'b0;
     end else begin
       lookup_valid_q <= pick_valid;
@@ -164,7 +188,7 @@ module rt_part #(
     .LANES (LANES)
   ) u_node_cache (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n_q),
     .scan_en       (scan_en),
     .cache_inv     (cache_inv),
     .lookup_valid  (lookup_valid_q),
@@ -185,11 +209,11 @@ module rt_part #(
     .wake_error    (wake_error),
     .release_valid (release_valid),
     .release_slot  (result_slot),
-    .nreq_valid    (nreq_valid),
+    .nreq_valid    (unit_nreq_valid),
     .nreq_ready    (nreq_ready),
     .nreq_data     (nreq_data),
     .fill_valid    (fill_valid),
-    .fill_ready    (fill_ready),
+    .fill_ready    (unit_fill_ready),
     .fill_data     (fill_data),
     .idle          (cache_idle),
     .ev_miss       (ev_miss),
@@ -223,7 +247,7 @@ module rt_part #(
   reg node_test_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       test_valid_q <= 1'b0;
       node_test_q <= 1'b0;
     end else begin
@@ -275,7 +299,7 @@ module rt_part #(
     .SIDE_W (SIDE_W)
   ) u_box_tester (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n_q),
     .scan_en   (scan_en),
     .in_valid  (test_valid_q),
     .in_node   (node_data),
@@ -314,7 +338,7 @@ module rt_part #(
 
   rt_child_select u_child_select (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
     .test_valid       (test_out_valid),
     .test_hit         (test_hit),
@@ -340,7 +364,7 @@ module rt_part #(
     .state_mask       (step_mask),
     .trail_depth      (trail_write_depth),
     .trail_level      (trail_write_level),
-    .leaf_valid       (leaf_valid),
+    .leaf_valid       (unit_leaf_valid),
     .leaf_ready       (leaf_ready),
     .leaf_data        (leaf_data)
   );
@@ -356,10 +380,10 @@ module rt_part #(
 
   rt_ray_input u_ray_input (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .ray_valid       (ray_valid),
-    .ray_ready       (ray_ready),
+    .ray_ready       (unit_ray_ready),
     .ray_data        (ray_data),
     .root_line       (root_line),
     .busy            (busy),
@@ -392,10 +416,10 @@ module rt_part #(
 
   rt_update_input u_update_input (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .upd_valid       (upd_valid),
-    .upd_ready       (upd_ready),
+    .upd_ready       (unit_upd_ready),
     .upd_data        (upd_data),
     .check_slot      (check_slot),
     .check_busy      (check_busy),
@@ -422,7 +446,7 @@ module rt_part #(
 
   rt_slot_table u_slot_table (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .alloc_valid      (alloc_valid),
     .alloc_slot       (alloc_slot),
     .alloc_first_hit  (alloc_first_hit),
@@ -469,7 +493,7 @@ module rt_part #(
   // results
   rt_result_stage u_result_stage (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n_q),
     .scan_en       (scan_en),
     .candidate     (result_candidate),
     .read_request  (result_request),
@@ -478,7 +502,7 @@ module rt_part #(
     .static_data   (static_data),
     .hit           (result_hit),
     .code          (result_code),
-    .res_valid     (res_valid),
+    .res_valid     (unit_res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
     .release_valid (release_valid),
@@ -487,7 +511,7 @@ module rt_part #(
 
   rt_step_check u_step_check (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .pick_grant  (pick_grant),
     .step_valid  (step_valid),
     .step_slot   (step_slot),
@@ -503,7 +527,7 @@ module rt_part #(
   reg idle_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       idle_q <= 1'b0;
     end else begin
       idle_q <= ~|busy & cache_idle & ~ray_full & ~update_full;

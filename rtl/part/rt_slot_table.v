@@ -88,6 +88,7 @@ module rt_slot_table (
       wire end_wake = wake_here & wake_error;
       wire end_reject = start_here & start_reject;
       wire end_any = end_update | end_step | end_wake | end_reject;
+      wire first_hit_late = end_update & (update_code == 3'd1) & finished_q[s] & (code_q[s] == 3'd0);
 
       reg [2:0] end_code;
       always @(*) begin
@@ -155,9 +156,12 @@ module rt_slot_table (
           end
         end
 
-        // first end code wins
+        // First end code wins, except that a first hit replaces a finished code while
+        // the result still waits for its leaf-done updates.
         if (end_any & ~finished_q[s]) begin
           code_q[s] <= end_code;
+        end else if (first_hit_late) begin
+          code_q[s] <= 3'd1;
         end
       end
     end

@@ -397,6 +397,19 @@ module tb_part;
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // The partition registers rst_n, so its handshakes must be low from the second
+  // edge of a reset on, and known.
+  bit reset_held = 1'b0;
+
+  always @(posedge clk) begin
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held) begin
+      if ({ray_ready, res_valid, leaf_valid, upd_ready, nreq_valid, fill_ready} !== 6'b000000) begin
+        fail("handshake output not low in reset");
+      end
+    end
+  end
+
   task automatic schedule(input update_t u);
     int position;
     position = updates.size();
