@@ -1,0 +1,448 @@
+Tile top
+========
+
+The top (``rt_tile``) is the always-on part of the tile. It sits on VDD in the south
+strip, below two rows of four partitions, and does everything that must keep working
+while the partitions are off: it takes rays and hands them to partitions, collects
+results, leaf references and node requests, routes updates and fills back to the
+partition that owns them, serves the AHB-Lite registers and sequences the switched
+supply VDD_RT. All of it runs on ``clk`` except the register block, which runs on
+``hclk``.
+
+The partitions are ``u_part_0`` to ``u_part_3`` in the near row and ``u_part_4`` to
+``u_part_7`` in the far row, both west to east. Column k holds partitions k and k+4,
+so a partition number is {far, column}. The partition is instantiated without a
+parameter override. ``NREQ_CREDITS`` (16) is the only parameter of the top.
+
+Units
+-----
+
+======================  ============================================================
+module                  function
+======================  ============================================================
+``rt_dispatch``         ray input register, partition choice, column registers,
+                        rays in flight per partition
+``rt_dispatch_start``   dispatch start: wait for a quiet tile, ``cache_inv``, root
+                        pointer, running flag
+``rt_result_arbiter``   result column registers and output register
+``rt_leaf_arbiter``     leaf reference column registers and output register,
+                        partition field inserted in bits 32:30
+``rt_nreq_arbiter``     node request column registers, credit counter, output
+                        register, partition field inserted in bits 31:29
+``rt_update_router``    two-entry update queue, column registers, leaf references
+                        owed an update
+``rt_fill_path``        fill input register, column registers, fills owed
+``rt_power_seq``        power sequencer, isolation, partition clock enable and
+                        reset, quiet detection, lost-power handling, error bits
+``rt_counters``         the seven event counters
+``rt_reg_bridge``       ``clk`` side of the register crossings
+``rt_ahb_regs``         AHB-Lite register block on ``hclk``
+``rt_column_merge``     column register shared by the near and far partition
+``rt_rr_arbiter``       round-robin arbiter
+``rt_clamp``            isolation gates on partition outputs
+======================  ============================================================
+
+Data paths
+----------
+
+Every register that faces a partition sits in the strip below its column, so the
+path from a strip register to a partition register is one cycle with nothing but
+wire in between. Toward the pins every output is a flop, gated only by the port
+reset described under `Clocks and resets`_.
+
+Rays
+~~~~
+
+A ray taken at the pins goes into the input register. The input register takes a
+ray only when it is empty, so ``ray_ready`` is a flop and the tile accepts at most one
+ray every two cycles. That is far above what four node tests a cycle can consume.
+From the input register the ray goes round-robin to a partition that is enabled in
+CTRL, has fewer than 64 rays in flight and whose column register is empty. A ray
+that is already in the input register goes to any partition when none is enabled,
+so that a drain can always finish.
+
+Each of the four column registers drives ``ray_data`` of both partitions of its
+column. Only the addressed partition sees ``ray_valid``. The count of rays in flight
+for a partition goes up at the partition's ray handshake and down when the result
+arbiter takes that partition's result. A ray with reserved flags still counts,
+because the partition sends a result for it.
+
+Results and leaf references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Results, leaf references and node requests share one structure. A column register
+takes from the near or the far partition of its column, and the output register takes
+round-robin from the four column registers. The ready that a partition sees is a
+flop: it is raised for one side in a cycle when the column register will be empty,
+preferring a side whose valid is already waiting and taking turns when both wait.
+A column register therefore fills at most every other cycle (0.5 a cycle per column,
+2 for the tile), and the output register loads while it is being emptied, so
+results and leaf references leave at one a cycle.
+
+The leaf reference gets its partition number in bits 32:30 and the node request in
+bits 31:29, taken from the column and the side that the column register was loaded
+from.
+
+Node requests and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request leaves the column registers only while the credit counter is above zero.
+The counter starts at ``NREQ_CREDITS`` after ``rst_n``, goes down by one for each
+request sent and up by one a cycle after each ``nreq_credit`` pulse, which is
+registered at the pin. ``nreq_valid`` is high for one cycle per request. We also
+count the fills owed to the tile (requests sent less fills taken at the pins). That
+count is needed by the drain and by the recovery after a power-good loss.
+
+Updates
+~~~~~~~
+
+Updates enter a two-entry queue. Its ready is a flop, and the entry under the write
+pointer takes the input in every cycle that ready is high, so ``upd_valid`` only
+moves the pointers. The head goes by its partition field (bits 8:6) to the column
+register of that column, with the field taken out. A column register reloads in the
+cycle that its partition takes the update it holds, so updates pass at one a cycle
+when they go to different columns or are taken at once. We count the leaf references
+owed an update (references sent less updates with the leaf-done bit taken).
+
+Fills
+~~~~~
+
+A fill is taken into the input register at the pins (one fill every two cycles at
+most), moves to the column register of its partition (bits 518:517) and is offered
+with the partition field taken out to the near or far partition (bit 519). The
+partition's ``fill_ready`` ends the transfer.
+
+Throughput
+~~~~~~~~~~
+
+================  ==========================  ===================================
+link              at the pins                 per column
+================  ==========================  ===================================
+rays in           one every two cycles        one every two cycles
+results out       one a cycle                 one every two cycles
+leaf refs out     one a cycle                 one every two cycles
+updates in        one a cycle                 one a cycle
+node requests     one a cycle, with credit    one every two cycles
+fills in          one every two cycles        one every two cycles
+================  ==========================  ===================================
+
+Dispatch start and the root pointer
+-----------------------------------
+
+Writing CTRL with the dispatch enable going from 0 to 1 copies ROOT into a holding
+register and flips a request toggle, and STATUS bit 7 (pending) reads 1 until the
+core's acknowledge toggle comes back through a synchronizer. While pending is set the
+holding register is not loaded again: neither a later ROOT write, nor another enable,
+nor ``hresetn`` changes it. The holding register has no reset, and the request
+toggle is reset only by the core reset.
+
+On the core side, a rising edge of the synchronized dispatch enable starts the
+sequence. We let the enable settle for two cycles (the request toggle can arrive one
+cycle after it), wait until the tile is on and quiet (see `Power sequencer`_), pulse
+``cache_inv`` to every partition for one cycle, and then copy the holding register
+into ``root_line``, acknowledge, and start accepting rays (STATUS bit 6). The holding
+register has been steady for at least four cycles when it is read. Clearing the
+enable stops new rays in the next cycle. Rays already in flight finish.
+
+Some cases follow from this:
+
+- ROOT written in the cycle after the enabling CTRL write (back to back on the bus)
+  does not reach the pointer taken. It is used at the next start.
+- ``hresetn`` right after the enable leaves the holding register alone. CTRL goes to
+  0, so the core sees the enable fall and stops dispatch (and powers down, since tile
+  on falls too).
+- A start that is abandoned because the enable fell leaves pending set, and the next
+  start takes the same pointer. Software that wants a new root after an abandoned
+  start waits for STATUS bit 7 to clear.
+- After a core reset alone with the enable still set, the core sees a new rising
+  edge once it is powered up, and takes the holding register again.
+- ``root_line`` stays steady from one start to the next, across power cycles.
+
+Power sequencer
+---------------
+
+The sequencer runs on ``clk``. Its state reads in STATUS bits 2:0.
+
+=====  ============  =========  ======  ======  ==========  ===========================
+code   state         rt_pwr_en  clamps  clocks  part reset  leaves when
+=====  ============  =========  ======  ======  ==========  ===========================
+0      off           low        on      off     asserted    tile on, off time met,
+                                                            power-good low
+1      power-up      high       on      off     asserted    power-good rises (or
+                                                            time-out)
+2      reset         high       on      on      16 cycles,  after 20 cycles
+                                                then free
+3      on            high       off     on      free        tile on cleared
+4      drain         high       off     on      free        quiet for 4 cycles (or tile
+                                                            on again)
+5      isolate       high       on      on,     free, then  after 4 cycles
+                                        then    asserted
+                                        off
+6      power-down    low        on      off     asserted    power-good low and 256
+                                                            cycles
+=====  ============  =========  ======  ======  ==========  ===========================
+
+The tile is quiet when every partition's count of rays in flight is zero, every
+partition reports idle, the top's input, column, queue and output registers are
+empty, ``ray_ready`` is low, and no fill is owed. The partitions' idle bits are
+registered in the top, and the condition must hold for 4 consecutive cycles, longer
+than the idle status takes to arrive. ``ray_ready`` is part of the condition because
+a ray can still be taken in the cycle after the drain starts. STATUS bit 3 (tile
+idle) shows the same condition without ``ray_ready`` and without the hold.
+
+Rules beyond the table:
+
+- Off to power-up needs tile on, synchronized power-good low, 256 cycles since
+  ``rt_pwr_en`` fell (or since the core reset), no time-out error, and the tile not
+  dropping owed fills and updates (see below).
+- Power-up leaves for reset only when power-good is seen low and then high after
+  ``rt_pwr_en`` rose. After 4,096 cycles without that, it sets the time-out error
+  (STATUS bit 4) and goes to power-down. The sequencer then stays off until the
+  errors are cleared (CLEAR bit 8).
+- An off request during power-up or reset is acted on once the sequencer is on.
+  A tile-on request during drain returns to on without a power cycle.
+- Power-good falling in reset, on, drain or isolate is a loss. In the next cycle the
+  clamps close, the clocks stop, the partition reset is asserted, ``rt_pwr_en`` falls,
+  the lost error (STATUS bit 5) is set, the rays-in-flight counts are cleared, and the
+  sequencer goes to power-down. Rays inside the partitions at that moment are lost.
+
+The power-good synchronizer and the register before the clamps take three cycles,
+so the regulator must drop ``rt_pwr_good`` at least 4 ``clk`` cycles before VDD_RT
+leaves its range. The integration notes have to carry this.
+
+After a loss the tile drops what is still owed to it. Until no fill is owed, no leaf
+reference is owed an update, and the leaf, node request, update, fill and ray column
+registers are empty, ``fill_ready`` and ``upd_ready`` stay up, and fills and updates
+are taken and dropped. Column registers that hold a fill, an update or a ray for a
+dead partition are emptied. Dropped fills and updates are counted in FILL_DROPS and
+UPD_DROPS. Power-up waits until this is done. The output registers finish the
+handshakes that they hold.
+
+While the partitions are isolated (and not dropping after a loss), ``ray_ready``,
+``fill_ready`` and ``upd_ready`` are low. The clamps sit on partition outputs only.
+
+Example timeline
+~~~~~~~~~~~~~~~~
+
+Cycles are ``clk`` cycles, counted from the cycle in which the synchronized tile-on
+bit changes (the ``hclk`` write plus 2 to 3 cycles). The regulator raises power-good
+g cycles after ``rt_pwr_en`` and drops it some cycles after ``rt_pwr_en`` falls.
+
+===========================================  ===============================  ==========
+event                                        cycle                            g = 400
+===========================================  ===============================  ==========
+power-up: ``rt_pwr_en`` high                 U                                0
+power-good rises at the pin                  U + g                            400
+reset: clocks on, partition reset held       R = U + g + 3                    403
+partition reset released                     R + 16                           419
+on: clamps off                               R + 20                           423
+``ray_ready`` can rise                       R + 21                           424
+tile on cleared, drain in the next cycle     T
+isolate: clamps on                           D, after 4 quiet cycles
+partition clocks stop                        D + 2
+partition reset asserted                     D + 3
+power-down: ``rt_pwr_en`` low                D + 4
+off                                          D + 260, once power-good is low
+===========================================  ===============================  ==========
+
+In the testbench's access test (g = 400), STATUS read 1, 2 and 3 at cycles 299, 701
+and 723 after reset, and 6 and 0 at cycles 1266 and 1525. Each read lags the change
+by up to 10 ``hclk`` cycles, the shadow refresh.
+
+With an idle tile, drain lasts about 5 cycles. With rays in flight it lasts until the
+last result has left the output register, which can be long if ``res_ready`` is held
+low.
+
+Clamps and test mode
+--------------------
+
+Every partition output passes an ``rt_clamp`` in the top: AND gates to 0 for valids,
+readies, data, events and scan outputs, and an OR gate to 1 for ``idle``, so an
+isolated partition reads idle. Each partition's clamps are driven by its own copy of
+the isolation flop, which keeps the fanout at 137 gates. ``test_mode`` is combined
+after the last flop: it opens the clamps, forces the partition clock gates on,
+releases the partition reset and holds ``rt_pwr_en`` high. Scan shift therefore never
+depends on a scanned register.
+
+Clocks and resets
+-----------------
+
+Each partition has its own ``rt_clock_gate`` on ``clk``. Its enable is the sequencer's
+clock enable ORed with ``test_mode``, and its test enable is ``scan_en``. The wide
+data registers of the ray and fill paths (input and column registers, 18 gates in
+all) sit behind ``rt_clock_gate`` as well.
+
+``rst_n`` passes three ``rt_reset_sync``: one on ``clk`` for the core logic, one on
+``clk`` for the port gates below, and one on ``hclk`` for the register block's side
+of the crossings. ``hresetn`` passes one ``rt_reset_sync`` on ``hclk``, and
+``rt_pwr_good`` passes an ``rt_sync``. Every other flop has a synchronous reset or
+none: data registers behind a valid flag, and the root holding register, have no
+reset.
+
+Because the synchronized resets assert at once but the flops reset at the next edge,
+the pin valids and readies (``ray_ready``, ``res_valid``, ``leaf_valid``,
+``upd_ready``, ``nreq_valid``, ``fill_ready``) are ANDed with their own copy of the
+synchronized ``rst_n``. No transfer completes at an edge where ``rst_n`` is low. The
+partition reset is a flop in the sequencer, ORed with ``test_mode``.
+
+=================  ===============================================  =========================
+reset              resets                                           leaves alone
+=================  ===============================================  =========================
+``rst_n``          every link register, credits (to 16), owed       CTRL, ROOT, the root
+                   counts, the sequencer (to off, so ``rt_pwr_en``  holding register
+                   falls, clamps on, partition reset asserted),
+                   dispatch start, counters, the snapshot and root
+                   handshakes, the shadows
+``hresetn``        bus interface, CTRL (so the core drains and      root holding register and
+                   powers down), ROOT                               pending, clears in flight,
+                                                                    shadows, all of the
+                                                                    ``clk`` side
+partition reset    the partitions, from the sequencer               the top
+=================  ===============================================  =========================
+
+The register block takes its first access in the first ``hclk`` cycle after its
+synchronizer releases, that is from the third rising edge of ``hclk`` after
+``hresetn`` rises. The fabric must hold its managers idle that long. The core ports
+are refused while the sequencer is off, so after ``rst_n`` only the register block
+takes transfers until the tile is on again.
+
+Register block and crossings
+----------------------------
+
+The register block answers every valid access with no wait state. Read data is
+registered in the address phase, and a write in the data phase of the same cycle to
+CTRL or ROOT is passed through, so a read right after a write returns the new value.
+STATUS bit 7 follows the same rule. An access with a size other than a word, an
+unaligned address or an offset above 0x28 gets the two-cycle ERROR response (first
+cycle ``hreadyout`` low and ``hresp`` high, second cycle both high) and changes
+nothing.
+
+================================  ==============  ===========================================
+signal                            direction       crossing
+================================  ==============  ===========================================
+CTRL bits (dispatch enable, tile  ``hclk`` to     ``rt_sync`` each
+on, partition enables)            ``clk``
+CLEAR bits 6:0 and 8              ``hclk`` to     one toggle each, ``rt_sync``, edge detect
+                                  ``clk``         on ``clk``
+root request toggle               ``hclk`` to     ``rt_sync``
+                                  ``clk``
+root holding register (26 bits)   ``hclk`` to     held: steady from its load until the
+                                  ``clk``         acknowledge
+root acknowledge toggle           ``clk`` to      ``rt_sync``
+                                  ``hclk``
+snapshot request toggle           ``hclk`` to     ``rt_sync``
+                                  ``clk``
+snapshot acknowledge toggle       ``clk`` to      ``rt_sync``
+                                  ``hclk``
+counters and status (239 bits)    ``clk`` to      held: loaded with the acknowledge, read
+                                  ``hclk``        into the shadows after it arrives
+================================  ==============  ===========================================
+
+The shadows refresh in a loop. The register block flips the snapshot request, the
+core loads its held copy and answers, and the register block copies the held copy
+into the shadows once the answer is through its synchronizer and asks again. A round
+takes about 4 ``hclk`` cycles, so a change on the core side shows in STATUS and the
+counters within 10 ``hclk`` cycles. A CLEAR write takes effect on the core side 2 to 3
+``clk`` cycles later. The two held crossings need a path constraint (a maximum delay
+well under two ``clk`` periods) rather than a false path.
+
+Counters are 32 bits and wrap. Partition events are registered, summed in the next
+cycle and added in the one after. Each counter is split into halves: the upper half
+loads a copy of itself plus one, made the cycle before, when the lower half carries.
+With at most 12 events a cycle, two carries are over 5,000 cycles apart.
+
+Assertions
+----------
+
+====================================================  =====================
+assertion                                             module
+====================================================  =====================
+``rt_pwr_en`` is high whenever ``test_mode`` is       ``rt_tile``
+the credit count never exceeds ``NREQ_CREDITS``       ``rt_nreq_arbiter``
+partition reset and isolation are released only       ``rt_power_seq``
+after power-good was seen low and then high
+no partition has more than 64 rays in flight          ``rt_dispatch``
+====================================================  =====================
+
+Verification
+------------
+
+The unit testbench (``tests/unit/top/tb_rt_tile.sv``) runs the top with stand-in
+partitions (``tests/unit/top/rt_part_standin.sv``). A stand-in takes rays into 64
+slots, sends one node request per ray for the root line, checks the fill against its
+line, hands off one leaf reference, waits for the leaf-done update (checking the ray
+check bits) and sends the result. With the testbench's VDD_RT off it drives unknowns
+on every output. Around it are a regulator with delays, a dispatcher that checks one
+result per ray, a primitive unit that answers each leaf reference, an L1 that counts
+credits and checks every node request against the expected root line, and an
+AHB-Lite manager. The file list is ``tests/unit/top/files.f``, and a plusarg
+``+test=NAME`` runs one test.
+
+=======================  ======================================================
+test                     covers
+=======================  ======================================================
+``ahb``                  ERROR responses for bad offset, size and alignment;
+                         read right after write; read-only and write-only
+                         registers; STATUS read all through power-up and down
+``traffic``              400 rays to all partitions, counters, CLEAR, then 200
+                         rays with partition enables 10100101
+``credits``              credits returned after 300 cycles: exactly 16 held
+``back_pressure``        ``res_ready`` and ``leaf_ready`` low for 2,000 cycles
+``power_cycle``          tile off with rays in flight and ``res_ready`` mostly
+                         low; order of isolation, clock stop, reset and
+                         ``rt_pwr_en``; minimum off time; power-up timing
+``never_good``           time-out after 4,096 cycles, no retry until cleared
+``good_lost``            power-good falls with traffic: isolation, lost error,
+                         fills and updates dropped, automatic power-up
+``drain_offsets``        tile off from 4 cycles before to 4 after one ray enters
+                         an idle tile: no ray inside at power-down
+``on_during_drain``      tile on again in drain: no power cycle
+``off_during_power_up``  tile off during power-up, then on again
+``root_capture``         ROOT written one ``hclk`` cycle after the enable;
+                         ``hresetn`` one cycle after the enable; core reset alone
+                         with the enable set
+``resets``               core reset alone in mid-traffic (ports closed, credits
+                         back, register block serving); ``hresetn`` alone in
+                         mid-traffic with an access as soon as it ends
+``test_mode``            ``test_mode`` overrides in the off state
+=======================  ======================================================
+
+Throughout, the testbench checks that no control output is unknown after reset,
+that reset and isolation are released only after power-good rose following
+``rt_pwr_en``, that the clamps are on whenever VDD_RT has been off for more than 4
+cycles, and that ``rt_pwr_en`` is high in test mode.
+
+All tests passed in the four-state simulator with seeds 1 and 7, and in Verilator
+(``--binary --timing --assert``) with seeds 1 and 5. ``make -C tests/unit/top``
+builds and runs both. The Verilator build compiles its C++ without optimization
+(about 3 minutes), because the test tasks make large coroutines. The ``drain_offsets`` test found a ray taken in the
+cycle that the drain ended; ``ray_ready`` is now part of the quiet condition.
+
+Not covered by this testbench: the counters' carry into the upper half (it needs
+65,536 events), scan, the partitions' own behaviour, and the isolate state in a
+STATUS read (it lasts 4 cycles).
+
+Synthesis
+---------
+
+A quick synthesis of ``rt_tile`` with ``rt_part`` as a black box, with the project's
+synthesis script and the functional-mode constraints at 909 ps (SS, RVT and LVT,
+registers kept as written), gave the figures below. The partitions' pins have no
+timing model in this run, there is no placement or clock tree, and high-fanout nets
+are not buffered, so the slack is an estimate.
+
+=========================  ==================================================
+figure                     value
+=========================  ==================================================
+cells (the top's own)      16,555, of which 6,243 registers and 18 clock gates
+area                       2,582 um2
+worst setup slack          -17 ps, ``leaf_ready`` to the leaf output data
+                           register (one gate driving 68 loads, unbuffered)
+total negative slack       -478 ps, all on that register
+=========================  ==================================================
+
+About 6,100 of the cells are inverters on the flops' inverted outputs. The worst path
+needs a buffer tree on the output register's load enable, which placement repair
+adds. The synthesis' own layout estimate, which adds a clock tree of about 200 ps,
+puts the register to pin paths (``nreq_valid``, ``fill_ready``) 60 ps short of their
+output budget, so the output budgets need a look once the clock tree is known.

@@ -1,0 +1,117 @@
+// Event counters: rays, results, node tests, misses, leaf references, fill drops and
+// update drops. Partition events are registered and summed a cycle before the add,
+// so the far row's pulses and the adders fit the clock. Counters wrap.
+module rt_counters (
+  input             clk,
+  input             rst_n,
+
+  input             ray_taken,
+  input             res_sent,
+  input             leaf_sent,
+  input  [7:0]      ev_node_test,
+  input  [7:0]      ev_miss,
+  input  [7:0]      ev_fill_drop,
+  input  [7:0]      ev_upd_drop,
+  input  [3:0]      top_fill_drop,
+  input  [3:0]      top_upd_drop,
+
+  input  [6:0]      clear,
+  output [7*32-1:0] counts
+);
+
+  genvar n;
+
+  function [3:0] ones;
+    input [11:0] bits;
+    integer i;
+    begin
+      ones = 4'd0;
+      for (i = 0; i < 12; i = i + 1) begin
+        ones = ones + {3'd0, bits[i]};
+      end
+    end
+  endfunction
+
+  // event registers
+  reg       ray_q;
+  reg       res_q;
+  reg       leaf_q;
+  reg [7:0] node_test_q;
+  reg [7:0] miss_q;
+  reg [11:0] fill_drop_q;
+  reg [11:0] upd_drop_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ray_q <= 1'b0;
+      res_q <= 1'b0;
+      leaf_q <= 1'b0;
+      node_test_q <= 8'd0;
+      miss_q <= 8'd0;
+      fill_drop_q <= 12'd0;
+      upd_drop_q <= 12'd0;
+    end else begin
+      ray_q <= ray_taken;
+      res_q <= res_sent;
+      leaf_q <= leaf_sent;
+      node_test_q <= ev_node_test;
+      miss_q <= ev_miss;
+      fill_drop_q <= {top_fill_drop, ev_fill_drop};
+      upd_drop_q <= {top_upd_drop, ev_upd_drop};
+    end
+  end
+
+  // sums
+  reg [3:0] increment_q [0:6];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      increment_q[0] <= 4'd0;
+      increment_q[1] <= 4'd0;
+      increment_q[2] <= 4'd0;
+      increment_q[3] <= 4'd0;
+      increment_q[4] <= 4'd0;
+      increment_q[5] <= 4'd0;
+      increment_q[6] <= 4'd0;
+    end else begin
+      increment_q[0] <= {3'd0, ray_q};
+      increment_q[1] <= {3'd0, res_q};
+      increment_q[2] <= ones({4'd0, node_test_q});
+      increment_q[3] <= ones({4'd0, miss_q});
+      increment_q[4] <= {3'd0, leaf_q};
+      increment_q[5] <= ones(fill_drop_q);
+      increment_q[6] <= ones(upd_drop_q);
+    end
+  end
+
+  // Counters in two halves: the upper half takes a copy of itself plus one, made the
+  // cycle before, when the lower half carries. Two carries are at least 5,000 cycles
+  // apart, so the copy is always current, and no carry runs across 32 bits in a cycle.
+  generate
+    for (n = 0; n < 7; n = n + 1) begin : gen_counter
+      reg  [15:0] low_q;
+      reg  [15:0] high_q;
+      reg  [15:0] high_plus_one_q;
+      wire [16:0] low_sum;
+
+      assign low_sum = {1'b0, low_q} + {13'd0, increment_q[n]};
+
+      always @(posedge clk) begin
+        if (!rst_n || clear[n]) begin
+          low_q <= 16'd0;
+          high_q <= 16'd0;
+          high_plus_one_q <= 16'd1;
+        end else begin
+          low_q <= low_sum[15:0];
+          if (low_sum[16]) begin
+            high_q <= high_plus_one_q;
+          end
+          high_plus_one_q <= high_q + 16'd1;
+        end
+      end
+
+      assign counts[32*n +: 32] = {high_q, low_q};
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,99 @@
+// Result arbiter: each column register takes from its near or far partition, and the
+// output register takes round-robin from the four columns. The output register
+// loads while it is being emptied, so results leave at one a cycle.
+module rt_result_arbiter (
+  input            clk,
+  input            rst_n,
+
+  input  [7:0]     part_res_valid,
+  output [7:0]     part_res_ready,
+  input  [8*32-1:0] part_res_data,
+  output [7:0]     result_take,
+
+  output           res_valid,
+  input            res_ready,
+  output [31:0]    res_data,
+
+  output           res_sent,
+  output           empty
+);
+
+  genvar c;
+
+  wire [3:0]    col_valid;
+  wire [4*32-1:0] col_data;
+  wire [3:0]    col_drain;
+  wire [3:0]    grant;
+  wire [1:0]    grant_index;
+  wire          any_valid;
+  wire          out_open;
+  wire          out_load;
+
+  reg           out_valid_q;
+  reg [31:0]    out_data_q;
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      rt_column_merge #(
+        .WIDTH (32)
+      ) u_merge (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .near_valid (part_res_valid[c]),
+        .near_data  (part_res_data[32*c +: 32]),
+        .near_ready (part_res_ready[c]),
+        .far_valid  (part_res_valid[c + 4]),
+        .far_data   (part_res_data[32*(c + 4) +: 32]),
+        .far_ready  (part_res_ready[c + 4]),
+        .near_take  (result_take[c]),
+        .far_take   (result_take[c + 4]),
+        .drain      (col_drain[c]),
+        .col_valid  (col_valid[c]),
+        .col_far    (),
+        .col_data   (col_data[32*c +: 32])
+      );
+    end
+  endgenerate
+
+  rt_rr_arbiter #(
+    .N          (4),
+    .INDEX_BITS (2)
+  ) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (col_valid),
+    .advance     (out_load),
+    .grant       (grant),
+    .grant_index (grant_index),
+    .any         (any_valid)
+  );
+
+  // output register
+  assign out_open = ~out_valid_q | res_ready;
+  assign out_load = any_valid & out_open;
+  assign col_drain = grant & {4{out_load}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_data_q <= 32'd0;
+    end else begin
+      if (out_load) begin
+        out_valid_q <= 1'b1;
+      end else if (res_ready) begin
+        out_valid_q <= 1'b0;
+      end
+      // the data follows the arbiter whenever the register is free, which keeps the
+      // column valids out of the wide enable
+      if (out_open) begin
+        out_data_q <= col_data[32*grant_index +: 32];
+      end
+    end
+  end
+
+  assign res_valid = out_valid_q;
+  assign res_data = out_data_q;
+  assign res_sent = out_valid_q & res_ready;
+  assign empty = ~out_valid_q & ~|col_valid;
+
+endmodule
