@@ -43,6 +43,16 @@ foreach module $blackboxes {
     lappend rtl_options -blackbox $module
 }
 read_rtl {*}$rtl_options {*}$files
+
+# Top: clamps and reset synchronizers kept as modules of their own
+# Each clamp bit stays one gate next to its partition pin, which the power intent and the
+# layout can find by name; merged into the logic behind it, the clamp vanished and the
+# partition pin drove a gate far down the strip. The reset synchronizers keep their test
+# mode bypass as one cell, so that case analysis on test_mode cuts it and the raw reset
+# reaches only the synchronizers.
+if {$top eq "rt_tile"} {
+    set_keep_hierarchy -ports rt_clamp rt_reset_sync
+}
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
