@@ -36,6 +36,9 @@ help:
 	@echo "make part-check    partition: floorplan and scan targets on the placed design"
 	@echo "make part-early    partition: sign-off constraint and tap checks on the placed DEF"
 	@echo "make tile-synth    top: synthesis with the partition as a black box"
+	@echo "make tile-place    top: partition views, floorplan, grid, scan, global placement"
+	@echo "make tile-timing   top: timing at placement in the implementation and functional views"
+	@echo "make tile-check    top: floorplan targets, pin order and bump map on the placed tile"
 	@echo "make tile-early    top: sign-off constraint checks on the synthesized netlist"
 	@echo "make design        both levels: sign-off lock, design and bench"
 	@echo "make ci            all of the above, as CI runs it"
@@ -116,10 +119,12 @@ $(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
 	@$(call synthesize,rt_tile,$(TILE)/synth,constraints/rt_tile/impl.sdc,,rt_part,$(addprefix $(TILE)/synth/rtl/,$(TILE_RTL)))
 tile-synth: $(TILE)/synth/rt_tile.v
 
+include flow/tile/tile.mk
+
 # Sign-off runs
 part-early: $(PART)/3_place.odb sram-libs
 	signoff run signoff/rt_part.toml --early $(PART)/3_place.def --out $(SIGNOFF_OUT)/rt_part.early
-tile-early: $(TILE)/synth/rt_tile.v sram-libs
+tile-early: $(TILE)/synth/rt_tile.v $(TILE)/part_views/rt_part.lef sram-libs
 	signoff run signoff/rt_tile.toml --early $(TILE)/synth/rt_tile.v --out $(SIGNOFF_OUT)/rt_tile.early
 design: sram-libs
 	@status=0; \
@@ -128,7 +133,7 @@ design: sram-libs
 	exit $$status
 
 # Each CI check runs even when an earlier one failed; the status counts them all.
-CI_CHECKS := design part-place part-picture part-check part-equiv part-early tile-early
+CI_CHECKS := design part-place part-picture part-check part-equiv part-early tile-early tile-timing tile-check
 ci:
 	@passed=0; failed=0; \
 	for target in $(CI_CHECKS); do \

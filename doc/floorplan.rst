@@ -14,8 +14,8 @@ Outline
 -------
 
 The top reads the partition's size from its abstract, which is written from the
-placed partition. The figures below are from run ``tile-place-1``, where the
-partition measured 186.084 x 146.340 um (its core and a 1.08 um margin).
+placed partition. The figures below are from run ``tile-place-6``, where the
+partition measured 186.732 x 146.880 um (its core and a 1.08 um margin).
 
 Partitions are placed on a step of 0.576 um in x and y. That is the least common
 multiple of the M3, M5 and M7 track pitches (36, 48 and 64 nm) and of M4 and M6
@@ -26,25 +26,26 @@ down to that step, so a channel can only come out narrower than 12 um:
 =====================  ==============================================  ==========
 item                   derivation                                      um
 =====================  ==============================================  ==========
-column step            floor((186.084 + 12) / 0.576) x 0.576           197.568
-channel, columns       197.568 - 186.084                               11.484
-row step               floor((146.340 + 12) / 0.576) x 0.576           157.824
-channel, rows          157.824 - 146.340                               11.484
+column step            floor((186.732 + 12) / 0.576) x 0.576           198.720
+channel, columns       198.720 - 186.732                               11.988
+row step               floor((146.880 + 12) / 0.576) x 0.576           158.400
+channel, rows          158.400 - 146.880                               11.520
 west and east margin   2 um rounded up to the step                     2.304
 near row at            80 um strip rounded up to the step              80.064
-tile width             2 x 2.304 + 3 x 197.568 + 186.084               783.396
-tile height            far row's top, rounded up to rows, + 2.16       386.640
+tile width             2 x 2.304 + 3 x 198.720 + 186.732               787.500
+tile height            far row's top, rounded up to rows, + 2.16       387.720
 =====================  ==============================================  ==========
 
-The tile is 783.396 x 386.640 um (0.303 mm2), 2.03:1. Against the
-plan's estimate of 724 x 362 um it has grown with the partition (186 x 146 um
+The tile is 787.500 x 387.720 um (0.305 mm2), 2.03:1. Against the
+plan's estimate of 724 x 362 um it has grown with the partition (187 x 147 um
 against 171 x 134 um).
 
 Every partition is placed R0. Mirroring the east columns (MY) moves their ray
 and result pins to the east end of the partition, away from the tile's ray pins
 at the west end, and brings their fill pins nearer the tile's fill pins. One
-placement of each, with the same netlist and views (before the partition outputs
-were kept free of buffers, see "Placement"), settled it:
+placement of each in run ``tile-place-1``, with the same netlist and views
+(before the partition outputs were kept free of buffers, see "Placement"),
+settled it:
 
 ==============================  ============  ============
 figure                          R0 (east)     MY (east)
@@ -74,7 +75,7 @@ Pins
 ----
 
 The 1,156 signal pins are spread evenly over the south edge from 4 um inside
-each corner, 0.671 um apart, on M3 and M5 in turn, each on a track of its layer.
+each corner, 0.675 um apart, on M3 and M5 in turn, each on a track of its layer.
 The order is the file ``flow/tile/pin_order.txt``: one interface a line, west to
 east, a bus from bit 0 upward. The floorplan script places the pins from it and
 the check compares the placed pins against it.
@@ -82,17 +83,17 @@ the check compares the placed pins against it.
 ============  =====  =================  ==========================================
 interface     pins   x, um              ports
 ============  =====  =================  ==========================================
-rays          290    4.0 to 198.0       ``ray_valid``, ``ray_ready``, ``ray_data``
-results       34     198.7 to 220.9     ``res_*``
-leaves        66     221.5 to 265.2     ``leaf_*``
-updates       50     265.8 to 298.7     ``upd_*``
-clock         2      299.4 to 300.1     ``clk``, ``rst_n``
-fills         522    300.7 to 650.5     ``fill_*``
-requests      34     651.2 to 673.3     ``nreq_valid``, ``nreq_credit``,
+rays          290    4.0 to 199.0       ``ray_valid``, ``ray_ready``, ``ray_data``
+results       34     199.7 to 222.0     ``res_*``
+leaves        66     222.7 to 266.5     ``leaf_*``
+updates       50     267.2 to 300.3     ``upd_*``
+clock         2      301.0 to 301.6     ``clk``, ``rst_n``
+fills         522    302.3 to 653.9     ``fill_*``
+requests      34     654.6 to 676.9     ``nreq_valid``, ``nreq_credit``,
                                         ``nreq_data``
-ahb           84     674.0 to 729.7     ``hclk``, ``hresetn``, AHB-Lite
-regulator     2      730.4 to 731.1     ``rt_pwr_en``, ``rt_pwr_good``
-test          72     731.7 to 779.4     ``test_mode``, ``scan_en``, ``scan_in``,
+ahb           84     677.5 to 733.6     ``hclk``, ``hresetn``, AHB-Lite
+regulator     2      734.2 to 734.9     ``rt_pwr_en``, ``rt_pwr_good``
+test          72     735.6 to 783.5     ``test_mode``, ``scan_en``, ``scan_in``,
                                         ``scan_out``
 ============  =====  =================  ==========================================
 
@@ -111,12 +112,13 @@ that no level shifter is needed, since both supplies are 0.70 V.
 
 The floorplan stage reads the UPF with ``read_upf``, which takes every command
 in it. The layout tool's own report of the crossings between supplies (run by
-hand on the floorplan of run ``tile-place-1``) finds 4,613 crossings, and the 1,096 partition
-outputs among them lack isolation in its view: synthesis has merged the clamp
-gates into the logic behind them, so no single cell on those nets stands for the
-clamp. Keeping each ``rt_clamp`` gate as a cell of its own in synthesis, and
-naming its cells with ``use_interface_cell``, would let the crossings be matched
-to the strategies.
+hand on the floorplan of run ``tile-place-1``) found 4,613 crossings, and the
+1,096 partition outputs among them lacked isolation in its view, because
+synthesis had merged the clamp gates into the logic behind them. Synthesis now
+keeps ``rt_clamp`` as a module of its own, so every partition output drives
+exactly one clamp gate (``gen_part[p].u_clamp``, an AND2 a bit, and
+``gen_part[p].u_clamp_idle``, an OR2). Naming those cells to the strategies
+with ``use_interface_cell`` has not been done yet.
 
 Plain OpenROAD's ``read_upf`` lacks ``upf_version``,
 ``create_supply_port``, ``create_supply_net``, ``connect_supply_net``,
@@ -145,9 +147,9 @@ M9     1.6         15 um pitch a net           15 um pitch a net
 M9 has three slots in every 15 um: VSS at 2.5 um over the whole height, VDD_RT at
 7.5 um over the partitions and VDD at 12.5 um over the strip. A VDD strap
 therefore never meets a VDD_RT strap at the strip's edge, and each VSS strap of
-the strip is joined to the VSS strap above it by a short piece of M9 (52 of
-them), which makes the ground one piece of metal. The M7 straps over the
-partitions meet every M6 supply pin of every partition. The vias between M6 and
+the strip is joined to the VSS strap above it by a short piece of M9 (53 of
+them in run ``tile-place-6``), which makes the ground one piece of metal. The
+M7 straps over the partitions meet every M6 supply pin of every partition. The vias between M6 and
 M7 have a cut pitch of 0.078 um and those between M8 and M9 0.114 um, to keep
 the cut spacing of the kit's rules. M8 and M9 have no resistance in the kit's
 views, so the floorplan sets 8.4 and 8.9 mohm/um before checking the grid. Each
@@ -163,7 +165,7 @@ Bumps
 ``flow/tile/bumps.py`` writes the bump map ``flow/tile/bumps.csv`` (net, x and
 y in um) from the floorplan, and the feed points for the sign-off drop analysis
 (``power.sources``) into ``build/tile/power_sources.toml``. Bumps are on a
-50 um grid: 16 columns centred on the tile (x = 16.698 um upward), a row along
+50 um grid: 16 columns centred on the tile (x = 18.750 um upward), a row along
 the strip's middle at y = 40 um with VDD and VSS in turn, and six rows over the
 partitions (y = 90 to 340 um) with VDD_RT and VSS alternating in both
 directions. A row at 390 um would put its pads past the die. That gives 8 VDD,
@@ -175,43 +177,52 @@ and ``make tile-check`` fails when the committed map is not the floorplan's.
 Placement
 ---------
 
-After the floorplan, the top's flops are swapped for scan flops (the six flops of
-the reset synchronizers keep their asynchronous reset and stay off the chains).
-A first global placement orders the chains; chains 32 and 33 on ``clk`` and 34
-on ``hclk`` are stitched by location, as in the partition. Then come
-timing-driven global placement, design repair, setup repair and legalization.
-Timing is taken in a fresh session at SS with ideal clocks, placement
-parasitics, the SDC's 5% derates and uncertainty, and the partition's timing
-model (written from the placed partition's database at SS, its constraints less
-the input drivers).
+After the floorplan, the top's flops are swapped for scan flops (the eight flops
+of the reset synchronizers keep their asynchronous reset and stay off the
+chains). Each partition's clamps and clock gate are fenced in a band 5.4 um tall
+at the top of the strip, under the partition's column, so that they stand below
+the partition's pins. A first global placement orders the chains; chains 32 and
+33 on ``clk`` and 34 on ``hclk`` are stitched by location, as in the partition.
+Then come timing-driven global placement, design repair, setup repair and
+legalization. Timing is taken in a fresh session at SS with ideal clocks,
+placement parasitics, the SDC's 5% derates and uncertainty, and the partition's
+timing model (written from the placed partition's database at SS, its
+constraints less the input drivers, with a BUFx12f standing in for its clock
+tree at ``clk``).
 
 Nothing may stand between a partition output and its clamp, since an isolated
 partition's outputs float up to it. The nets from partition outputs are
-therefore ``dont_touch`` during repair. Synthesis has merged most clamps into
-the logic behind them (AO32 gates on the column merge), so those nets run
-unbuffered from the partition pin to that logic; this costs about 80 ps at the
-worst path against a placement that buffers them.
+therefore ``dont_touch`` during repair, and synthesis keeps every clamp as a gate
+of its own, so the unbuffered net ends at the clamp and repair buffers only
+behind it. A far-row output still runs about 160 um over the near partition to
+its clamp.
 
-Run ``tile-place-1`` (netlist: a synthesis of the top with the partition as a
-black box, 16,189 cells; partition views from the placed partition):
+We also tried a fence for each column's registers, in a 27 um band under the
+column. It made the paths through the logic that serves all columns longer
+(WNS -657.7 ps, against -450.3 ps without any fence), so only the clamps are
+fenced. The runs are recorded in ``runs/tile-place.rst``.
+
+Run ``tile-place-6`` (netlist: a synthesis of the top with the partition as a
+black box, 18,502 cells; partition views from the placed partition):
 
 =====================================  =============  ==================
 figure                                 target         measured
 =====================================  =============  ==================
-tile                                   about 2:1      783.4 x 386.6 um,
+tile                                   about 2:1      787.5 x 387.7 um,
                                                       2.03:1
-channels                               12 um at most  11.484 um
-top cells placed, taps aside           30,000 at most 35,101
-repair buffers among them                             18,879
-scan chains in the top                 3              2,879, 2,880 (clk),
+channels                               12 um at most  11.988 um (columns),
+                                                      11.520 um (rows)
+top cells placed, taps aside           30,000 at most 37,631
+repair buffers among them                             19,153
+scan chains in the top                 3              2,940, 2,940 (clk),
                                                       355 (hclk)
-setup WNS, impl and func               0              -697.1 ps
-setup TNS, func mode                                  -89,253 ps
-hold WNS before the tree                              -7.7 ps
+setup WNS, impl and func               -45 ps         -367.1 ps
+setup TNS, func mode                                  -52,622 ps
+hold WNS before the tree                              -8.5 ps
 global route overflow, M2 to M7        none on M4,    none on any layer
                                        M6
-M4 tracks used, worst cut of strip     50% planned    57%
-M6 tracks used, worst cut of strip     50% planned    39%
+M4 tracks used, worst cut of strip     50% planned    58%
+M6 tracks used, worst cut of strip     50% planned    44%
 =====================================  =============  ==================
 
 By kind of endpoint (func mode):
@@ -219,54 +230,45 @@ By kind of endpoint (func mode):
 ==================================  ========  ========  ==============================
 paths to                            failing   WNS, ps   main cause
 ==================================  ========  ========  ==============================
-top registers                       498       -694.1    far-row outputs (``upd_ready``,
-                                                        ``res_valid``, ``ray_ready``)
-                                                        unbuffered to merged clamps;
-                                                        ``leaf_ready`` and
-                                                        ``res_ready`` from the pins
-                                                        into the arbiters
-partition pins                      73        -332.0    ``rst_n`` and ``root_line``,
-                                                        each from one register to all
-                                                        eight partitions
-scan ports and pins                 44        -697.1    scan ports at the east end
-                                                        with 400 ps budgets at 909 ps
-``rst_n`` bound (909 ps)            84        -116.0    reset release through the
-                                                        synchronizer's clear arc
-tile ports                          0         23.4
+top registers                       206       -367.1    partition ready outputs
+                                                        (``ray_ready``, ``upd_ready``)
+                                                        through the clamp straight into
+                                                        logic that serves all eight
+                                                        partitions
+partition pins                      35        -159.5    ``root_line`` and ``cache_inv``,
+                                                        each from one register or gate
+                                                        to all eight partitions
+tile ports                          2         -128.6    ``ray_ready`` and ``nreq_valid``
+                                                        from ``u_port_reset``
+``rst_n`` bound (909 ps)            2         -109.9    reset assertion to ``ray_ready``
+                                                        (545 ps after the port delay)
+scan ports and pins                 0         +499.8
 ==================================  ========  ========  ==============================
 
-In the impl view ``scan_en`` is timed as an ordinary input with a 400 ps budget;
-it reaches 6,114 scan flops and the eight partitions (whose model asks 436 ps
-of setup behind it) from the east end of the tile. Those paths cannot close, and
-the repair spends most of its buffers on them and on the far-row outputs: the
-top's placed cells are 35,101 against a ceiling of 30,000. ``check_setup`` also
-reports ``rst_n``, ``hresetn`` and ``rt_pwr_good`` without an input delay and
-``rt_pwr_en`` without an output delay, so ``make tile-timing`` fails.
-
-The column registers and arbiters are not fenced under their columns. The placer
-puts each column's registers between the tile's pins and the column (for
-example, column 0's fill registers around x = 320 um), which splits the wire
-between the two register stages.
+The first two rows need RTL changes: a register per column between a
+partition's ready outputs and the logic that serves all partitions, and a copy
+of the ``root_line`` register and of the ``cache_inv`` decode below each column.
+The repair buffers are mostly on the wide data paths, from the fill and ray
+column registers into the partitions (about 3.6 a bit) and from the input
+registers into the four columns.
 
 Congestion
 ----------
 
-Global routing of the placed top on M2 to M7 ends with no overflow on any layer.
-``flow/tile/strip_cut.py`` counts, at every gcell edge along the strip, the
-nets whose horizontal routes cross it:
+Global routing of the placed top (run ``tile-place-6``) on M2 to M7 ends with no
+overflow on any layer. ``flow/tile/strip_cut.py`` counts, at every gcell edge
+along the strip, the nets whose horizontal routes cross it:
 
 =====  ======  ===================  ====================
 layer  tracks  between columns 1,2  worst cut
 =====  ======  ===================  ====================
-M2     2,190   578 (26%)            915 (42%), x = 320
-M4     1,642   614 (37%)            937 (57%), x = 463
-M6     1,231   356 (29%)            474 (39%), x = 444
+M2     2,190   600 (27%)            1,038 (47%), x = 554
+M4     1,642   652 (40%)            948 (58%), x = 554
+M6     1,231   363 (29%)            536 (44%), x = 439
 =====  ======  ===================  ====================
 
-The worst M4 cut lies under column 2, where the fill bus fans out to the
-columns; it exceeds the plan's 50% but routes. The busiest gcells (118% of what
-detailed routing can fill, 1.2% of the die) are at the top of the strip, where
-the partition pins are reached.
+The worst cuts lie under column 2, where the fill bus fans out to the columns;
+the M4 cut exceeds the plan's 50% but routes.
 
 Checks
 ------
@@ -294,5 +296,5 @@ Not yet run
 
 Clock tree, detailed routing and sign-off of the top were not run, nor any
 drop analysis of the grid. The partition's timing model comes from its placed
-database with ideal clocks, so its clock pin carries the whole unbuffered clock
-net (1.6 pF) and every figure above is an estimate.
+database with ideal clocks and the SRAMs' single typical view, so every figure
+above is an estimate.

@@ -22,6 +22,10 @@ target              what it does                                    output (unde
 ``part-equiv``      placed netlist against the RTL                  ``part/equiv/``
 ``part-early``      sign-off constraint and tap checks              ``signoff/rt_part.early``
 ``tile-synth``      synthesis of the top, partition as a box        ``tile/synth/``
+``tile-place``      partition views, floorplan, grid, scan,         ``tile/1_floorplan.*``,
+                    placement of the top                            ``tile/2_place.*``
+``tile-timing``     timing of the placed top, impl and func         ``tile/2_place_*.rpt``
+``tile-check``      the top's floorplan targets and bump map        report on the console
 ``tile-early``      sign-off constraint checks of the top           ``signoff/rt_tile.early``
 ``design``          sign-off lock, design and bench checks          ``signoff/*.design``
 ``ci``              all of the above, counting passes and failures
@@ -45,8 +49,12 @@ impl       as func                                  ``test_mode`` 0 (top only)
 =========  =======================================  ===========================
 
 ``impl`` is the view that synthesis and placement work to: the functional
-clocks with ``scan_en`` left free and given a port budget, so that the shift
-paths are seen and get their hold repair. The sign-off modes are ``func``,
+clocks with ``scan_en`` left free, so that the shift paths are seen and get
+their hold repair. At the top, ``scan_en`` changes only while the clocks run at
+the tester's 10 ns, so in ``impl`` its paths on ``clk`` get 11 core periods with
+the hold check kept at the launch edge. Repair then gives it a buffer tree for
+slew and load instead of racing it from the east end to 6,000 scan flops and
+eight partitions. The sign-off modes are ``func``,
 ``shift`` and ``off``. In tile-off the clamps and partition clock gates follow
 the sequencer's registers, which no port holds, so ``off`` times every
 functional path, a superset of what the mode exercises.
@@ -60,14 +68,24 @@ Port budgets count from the mean clock arrival at the registers
 specification's: rays and results 364 ps, leaf references and updates 410 ps,
 node requests and fills 455 ps, AHB-Lite 1.25 ns on ``hclk``. Scan ports get
 400 ps on the clock of their chain (``hclk`` for chain 34, ``clk`` for the
-rest).
+rest). The ``clk`` chains' scan ports sit at the east end and reach partitions
+across the whole tile, and they are used only in the shift mode, at 10 ns. In
+``func``, ``off`` and ``impl`` they therefore get 11 core periods
+(``constraints/rt_tile/scan_ports.sdc``), with the hold check kept at the
+launch edge.
 
 Exceptions
 ~~~~~~~~~~
 
-There is no exception inside one clock. Between clocks and at asynchronous
-pins each path keeps a bound of 909 ps (``set_max_delay -ignore_clock_latency``)
-and loses only its hold check:
+Inside one clock the only exceptions are the multicycle paths of the scan
+ports and of ``scan_en`` above. In ``func`` and ``off`` they rest on the case
+analysis of ``scan_en`` at 0, which deselects every scan input, and in
+``impl`` on the shift mode's 10 ns clock; no testbench assertion covers them
+yet. Between clocks and at asynchronous pins each path keeps a bound of 909 ps
+(``set_max_delay -ignore_clock_latency``) and loses only its hold check. These
+pins also get a port delay of zero on their clock, so that ``check_setup``
+finds every input and output constrained; the bound replaces their setup
+check:
 
 - ``clk`` to ``hclk`` and back: control bits cross by two-flop synchronizers
   and held values under a toggle handshake, so the bound only keeps the bits
@@ -132,7 +150,10 @@ and clock buffers are RVT, and the SRAM views last. SLVT is left out, so its
 share is 0% against the limit of 35%. Flops without a scan twin (DFFHQx4,
 DFFLQx4) are barred, registers keep their RTL names and polarity, and the
 RTL's clock gates are kept. The top is synthesized with ``rt_part`` as a black
-box.
+box, and keeps ``rt_clamp`` and ``rt_reset_sync`` as modules of their own:
+every clamp bit stays one gate that the power intent and the layout can find,
+and case analysis on ``test_mode`` cuts each reset synchronizer's test bypass,
+so the raw reset reaches only the synchronizers.
 
 Partition floorplan
 -------------------
@@ -146,6 +167,14 @@ the plan's 22,900 um2, because the partition has about 41,000 cells against the
 planned 26,000. With a margin of 1.08 um from core to die on each side, a
 partition is 186.8 x 146.9 um, and the tile outline becomes
 4 x 186.8 + 3 x 12 + 4 = 787 um by 80 + 2 x 146.9 + 12 + 2 = 388 um (2.03:1).
+
+The top's copies of the partition see it through an abstract LEF and a
+timing model of each corner, each written in a session of its own from the
+placed partition (``flow/tile/part_views.tcl``). The placed partition has no
+clock tree yet, so a BUFx12f is put at ``clk`` in that session as the tree's
+root; otherwise the model's clock pin carries every register's clock pin
+(1.6 pF), and the top's placement timed each partition clock gate's enable for
+a tree to drive it. With ideal clocks the model's arcs do not change.
 
 ``make part-picture`` draws the placed partition into
 ``build/part/3_place.png``.

@@ -16,4 +16,5 @@ record                      runs
 ``part-place.rst``          the partition through global placement
 ``part-equiv.rst``          the placed partition against its RTL
 ``check-floorplan.rst``     the floorplan check seen to fail on a bad input
+``tile-place.rst``          the top through global placement
 ==========================  ===============================================

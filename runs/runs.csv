@@ -12,3 +12,9 @@ part-place-4,rt_part,3,global placement,46160,37.8,0.0,-8.7,0.099,,14482,part-pl
 part-equiv-3,rt_part,3,equivalence,46160,,,,,,,part-equiv.rst
 synth-top-2,rt_tile,,synthesis,16251,,,,,,2521,synth-lanes.rst
 part-place-5,rt_part,3,global placement,46075,40.5,0.0,-8.7,0.0998,,14473,part-place.rst
+synth-top-3,rt_tile,,synthesis,18502,,,,,,2738,tile-place.rst
+tile-place-2,rt_tile,3,global placement,38622,-1004.4,-75448.5,-7.8,0.0993,,224518,tile-place.rst
+tile-place-3,rt_tile,3,global placement,42792,-657.7,-110882.0,-8.5,0.0944,,225001,tile-place.rst
+tile-place-4,rt_tile,3,global placement,43025,-766.3,-364747.1,-8.7,0.0935,,224687,tile-place.rst
+tile-place-5,rt_tile,3,global placement,41587,-450.3,-55030.0,-8.5,0.0991,,224829,tile-place.rst
+tile-place-6,rt_tile,3,global placement,42605,-367.1,-52621.6,-8.5,0.0988,,224945,tile-place.rst

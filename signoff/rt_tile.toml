@@ -5,6 +5,11 @@ design = "designs/rt_tile.json"
 [files]
 synth = "build/tile/synth/rt_tile.v"
 
+# The partition's abstract and timing views, written from the placed partition for the
+# top's placement; -D part_views=FOLDER points at others
+[vars]
+part_views = "build/tile/part_views"
+
 # Modes
 [[mode]]
 name = "func"
@@ -39,9 +44,9 @@ load_ff = 10
 # The partition, hardened on its own (signoff/rt_part.toml), with its SRAMs
 [[macro]]
 name = "rt_part"
-lef = "build/part/views/rt_part.lef"
+lef = "$part_views/rt_part.lef"
 gds = "build/part/views/rt_part.gds"
-lib = { slow = "build/part/views/rt_part_SS.lib", typical = "build/part/views/rt_part_TT.lib", fast = "build/part/views/rt_part_FF.lib" }
+lib = { slow = "$part_views/rt_part_SS.lib", typical = "$part_views/rt_part_TT.lib", fast = "$part_views/rt_part_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

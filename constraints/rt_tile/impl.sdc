@@ -1,5 +1,5 @@
-# Tile, implementation view: functional clocks with the scan enable left free,
-# so that synthesis and placement also see (and repair) the shift paths
+# Tile, implementation view: functional clocks with the scan enable left free, so that
+# synthesis and placement also see the shift paths and repair their hold
 
 # Core clock
 create_clock -name clk -period 909 [get_ports clk]
@@ -16,13 +16,24 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/rt_tile/interface.sdc
+source constraints/rt_tile/scan_ports.sdc
 
 # Scan enable
+# scan_en is held by case analysis in func and off, and is 1 in the shift mode. It
+# changes only while the clocks run at the tester's 10 ns, so its paths on clk get 11
+# core periods, and keep their hold check at the launch edge. This leaves repair to build
+# it a buffer tree for slew and load across the tile instead of racing it to the east end.
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
 
 # Resets
-# rst_n and hresetn are asserted asynchronously and released through reset synchronizers;
-# bound their wires and leave them no removal check, since they come from no clock.
+# rst_n and hresetn are asserted asynchronously and released through reset synchronizers.
+# The zero port delays only give them a clock for the timer. Their wires, and the
+# assertion through the synchronizers' clear arcs, are bounded to one core period and
+# have no hold or removal check, since the resets come from no clock.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -33,10 +33,16 @@ set_output_delay {*}$core -max 455 [get_ports {fill_ready nreq_valid nreq_data[*
 set_output_delay {*}$core -min 0 [get_ports {fill_ready nreq_valid nreq_data[*]}]
 
 # clk: scan chains 0 to 33 (partition p has chains 4p to 4p+3, the top 32 and 33)
-set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # hclk: AHB-Lite
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
@@ -53,6 +59,10 @@ set_output_delay {*}$fabric -max 400 [get_ports {scan_out[34]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
 
 # Regulator
+# The port delays of zero only give the two pins a clock for the timer; the bounds below
+# replace their setup checks.
+set_input_delay {*}$core 0 [get_ports rt_pwr_good]
+set_output_delay {*}$core 0 [get_ports rt_pwr_en]
 # rt_pwr_good is asynchronous and enters a two-flop synchronizer; bound its wire and
 # leave it no hold check, since its timing against clk is unknown.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rt_pwr_good]

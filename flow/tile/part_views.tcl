@@ -37,5 +37,14 @@ close $out
 
 read_sdc $view_sdc
 set_asap7_rc $platform_dir
+
+# Clock pin
+# The placed partition has no clock tree yet, so its clk port carries every register's
+# clock pin (1.6 pF). In the model that load stood in front of each partition's clock
+# gate in the top, and placement timed the gates' enables for a tree to drive it. A root
+# buffer stands in for the partition's own tree here, in this session only; the clock is
+# ideal, so the model's arcs do not change.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$clock_net getName] -buffer_name clock_root
 estimate_parasitics -placement
 write_timing_model -library_name rt_part_$corner -cell_name rt_part $out_dir/rt_part_$corner.lib

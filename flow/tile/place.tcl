@@ -31,6 +31,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_connect
 
+# Clamp fences
+# Each partition's clamps and clock gate stay in a band at the top of the strip, under
+# the partition's column. The net from a partition output to its clamp gets no buffer,
+# and a clamp left free was placed up to 490 um from its pin. The legalizer keeps other
+# cells out of a fence, so the band is kept low.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top 0
+foreach row [$block getRows] {
+    set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+}
+set band_bottom [expr {$strip_top - round($clamp_band * $dbu)}]
+for {set column 0} {$column < 4} {incr column} {
+    set part [[$block findInst u_part_$column] getBBox]
+    set region [odb::dbRegion_create $block clamps_$column]
+    odb::dbBox_create $region [$part xMin] $band_bottom [$part xMax] $strip_top
+    set group [odb::dbGroup_create $region clamps_$column]
+    set prefixes [list "gen_part\[$column\]." "gen_part\[[expr {$column + 4}]\]."]
+    set members 0
+    foreach inst [$block getInsts] {
+        # Instance names keep their brackets escaped; compare them plain.
+        set name [string map {\\ {}} [$inst getName]]
+        if {[lsearch -exact $prefixes [string range $name 0 11]] >= 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "fences: column $column, $members clamp and clock gate cells"
+}
+
 # First placement, for the chain order
 global_placement -density $place_density -skip_initial_place
 

@@ -47,3 +47,5 @@ set max_routing_layer M7
 
 # Placement
 set place_density 0.30
+# Height of the band at the strip's top, under each column, for its clamps and clock gates
+set clamp_band 5.4

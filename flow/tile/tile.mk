@@ -4,7 +4,7 @@
 
 TILE_NETLIST ?= $(TILE)/synth/rt_tile.v
 TILE_VIEWS := $(TILE)/part_views
-TILE_FLOW := flow/tile/settings.tcl flow/common/design.tcl
+TILE_FLOW := flow/tile/settings.tcl flow/common/design.tcl tools/layout_hooks.tcl
 TILE_CHECK := python3 flow/tile/check_tile.py flow/tile/settings.tcl $(TILE_VIEWS)/rt_part.lef
 
 # Partition views: abstract LEF and a timing model for each corner, from the placed partition
