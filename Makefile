@@ -42,6 +42,7 @@ help:
 	@echo "make tile-early    top: sign-off constraint checks on the synthesized netlist"
 	@echo "make design        both levels: sign-off lock, design and bench"
 	@echo "make ci            all of the above, as CI runs it"
+	@echo "make model         Murphi models of the miss, fill and credit rules (not in CI)"
 	@echo "make versions      versions of the implementation tools"
 
 FORCE:
@@ -145,3 +146,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci
+
+# Protocol models, outside CI: needs the rumur package
+model:
+	model/murphi/run.sh all
+.PHONY: model
