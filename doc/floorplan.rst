@@ -177,13 +177,17 @@ and ``make tile-check`` fails when the committed map is not the floorplan's.
 Placement
 ---------
 
-After the floorplan, the top's flops are swapped for scan flops (the eight flops
-of the reset synchronizers keep their asynchronous reset and stay off the
-chains). Each partition's clamps and clock gate are fenced in a band 5.4 um tall
-at the top of the strip, under the partition's column, so that they stand below
-the partition's pins. A first global placement orders the chains; chains 32 and
+After the floorplan, the top's flops are swapped for scan flops (the flops of the
+reset synchronizers keep their asynchronous reset and stay off the chains). Each
+column's logic is fenced in a band 16.2 um tall at the top of the strip, under
+the column: its partitions' clamps and clock gates, its column registers and
+merges, and its copies of the controls, found by name, and then every gate whose
+loads all lie in that fence or that column's partitions. A column holds about
+450 um2 of cells, so the band is 15% full before repair. The shared logic stays in
+the lower 62 um of the strip. A first global placement orders the chains; chains 32 and
 33 on ``clk`` and 34 on ``hclk`` are stitched by location, as in the partition.
-Then come timing-driven global placement, design repair, setup repair and
+Then come timing-driven global placement, without the placer's own repairs,
+design repair with a 100 um limit on unbuffered wire, setup repair and
 legalization. Timing is taken in a fresh session at SS with ideal clocks,
 placement parasitics, the SDC's 5% derates and uncertainty, and the partition's
 timing model (written from the placed partition's database at SS, its
@@ -197,13 +201,15 @@ of its own, so the unbuffered net ends at the clamp and repair buffers only
 behind it. A far-row output still runs about 160 um over the near partition to
 its clamp.
 
-We also tried a fence for each column's registers, in a 27 um band under the
-column. It made the paths through the logic that serves all columns longer
-(WNS -657.7 ps, against -450.3 ps without any fence), so only the clamps are
-fenced. The runs are recorded in ``runs/tile-place.rst``.
+A first fence for each column's registers, in run ``tile-place-3``, made the
+paths through the logic that serves all columns longer (WNS -657.7 ps, against
+-450.3 ps without any fence), because those paths went from a column to the
+shared logic and back within a cycle. The RTL now crosses the strip only from
+register to register, one way a cycle, and the fences are back. The runs are
+recorded in ``runs/tile-place.rst``.
 
-Run ``tile-place-6`` (netlist: a synthesis of the top with the partition as a
-black box, 18,502 cells; partition views from the placed partition):
+Run ``tile-place-10`` (netlist: a synthesis of the top with the partition as a
+black box, 18,677 cells; partition views from the placed partition):
 
 =====================================  =============  ==================
 figure                                 target         measured
@@ -212,17 +218,15 @@ tile                                   about 2:1      787.5 x 387.7 um,
                                                       2.03:1
 channels                               12 um at most  11.988 um (columns),
                                                       11.520 um (rows)
-top cells placed, taps aside           30,000 at most 37,631
-repair buffers among them                             19,153
-scan chains in the top                 3              2,940, 2,940 (clk),
-                                                      355 (hclk)
-setup WNS, impl and func               -45 ps         -367.1 ps
-setup TNS, func mode                                  -52,622 ps
+top cells placed, taps aside           30,000 at most 36,079
+repair buffers among them                             17,382
+setup WNS, impl and func               -45 ps         -418.1 ps
+setup TNS, func mode                                  -3,721 ps
 hold WNS before the tree                              -8.5 ps
 global route overflow, M2 to M7        none on M4,    none on any layer
                                        M6
-M4 tracks used, worst cut of strip     50% planned    58%
-M6 tracks used, worst cut of strip     50% planned    44%
+M4 tracks used, worst cut of strip     50% planned    78%
+M6 tracks used, worst cut of strip     50% planned    64%
 =====================================  =============  ==================
 
 By kind of endpoint (func mode):
@@ -230,45 +234,45 @@ By kind of endpoint (func mode):
 ==================================  ========  ========  ==============================
 paths to                            failing   WNS, ps   main cause
 ==================================  ========  ========  ==============================
-top registers                       206       -367.1    partition ready outputs
-                                                        (``ray_ready``, ``upd_ready``)
-                                                        through the clamp straight into
-                                                        logic that serves all eight
-                                                        partitions
-partition pins                      35        -159.5    ``root_line`` and ``cache_inv``,
-                                                        each from one register or gate
-                                                        to all eight partitions
-tile ports                          2         -128.6    ``ray_ready`` and ``nreq_valid``
-                                                        from ``u_port_reset``
-``rst_n`` bound (909 ps)            2         -109.9    reset assertion to ``ray_ready``
-                                                        (545 ps after the port delay)
-scan ports and pins                 0         +499.8
+top registers                       20        -418.1    column registers and column
+                                                        event flops into the shared
+                                                        output registers and event
+                                                        sums, 500 to 600 um across
+                                                        the strip
+partition pins                      0         +128.8
+tile ports                          0         +40.9
+``rst_n`` bound (909 ps)            0         +1.3      reset assertion to
+                                                        ``nreq_valid``
+scan ports and pins                 0         +375.5
 ==================================  ========  ========  ==============================
 
-The first two rows need RTL changes: a register per column between a
-partition's ready outputs and the logic that serves all partitions, and a copy
-of the ``root_line`` register and of the ``cache_inv`` decode below each column.
-The repair buffers are mostly on the wide data paths, from the fill and ray
-column registers into the partitions (about 3.6 a bit) and from the input
-registers into the four columns.
+The partition ready outputs, ``root_line``, ``cache_inv`` and the port resets,
+which failed in run ``tile-place-6``, now pass. What fails is the one-way wire
+across the strip, which needs a register stage between the far columns and the
+shared logic. The repair buffers are still mostly on the wide data paths: about
+3 a bit from a column register to its two partitions (9,813) and 5.2 a bit from
+the input registers to the four columns (4,198).
 
 Congestion
 ----------
 
-Global routing of the placed top (run ``tile-place-6``) on M2 to M7 ends with no
+Global routing of the placed top (run ``tile-place-10``) on M2 to M7 ends with no
 overflow on any layer. ``flow/tile/strip_cut.py`` counts, at every gcell edge
 along the strip, the nets whose horizontal routes cross it:
 
 =====  ======  ===================  ====================
 layer  tracks  between columns 1,2  worst cut
 =====  ======  ===================  ====================
-M2     2,190   600 (27%)            1,038 (47%), x = 554
-M4     1,642   652 (40%)            948 (58%), x = 554
-M6     1,231   363 (29%)            536 (44%), x = 439
+M2     2,190   779 (36%)            1,247 (57%), x = 599
+M4     1,642   797 (49%)            1,281 (78%), x = 320
+M6     1,231   477 (39%)            782 (64%), x = 320
 =====  ======  ===================  ====================
 
-The worst cuts lie under column 2, where the fill bus fans out to the columns;
-the M4 cut exceeds the plan's 50% but routes.
+In run ``tile-place-6`` the worst cuts were 58% of M4 and 44% of M6, under
+column 2, where the fill bus fans out to the columns. With the column fences the
+shared logic and the buses between the columns share the lower 62 um of the
+strip, and the worst cut moves under column 1. M4 and M6 exceed the plan's 50%
+but route.
 
 Checks
 ------

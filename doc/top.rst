@@ -37,7 +37,12 @@ module                  function
 ``rt_counters``         the seven event counters
 ``rt_reg_bridge``       ``clk`` side of the register crossings
 ``rt_ahb_regs``         AHB-Lite register block on ``hclk``
-``rt_column_merge``     column register shared by the near and far partition
+``rt_column_merge``     outgoing column register shared by the near and far
+                        partition
+``rt_column_slot``      incoming column register shared by the near and far
+                        partition
+``rt_column_control``   a column's copies of ``root_line``, ``cache_inv`` and the
+                        partition reset, and its partitions' event registers
 ``rt_rr_arbiter``       round-robin arbiter
 ``rt_clamp``            isolation gates on partition outputs
 ======================  ============================================================
@@ -50,22 +55,40 @@ path from a strip register to a partition register is one cycle with nothing but
 wire in between. Toward the pins every output is a flop, gated only by the port
 reset described under `Clocks and resets`_.
 
+The logic that serves several columns (the input registers, the arbiters, the
+counts and the sequencer) never sees a partition output in the cycle in which it
+changes. A partition's ready or valid goes through its clamp into its column's
+register logic only, and the shared logic learns of a take one cycle later, from a
+flop below the column. In the other direction the shared logic loads or drains a
+column register, and that is the only signal that crosses the strip within a
+cycle. The price is one cycle per handshake in each column, which the rates
+below allow for.
+
 Rays
 ~~~~
 
 A ray taken at the pins goes into the input register. The input register takes a
 ray only when it is empty, so ``ray_ready`` is a flop and the tile accepts at most one
-ray every two cycles. That is far above what four node tests a cycle can consume.
-From the input register the ray goes round-robin to a partition that is enabled in
-CTRL, has fewer than 64 rays in flight and whose column register is empty. A ray
-that is already in the input register goes to any partition when none is enabled,
-so that a drain can always finish.
+ray every two cycles. The workload needs about 0.15 rays a cycle, so rays keep this
+simple input register. From the input register the ray goes round-robin to a
+partition that is enabled in CTRL, has fewer than 64 rays in flight and whose column
+is free. A ray that is already in the input register goes to any partition when
+none is enabled, so that a drain can always finish.
 
 Each of the four column registers drives ``ray_data`` of both partitions of its
-column. Only the addressed partition sees ``ray_valid``. The count of rays in flight
-for a partition goes up at the partition's ray handshake and down when the result
-arbiter takes that partition's result. A ray with reserved flags still counts,
-because the partition sends a result for it.
+column. Only the addressed partition sees ``ray_valid``. The choice keeps a busy
+bit for each column, set when it loads the column register and cleared by the
+column's emptied flop, which is set in the cycle after the partition takes the ray
+(or after a discard drops it). A column therefore takes a ray at most every three
+cycles.
+
+The count of rays in flight for a partition goes up when the choice gives it a ray
+and down when the result arbiter takes that partition's result, both one cycle
+late, from registers. A ray in a column register is thus already counted, and at
+most 64 rays are given to a partition. The late increment cannot let a 65th ray
+through, because the column stays busy for at least two cycles after the choice. A
+ray with reserved flags still counts, because the partition sends a result for it.
+The counts are cleared at a power loss and held at zero while the top discards.
 
 Results and leaf references
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,9 +98,12 @@ takes from the near or the far partition of its column, and the output register 
 round-robin from the four column registers. The ready that a partition sees is a
 flop: it is raised for one side in a cycle when the column register will be empty,
 preferring a side whose valid is already waiting and taking turns when both wait.
-A column register therefore fills at most every other cycle (0.5 a cycle per column,
-2 for the tile), and the output register loads while it is being emptied, so
-results and leaf references leave at one a cycle.
+The output register loads while it is being emptied. The drain of a column register
+comes from a flop, one cycle after the output register took its entry, and the
+choice leaves that column out until then. A column register therefore fills at most
+every third cycle (0.33 a cycle per column, 1.33 for the tile), and results and leaf
+references still leave at one a cycle when at least three columns have them. At
+the planned peak of one leaf reference a cycle, each column carries 0.25.
 
 The leaf reference gets its partition number in bits 32:30 and the node request in
 bits 31:29, taken from the column and the side that the column register was loaded
@@ -99,18 +125,30 @@ Updates
 Updates enter a two-entry queue. Its ready is a flop, and the entry under the write
 pointer takes the input in every cycle that ready is high, so ``upd_valid`` only
 moves the pointers. The head goes by its partition field (bits 8:6) to the column
-register of that column, with the field taken out. A column register reloads in the
-cycle that its partition takes the update it holds, so updates pass at one a cycle
-when they go to different columns or are taken at once. We count the leaf references
-owed an update (references sent less updates with the leaf-done bit taken).
+register of that column, with the field taken out, once that column is free. Columns
+are busy from the load until their emptied flop reports the take, as for rays, so a
+column takes an update at most every three cycles and updates pass at one a cycle
+when they go to different columns. We count the leaf references owed an update
+(references sent less updates with the leaf-done bit taken).
 
 Fills
 ~~~~~
 
-A fill is taken into the input register at the pins (one fill every two cycles at
-most), moves to the column register of its partition (bits 518:517) and is offered
-with the partition field taken out to the near or far partition (bit 519). The
-partition's ``fill_ready`` ends the transfer.
+A fill is taken into the input register at the pins, moves to the column register of
+its partition (bits 518:517) and is offered with the partition field taken out to the
+near or far partition (bit 519). The partition's ``fill_ready`` ends the transfer.
+Columns are busy from the load until their emptied flop reports the take.
+
+``fill_ready`` is a flop that looks one cycle ahead. It is high in a cycle when the
+input register will be empty at the end of it, or when the fill that the register
+holds in that cycle will move on because its column is free. The fill that the
+register will hold is the one taken in the cycle before, if any, so the ready flop
+reads the partition field at the pins. Fills to free columns are therefore taken
+one a cycle. For example, fills for columns 0, 1, 2 and 3 on four consecutive
+cycles are all taken at once, and a second fill for column 0 right behind the first
+waits until column 0 is free again, three cycles after the partition took the first.
+The move also waits one cycle after the sequencer starts or stops delivering, so
+that the look-ahead is never wrong.
 
 Throughput
 ~~~~~~~~~~
@@ -118,12 +156,12 @@ Throughput
 ================  ==========================  ===================================
 link              at the pins                 per column
 ================  ==========================  ===================================
-rays in           one every two cycles        one every two cycles
-results out       one a cycle                 one every two cycles
-leaf refs out     one a cycle                 one every two cycles
-updates in        one a cycle                 one a cycle
-node requests     one a cycle, with credit    one every two cycles
-fills in          one every two cycles        one every two cycles
+rays in           one every two cycles        one every three cycles
+results out       one a cycle                 one every three cycles
+leaf refs out     one a cycle                 one every three cycles
+updates in        one a cycle                 one every three cycles
+node requests     one a cycle, with credit    one every three cycles
+fills in          one a cycle                 one every three cycles
 ================  ==========================  ===================================
 
 Dispatch start and the root pointer
@@ -141,7 +179,10 @@ sequence. We let the enable settle for two cycles (the request toggle can arrive
 cycle after it), wait until the tile is on and quiet (see `Power sequencer`_), pulse
 ``cache_inv`` to every partition for one cycle, and then copy the holding register
 into ``root_line``, acknowledge, and start accepting rays (STATUS bit 6). The holding
-register has been steady for at least four cycles when it is read. Clearing the
+register has been steady for at least four cycles when it is read. Each column has
+its own copy of ``root_line`` and ``cache_inv`` below it (``rt_column_control``),
+so the partitions see both one cycle later. The first ray reaches a partition at
+least four cycles after the pulse, well after the copy of the pointer. Clearing the
 enable stops new rays in the next cycle. Rays already in flight finish.
 
 Some cases follow from this:
@@ -269,10 +310,10 @@ Clocks and resets
 
 Each partition has its own ``rt_clock_gate`` on ``clk``. Its enable is the sequencer's
 clock enable ORed with ``test_mode``, and its test enable is ``scan_en``. The wide
-data registers of the ray and fill paths (input and column registers, 18 gates in
-all) sit behind ``rt_clock_gate`` as well.
+data registers of the ray and fill paths (input and column registers) and the update
+column registers sit behind ``rt_clock_gate`` as well, 22 gates in all.
 
-``rst_n`` passes three ``rt_reset_sync``: one on ``clk`` for the core logic, one on
+``rst_n`` passes five ``rt_reset_sync``: one on ``clk`` for the core logic, three on
 ``clk`` for the port gates below, and one on ``hclk`` for the register block's side
 of the crossings. ``hresetn`` passes one ``rt_reset_sync`` on ``hclk``, and
 ``rt_pwr_good`` passes an ``rt_sync``. Every other flop has a synchronous reset or
@@ -280,10 +321,24 @@ none: data registers behind a valid flag, and the root holding register, have no
 reset.
 
 Because the synchronized resets assert at once but the flops reset at the next edge,
-the pin valids and readies (``ray_ready``, ``res_valid``, ``leaf_valid``,
-``upd_ready``, ``nreq_valid``, ``fill_ready``) are ANDed with their own copy of the
-synchronized ``rst_n``. No transfer completes at an edge where ``rst_n`` is low. The
-partition reset is a flop in the sequencer, ORed with ``test_mode``.
+the pin valids and readies are ANDed with a synchronized copy of ``rst_n``. No
+transfer completes at an edge where ``rst_n`` is low. The pins span 650 um of the
+south edge, so each pair of links has its own synchronizer next to its pins:
+
+======================  ==========================================
+synchronizer            gates
+======================  ==========================================
+``u_ray_port_reset``    ``ray_ready``, ``res_valid``
+``u_leaf_port_reset``   ``leaf_valid``, ``upd_ready``
+``u_fill_port_reset``   ``fill_ready``, ``nreq_valid``
+======================  ==========================================
+
+The partition reset is a flop in the sequencer, copied once more in each column
+(``rt_column_control``) and ORed with ``test_mode`` after the copy. A partition's
+reset therefore follows the sequencer by one cycle. It is asserted one cycle after
+the clocks stop, which changes nothing, since the partition registers its reset on
+its own clock and is reset under running clocks at the next power-up. It is
+released one cycle later at power-up, three cycles before the clamps open.
 
 =================  ===============================================  =========================
 reset              resets                                           leaves alone
@@ -346,7 +401,8 @@ counters within 10 ``hclk`` cycles. A CLEAR write takes effect on the core side 
 ``clk`` cycles later. The two held crossings need a path constraint (a maximum delay
 well under two ``clk`` periods) rather than a false path.
 
-Counters are 32 bits and wrap. Partition events are registered, summed in the next
+Counters are 32 bits and wrap. Partition events are registered below their column
+(``rt_column_control``), as are the column registers' drops, then summed in the next
 cycle and added in the one after. Each counter is split into halves: the upper half
 loads a copy of itself plus one, made the cycle before, when the lower half carries.
 With at most 12 events a cycle, two carries are over 5,000 cycles apart.
@@ -413,7 +469,9 @@ that reset and isolation are released only after power-good rose following
 cycles, and that ``rt_pwr_en`` is high in test mode.
 
 All tests passed in the four-state simulator with seeds 1 and 7, and in Verilator
-(``--binary --timing --assert``) with seeds 1 and 5. ``make -C tests/unit/top``
+(``--binary --timing --assert``) with seeds 1 and 5, on the design before the column
+busy flags. After them (run ``tile-place-7`` on) all 13 tests passed with seed 1 in
+both simulators; the other seeds were not rerun. ``make -C tests/unit/top``
 builds and runs both. The Verilator build compiles its C++ without optimization
 (about 3 minutes), because the test tasks make large coroutines. The ``drain_offsets`` test found a ray taken in the
 cycle that the drain ended; ``ray_ready`` is now part of the quiet condition.

@@ -18,3 +18,13 @@ tile-place-3,rt_tile,3,global placement,42792,-657.7,-110882.0,-8.5,0.0944,,2250
 tile-place-4,rt_tile,3,global placement,43025,-766.3,-364747.1,-8.7,0.0935,,224687,tile-place.rst
 tile-place-5,rt_tile,3,global placement,41587,-450.3,-55030.0,-8.5,0.0991,,224829,tile-place.rst
 tile-place-6,rt_tile,3,global placement,42605,-367.1,-52621.6,-8.5,0.0988,,224945,tile-place.rst
+part-cts-1,rt_part,3,clock tree,52805,14.2,0.0,14.9,,,15097,part-cts.rst
+part-cts-2,rt_part,3,clock tree,51398,28.5,0.0,8.1,,,14965,part-cts.rst
+part-cts-3,rt_part,3,clock tree,50310,19.4,0.0,5.5,,,14862,part-cts.rst
+part-route-1,rt_part,3,detailed route,51844,24.7,0.0,6.3,0,0,14951,part-route.rst
+part-finish-1,rt_part,3,final (fillers out),51844,24.7,0.0,6.3,0,0,14951,part-route.rst
+synth-top-4,rt_tile,,synthesis,18677,,,,,,2771,tile-place.rst
+tile-place-7,rt_tile,3,global placement,44600,-411.7,-6423.0,-8.4,0.0959,,225193,tile-place.rst
+tile-place-8,rt_tile,3,global placement,41333,-231.9,-921.4,-8.5,,,224975,tile-place.rst
+tile-place-9,rt_tile,3,global placement,41118,-273.0,-8343.7,-8.5,0.0961,,224934,tile-place.rst
+tile-place-10,rt_tile,3,global placement,41053,-418.1,-3720.9,-8.5,0.0961,,224927,tile-place.rst

@@ -31,34 +31,106 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_connect
 
-# Clamp fences
-# Each partition's clamps and clock gate stay in a band at the top of the strip, under
-# the partition's column. The net from a partition output to its clamp gets no buffer,
-# and a clamp left free was placed up to 490 um from its pin. The legalizer keeps other
-# cells out of a fence, so the band is kept low.
+# Column fences
+# Each column's registers, its partitions' clamps and clock gates, and its copies of the
+# controls stay in a band at the strip's top, under the column, so that they stand right
+# below the partitions' pins. The shared logic reaches them only through registers, and
+# they reach it only through registers. The legalizer keeps other cells out of a fence.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_top 0
 foreach row [$block getRows] {
     set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
 }
-set band_bottom [expr {$strip_top - round($clamp_band * $dbu)}]
+set band_bottom [expr {$strip_top - round($column_band * $dbu)}]
 for {set column 0} {$column < 4} {incr column} {
     set part [[$block findInst u_part_$column] getBBox]
-    set region [odb::dbRegion_create $block clamps_$column]
+    set region [odb::dbRegion_create $block column_$column]
     odb::dbBox_create $region [$part xMin] $band_bottom [$part xMax] $strip_top
-    set group [odb::dbGroup_create $region clamps_$column]
-    set prefixes [list "gen_part\[$column\]." "gen_part\[[expr {$column + 4}]\]."]
+    set group [odb::dbGroup_create $region column_$column]
+    set prefixes [list "gen_part\[$column\]." "gen_part\[[expr {$column + 4}]\]." "gen_column\[$column\]."]
+    foreach unit {u_dispatch u_fill_path u_update_router u_result_arbiter u_leaf_arbiter u_nreq_arbiter} {
+        lappend prefixes "$unit.gen_column\[$column\]."
+    }
     set members 0
     foreach inst [$block getInsts] {
         # Instance names keep their brackets escaped; compare them plain.
         set name [string map {\\ {}} [$inst getName]]
-        if {[lsearch -exact $prefixes [string range $name 0 11]] >= 0} {
-            $group addInst $inst
-            incr members
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
-    puts "fences: column $column, $members clamp and clock gate cells"
+    puts "fences: column $column, $members cells by name"
+}
+
+# Cones that feed one column
+# Synthesis flattens the column modules, so their gates and the inverters behind their
+# flops carry no module name. A gate whose every load is in one column's fence, or is
+# one of that column's partitions, joins that fence; this repeats until no gate joins.
+# Left free, the merges' valid logic was placed next to the shared drain flops, 260 um
+# away, and the path from a far partition went there and back.
+set column_of [dict create]
+for {set column 0} {$column < 4} {incr column} {
+    foreach inst [[$block findGroup column_$column] getInsts] {
+        dict set column_of [$inst getName] $column
+    }
+}
+for {set pass 0} {$pass < 12} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[dict exists $column_of $name] || [$master isBlock] || [$master isSequential]} {
+            continue
+        }
+        set target -1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]] > 0} {
+                set target -2
+                break
+            }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set other [[$load getInst] getName]
+                if {[dict exists $column_of $other]} {
+                    set column [dict get $column_of $other]
+                } elseif {[regexp {^u_part_([0-7])$} $other -> index]} {
+                    set column [expr {$index % 4}]
+                } else {
+                    set target -2
+                    break
+                }
+                if {$target == -1} {
+                    set target $column
+                } elseif {$target != $column} {
+                    set target -2
+                    break
+                }
+            }
+            if {$target == -2} {
+                break
+            }
+        }
+        if {$target >= 0} {
+            [$block findGroup column_$target] addInst $inst
+            dict set column_of $name $target
+            incr joined
+        }
+    }
+    if {$joined == 0} {
+        break
+    }
+    puts "fences: pass $pass, $joined gates joined their column"
 }
 
 # First placement, for the chain order
@@ -73,9 +145,14 @@ if {[llength $chains] != 3} {
 }
 
 # Timing-driven placement
-global_placement -density $place_density -timing_driven -incremental
+# The placer's own repairs are left out: made while the cells are still spread, they
+# buffered the wide column buses for places that the cells then left. Repair runs
+# once, on the final places.
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
-repair_design
+# Wires across the strip run up to 600 um from a column to the shared logic. Without a
+# length limit repair left the last 300 um of such a wire on one small buffer.
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 check_placement -verbose

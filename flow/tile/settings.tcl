@@ -47,5 +47,8 @@ set max_routing_layer M7
 
 # Placement
 set place_density 0.30
-# Height of the band at the strip's top, under each column, for its clamps and clock gates
-set clamp_band 5.4
+# Longest unbuffered signal wire for repair, um
+set max_wire_length 100
+# Height of the band at the strip's top, under each column, for its registers, clamps and
+# clock gates (about 450 um2 of cells a column)
+set column_band 16.2

@@ -1,8 +1,9 @@
 // Column register for one outgoing link, shared by the near and far partition of a
-// column. Each partition's ready is a flop, raised for one side when the register
-// will be empty, so nothing from the top's arbiters reaches back into a partition
-// within the cycle. A side with a waiting valid is preferred, and the two take turns
-// when both wait.
+// column and placed below the column. Each partition's ready is a flop, raised for one
+// side when the register will be empty, so nothing from the top's arbiters reaches
+// back into a partition within the cycle. A side with a waiting valid is preferred,
+// and the two take turns when both wait. The drain comes from a flop of the shared
+// logic, a cycle after the output register took the column's entry.
 module rt_column_merge #(
   parameter WIDTH = 32
 ) (

@@ -1,6 +1,7 @@
 // Event counters: rays, results, node tests, misses, leaf references, fill drops and
-// update drops. Partition events are registered and summed a cycle before the add,
-// so the far row's pulses and the adders fit the clock. Counters wrap.
+// update drops. Partition and column events arrive from registers below the columns
+// and are summed a cycle before the add, so the far row's pulses and the adders fit
+// the clock. Counters wrap.
 module rt_counters (
   input             clk,
   input             rst_n,
@@ -8,10 +9,10 @@ module rt_counters (
   input             ray_taken,
   input             res_sent,
   input             leaf_sent,
-  input  [7:0]      ev_node_test,
-  input  [7:0]      ev_miss,
-  input  [7:0]      ev_fill_drop,
-  input  [7:0]      ev_upd_drop,
+  input  [7:0]      node_test,
+  input  [7:0]      miss,
+  input  [7:0]      fill_drop,
+  input  [7:0]      upd_drop,
   input  [3:0]      top_fill_drop,
   input  [3:0]      top_upd_drop,
 
@@ -32,32 +33,20 @@ module rt_counters (
     end
   endfunction
 
-  // event registers
-  reg       ray_q;
-  reg       res_q;
-  reg       leaf_q;
-  reg [7:0] node_test_q;
-  reg [7:0] miss_q;
-  reg [11:0] fill_drop_q;
-  reg [11:0] upd_drop_q;
+  // pin events
+  reg ray_q;
+  reg res_q;
+  reg leaf_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ray_q <= 1'b0;
       res_q <= 1'b0;
       leaf_q <= 1'b0;
-      node_test_q <= 8'd0;
-      miss_q <= 8'd0;
-      fill_drop_q <= 12'd0;
-      upd_drop_q <= 12'd0;
     end else begin
       ray_q <= ray_taken;
       res_q <= res_sent;
       leaf_q <= leaf_sent;
-      node_test_q <= ev_node_test;
-      miss_q <= ev_miss;
-      fill_drop_q <= {top_fill_drop, ev_fill_drop};
-      upd_drop_q <= {top_upd_drop, ev_upd_drop};
     end
   end
 
@@ -76,11 +65,11 @@ module rt_counters (
     end else begin
       increment_q[0] <= {3'd0, ray_q};
       increment_q[1] <= {3'd0, res_q};
-      increment_q[2] <= ones({4'd0, node_test_q});
-      increment_q[3] <= ones({4'd0, miss_q});
+      increment_q[2] <= ones({4'd0, node_test});
+      increment_q[3] <= ones({4'd0, miss});
       increment_q[4] <= {3'd0, leaf_q};
-      increment_q[5] <= ones(fill_drop_q);
-      increment_q[6] <= ones(upd_drop_q);
+      increment_q[5] <= ones({top_fill_drop, fill_drop});
+      increment_q[6] <= ones({top_upd_drop, upd_drop});
     end
   end
 

@@ -1,7 +1,7 @@
 // Ray dispatch. We hold a ray taken at the pins in the input register until a
 // partition can have it, chosen round-robin among the enabled partitions with fewer
-// than 64 rays in flight and an empty column register. Each column register drives
-// the near and far partition of its column. The input register takes a ray only when
+// than 64 rays in flight and a free column register. Each column register drives the
+// near and far partition of its column. The input register takes a ray only when
 // empty, so the tile accepts at most one ray every two cycles.
 module rt_dispatch (
   input              clk,
@@ -21,7 +21,7 @@ module rt_dispatch (
   input  [7:0]       part_ray_ready,
   output [4*288-1:0] col_ray_data,
 
-  input  [7:0]       result_take,
+  input  [7:0]       result_taken,
   input              clear_counts,
 
   output             ray_taken,
@@ -68,19 +68,25 @@ module rt_dispatch (
   end
 
   // partition choice
+  // The choice sees only flops of its own and the columns' emptied flops: a column is
+  // busy from its load until its emptied pulse arrives.
   wire [7:0] count_full;
-  wire [3:0] col_valid;
   wire [7:0] eligible;
+  wire [7:0] assign_ray;
   wire [2:0] grant_index;
   wire       any_eligible;
   wire       use_all;
+  wire [3:0] col_load;
+  wire [3:0] col_emptied;
+  wire [3:0] col_busy;
 
   // a ray already taken goes to any partition when none is enabled
   assign use_all = ~|part_enable;
 
   generate
     for (p = 0; p < 8; p = p + 1) begin : gen_eligible
-      assign eligible[p] = ~count_full[p] & ~col_valid[p % 4] & (part_enable[p] | use_all);
+      assign eligible[p] = ~count_full[p] & ~col_busy[p % 4] & (part_enable[p] | use_all);
+      assign assign_ray[p] = move & (grant_index == p);
     end
   endgenerate
 
@@ -99,68 +105,75 @@ module rt_dispatch (
 
   assign move = any_eligible;
 
-  // column registers
-  wire [3:0] col_load;
-  wire [3:0] col_take;
-  wire [3:0] col_drop;
-  wire [7:0] part_take;
-
   generate
-    for (c = 0; c < 4; c = c + 1) begin : gen_column
-      reg         valid_q;
-      reg         far_q;
-      reg [287:0] col_data_q;
-      wire        col_clk;
+    for (c = 0; c < 4; c = c + 1) begin : gen_busy
+      reg busy_q;
 
-      assign col_valid[c] = valid_q;
-          assign col_load[c] = move & (grant_index[1:0] == c);
-      assign col_take[c] = valid_q & (far_q ? part_ray_ready[c + 4] : part_ray_ready[c]);
-      assign col_drop[c] = valid_q & discard;
-      assign part_ray_valid[c] = valid_q & ~far_q;
-      assign part_ray_valid[c + 4] = valid_q & far_q;
-      assign part_take[c] = col_take[c] & ~far_q;
-      assign part_take[c + 4] = col_take[c] & far_q;
+      assign col_load[c] = move & (grant_index[1:0] == c);
+      assign col_busy[c] = busy_q;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          valid_q <= 1'b0;
-          far_q <= 1'b0;
+          busy_q <= 1'b0;
         end else if (col_load[c]) begin
-          valid_q <= 1'b1;
-          far_q <= grant_index[2];
-        end else if (col_take[c] || col_drop[c]) begin
-          valid_q <= 1'b0;
+          busy_q <= 1'b1;
+        end else if (col_emptied[c]) begin
+          busy_q <= 1'b0;
         end
       end
-
-      rt_clock_gate u_col_gate (
-        .clk     (clk),
-        .enable  (col_load[c]),
-        .test_en (scan_en),
-        .gclk    (col_clk)
-      );
-
-      always @(posedge col_clk) begin
-        col_data_q <= in_data_q;
-      end
-
-      assign col_ray_data[288*c +: 288] = col_data_q;
     end
   endgenerate
 
-  // rays in flight per partition
+  // column registers
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      rt_column_slot #(
+        .WIDTH (288)
+      ) u_slot (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load       (col_load[c]),
+        .load_far   (grant_index[2]),
+        .load_data  (in_data_q),
+        .discard    (discard),
+        .near_valid (part_ray_valid[c]),
+        .near_ready (part_ray_ready[c]),
+        .far_valid  (part_ray_valid[c + 4]),
+        .far_ready  (part_ray_ready[c + 4]),
+        .data       (col_ray_data[288*c +: 288]),
+        .emptied    (col_emptied[c]),
+        .dropping   ()
+      );
+    end
+  endgenerate
+
+  // Rays in flight per partition, counted from the choice (column register included)
+  // to the result taken by the result arbiter. Both events reach the count a cycle
+  // late, from registers, which keeps the count off the choice's path. The late
+  // choice is safe because its column stays busy for at least two more cycles, and
+  // the counts are held at zero while the top discards after a power loss.
   wire [7:0] count_is_zero;
 
   generate
     for (p = 0; p < 8; p = p + 1) begin : gen_count
       reg [6:0] count_q;
+      reg       assigned_q;
 
       always @(posedge clk) begin
-        if (!rst_n || clear_counts) begin
+        if (!rst_n) begin
+          assigned_q <= 1'b0;
+        end else begin
+          assigned_q <= assign_ray[p];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n || clear_counts || discard) begin
           count_q <= 7'd0;
-        end else if (part_take[p] && !result_take[p]) begin
+        end else if (assigned_q && !result_taken[p]) begin
           count_q <= count_q + 7'd1;
-        end else if (result_take[p] && !part_take[p]) begin
+        end else if (result_taken[p] && !assigned_q) begin
           count_q <= count_q - 7'd1;
         end
       end
@@ -179,7 +192,7 @@ module rt_dispatch (
 
   assign in_empty = ~in_valid_q;
   assign in_open = ready_q;
-  assign col_empty = ~|col_valid;
+  assign col_empty = ~|col_busy;
   assign count_zero = &count_is_zero;
 
 endmodule

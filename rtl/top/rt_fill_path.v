@@ -1,7 +1,8 @@
 // Fill path. A fill waits in the input register at the pins, moves to the column
 // register of its partition (bits 518:517) and is offered to the near or far
-// partition (bit 519). The input register takes a fill only when empty, one every two
-// cycles at most. We also count the fills owed to the tile.
+// partition (bit 519). The input register takes a fill in every cycle in which it will
+// be empty or the fill that it holds will move on. We also count the fills owed to the
+// tile.
 module rt_fill_path (
   input              clk,
   input              rst_n,
@@ -27,30 +28,43 @@ module rt_fill_path (
 
   genvar c;
 
-  // input register
+  // Input register. Its ready is a flop that looks one cycle ahead: it is set when the
+  // register will be empty in the next cycle, or when the column of the fill that it
+  // will hold is free then, so that the fill moves on. Fills to free columns are taken
+  // one a cycle.
   reg         in_valid_q;
   reg         ready_q;
+  reg         open_q;
   reg [519:0] in_data_q;
   wire        in_clk;
   wire        fill_taken;
   wire        move;
   wire        in_valid_next;
-  wire [3:0]  col_valid;
+  wire        open_next;
   wire [1:0]  in_column;
+  wire [1:0]  column_next;
+  wire [3:0]  col_load;
+  wire [3:0]  col_emptied;
+  wire [3:0]  col_busy;
+  wire [3:0]  col_busy_next;
 
   assign fill_ready = ready_q;
   assign fill_taken = fill_valid & ready_q;
   assign in_column = in_data_q[518:517];
-  assign move = in_valid_q & ~col_valid[in_column] & (deliver | discard);
+  assign move = in_valid_q & ~col_busy[in_column] & open_q;
   assign in_valid_next = fill_taken | (in_valid_q & ~move);
+  assign column_next = fill_taken ? fill_data[518:517] : in_column;
+  assign open_next = deliver | discard;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       ready_q <= 1'b0;
+      open_q <= 1'b0;
     end else begin
       in_valid_q <= in_valid_next;
-      ready_q <= (deliver | discard) & ~in_valid_next;
+      ready_q <= open_next & (~in_valid_next | ~col_busy_next[column_next]);
+      open_q <= open_next;
     end
   end
 
@@ -65,50 +79,59 @@ module rt_fill_path (
     in_data_q <= fill_data;
   end
 
-  // column registers
+  // A column is busy from its load until its emptied pulse arrives.
   generate
-    for (c = 0; c < 4; c = c + 1) begin : gen_column
-      reg         valid_q;
-      reg         far_q;
-      reg [516:0] data_q;
-      wire        col_clk;
-      wire        load;
-      wire        take;
-      wire        drop;
+    for (c = 0; c < 4; c = c + 1) begin : gen_busy
+      reg busy_q;
 
-      assign load = move & (in_column == c);
-      assign take = valid_q & (far_q ? part_fill_ready[c + 4] : part_fill_ready[c]);
-      assign drop = valid_q & discard & ~take;
-      assign part_fill_valid[c] = valid_q & ~far_q;
-      assign part_fill_valid[c + 4] = valid_q & far_q;
-      assign dropped[c] = drop;
-      assign col_valid[c] = valid_q;
+      assign col_load[c] = move & (in_column == c);
+      assign col_busy[c] = busy_q;
+      assign col_busy_next[c] = col_load[c] | (busy_q & ~col_emptied[c]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          valid_q <= 1'b0;
-          far_q <= 1'b0;
-        end else if (load) begin
-          valid_q <= 1'b1;
-          far_q <= in_data_q[519];
-        end else if (take || drop) begin
-          valid_q <= 1'b0;
+          busy_q <= 1'b0;
+        end else begin
+          busy_q <= col_busy_next[c];
+        end
+      end
+    end
+  endgenerate
+
+  // column registers, with the partition field taken out
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      reg  dropped_q;
+      wire dropping;
+
+      rt_column_slot #(
+        .WIDTH (517)
+      ) u_slot (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load       (col_load[c]),
+        .load_far   (in_data_q[519]),
+        .load_data  (in_data_q[516:0]),
+        .discard    (discard),
+        .near_valid (part_fill_valid[c]),
+        .near_ready (part_fill_ready[c]),
+        .far_valid  (part_fill_valid[c + 4]),
+        .far_ready  (part_fill_ready[c + 4]),
+        .data       (col_fill_data[517*c +: 517]),
+        .emptied    (col_emptied[c]),
+        .dropping   (dropping)
+      );
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          dropped_q <= 1'b0;
+        end else begin
+          dropped_q <= dropping;
         end
       end
 
-      rt_clock_gate u_col_gate (
-        .clk     (clk),
-        .enable  (load),
-        .test_en (scan_en),
-        .gclk    (col_clk)
-      );
-
-      // partition field taken out
-      always @(posedge col_clk) begin
-        data_q <= in_data_q[516:0];
-      end
-
-      assign col_fill_data[517*c +: 517] = data_q;
+      assign dropped[c] = dropped_q;
     end
   endgenerate
 
@@ -131,6 +154,6 @@ module rt_fill_path (
   end
 
   assign fills_owed_zero = owed_q == 8'd0;
-  assign empty = ~in_valid_q & ~|col_valid;
+  assign empty = ~in_valid_q & ~|col_busy;
 
 endmodule

@@ -1,5 +1,7 @@
 // Leaf reference arbiter: column registers, then round-robin across the columns into
-// the output register. The partition number goes into bits 32:30 of the reference.
+// the output register. The partition number goes into bits 32:30 of the reference. A
+// column learns a cycle late that it was drained, and the choice leaves it out until
+// then.
 module rt_leaf_arbiter (
   input             clk,
   input             rst_n,
@@ -20,7 +22,7 @@ module rt_leaf_arbiter (
 
   wire [3:0]      col_valid;
   wire [4*64-1:0] col_reference;
-  wire [3:0]      col_drain;
+  reg  [3:0]      drain_q;
   wire [3:0]      grant;
   wire [1:0]      grant_index;
   wire            any_valid;
@@ -50,7 +52,7 @@ module rt_leaf_arbiter (
         .far_ready  (part_leaf_ready[c + 4]),
         .near_take  (),
         .far_take   (),
-        .drain      (col_drain[c]),
+        .drain      (drain_q[c]),
         .col_valid  (col_valid[c]),
         .col_far    (col_far),
         .col_data   (col_data)
@@ -67,7 +69,7 @@ module rt_leaf_arbiter (
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (col_valid),
+    .request     (col_valid & ~drain_q),
     .advance     (out_load),
     .grant       (grant),
     .grant_index (grant_index),
@@ -77,13 +79,14 @@ module rt_leaf_arbiter (
   // output register
   assign out_open = ~out_valid_q | leaf_ready;
   assign out_load = any_valid & out_open;
-  assign col_drain = grant & {4{out_load}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      drain_q <= 4'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 64'd0;
     end else begin
+      drain_q <= grant & {4{out_load}};
       if (out_load) begin
         out_valid_q <= 1'b1;
       end else if (leaf_ready) begin

@@ -1,6 +1,7 @@
 // Node request arbiter: column registers, then round-robin across the columns. A
 // request leaves only with a credit; the L1 returns one on nreq_credit. The
-// partition number goes into bits 31:29 of the request.
+// partition number goes into bits 31:29 of the request. A column learns a cycle late
+// that it was drained, and the choice leaves it out until then.
 module rt_nreq_arbiter #(
   parameter NREQ_CREDITS = 16
 ) (
@@ -26,7 +27,7 @@ module rt_nreq_arbiter #(
 
   wire [3:0]      col_valid;
   wire [4*32-1:0] col_request;
-  wire [3:0]      col_drain;
+  reg  [3:0]      drain_q;
   wire [3:0]      grant;
   wire [1:0]      grant_index;
   wire            any_valid;
@@ -57,7 +58,7 @@ module rt_nreq_arbiter #(
         .far_ready  (part_nreq_ready[c + 4]),
         .near_take  (),
         .far_take   (),
-        .drain      (col_drain[c]),
+        .drain      (drain_q[c]),
         .col_valid  (col_valid[c]),
         .col_far    (col_far),
         .col_data   (col_data)
@@ -74,7 +75,7 @@ module rt_nreq_arbiter #(
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (col_valid),
+    .request     (col_valid & ~drain_q),
     .advance     (send),
     .grant       (grant),
     .grant_index (grant_index),
@@ -83,7 +84,6 @@ module rt_nreq_arbiter #(
 
   // credits
   assign send = any_valid & (credits_q != {CREDIT_BITS{1'b0}});
-  assign col_drain = grant & {4{send}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -98,9 +98,11 @@ module rt_nreq_arbiter #(
   // output register, one cycle a request
   always @(posedge clk) begin
     if (!rst_n) begin
+      drain_q <= 4'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 32'd0;
     end else begin
+      drain_q <= grant & {4{send}};
       out_valid_q <= send;
       if (send) begin
         out_data_q <= col_request[32*grant_index +: 32];

@@ -1,6 +1,7 @@
 // Result arbiter: each column register takes from its near or far partition, and the
 // output register takes round-robin from the four columns. The output register
-// loads while it is being emptied, so results leave at one a cycle.
+// loads while it is being emptied, so results leave at one a cycle. A column learns
+// a cycle late that it was drained, and the choice leaves it out until then.
 module rt_result_arbiter (
   input            clk,
   input            rst_n,
@@ -8,7 +9,7 @@ module rt_result_arbiter (
   input  [7:0]     part_res_valid,
   output [7:0]     part_res_ready,
   input  [8*32-1:0] part_res_data,
-  output [7:0]     result_take,
+  output [7:0]     result_taken,
 
   output           res_valid,
   input            res_ready,
@@ -22,7 +23,7 @@ module rt_result_arbiter (
 
   wire [3:0]    col_valid;
   wire [4*32-1:0] col_data;
-  wire [3:0]    col_drain;
+  reg  [3:0]    drain_q;
   wire [3:0]    grant;
   wire [1:0]    grant_index;
   wire          any_valid;
@@ -34,6 +35,11 @@ module rt_result_arbiter (
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : gen_column
+      reg  near_taken_q;
+      reg  far_taken_q;
+      wire near_take;
+      wire far_take;
+
       rt_column_merge #(
         .WIDTH (32)
       ) u_merge (
@@ -45,13 +51,27 @@ module rt_result_arbiter (
         .far_valid  (part_res_valid[c + 4]),
         .far_data   (part_res_data[32*(c + 4) +: 32]),
         .far_ready  (part_res_ready[c + 4]),
-        .near_take  (result_take[c]),
-        .far_take   (result_take[c + 4]),
-        .drain      (col_drain[c]),
+        .near_take  (near_take),
+        .far_take   (far_take),
+        .drain      (drain_q[c]),
         .col_valid  (col_valid[c]),
         .col_far    (),
         .col_data   (col_data[32*c +: 32])
       );
+
+      // takes for the rays-in-flight counts, registered below the column
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          near_taken_q <= 1'b0;
+          far_taken_q <= 1'b0;
+        end else begin
+          near_taken_q <= near_take;
+          far_taken_q <= far_take;
+        end
+      end
+
+      assign result_taken[c] = near_taken_q;
+      assign result_taken[c + 4] = far_taken_q;
     end
   endgenerate
 
@@ -61,7 +81,7 @@ module rt_result_arbiter (
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (col_valid),
+    .request     (col_valid & ~drain_q),
     .advance     (out_load),
     .grant       (grant),
     .grant_index (grant_index),
@@ -71,13 +91,14 @@ module rt_result_arbiter (
   // output register
   assign out_open = ~out_valid_q | res_ready;
   assign out_load = any_valid & out_open;
-  assign col_drain = grant & {4{out_load}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      drain_q <= 4'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 32'd0;
     end else begin
+      drain_q <= grant & {4{out_load}};
       if (out_load) begin
         out_valid_q <= 1'b1;
       end else if (res_ready) begin

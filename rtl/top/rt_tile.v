@@ -55,6 +55,7 @@ module rt_tile #(
 );
 
   genvar p;
+  genvar c;
 
   // resets and power-good
   wire core_rst_n;
@@ -98,7 +99,7 @@ module rt_tile #(
   wire       dispatch_col_empty;
   wire       count_zero;
   wire       running;
-  wire [7:0] result_take;
+  wire [7:0] result_taken;
   wire       res_sent;
   wire       result_empty;
   wire       leaf_sent;
@@ -183,6 +184,9 @@ module rt_tile #(
   wire [4*517-1:0] col_fill_data;
   wire [25:0]      root_line;
   wire             cache_inv;
+  wire [4*26-1:0]  col_root_line;
+  wire [3:0]       col_cache_inv;
+  wire [3:0]       col_part_reset_n;
 
   // sequencer outputs
   wire [2:0] power_state;
@@ -204,11 +208,9 @@ module rt_tile #(
   // the sequencer's scanned state.
   wire [7:0] clamp_enable;
   wire part_clock_enable;
-  wire part_reset_n;
 
   assign clamp_enable = isolate & ~{8{test_mode}};
   assign part_clock_enable = clock_on | test_mode;
-  assign part_reset_n = part_rst_n | test_mode;
   assign rt_pwr_en = pwr_en | test_mode;
 
   // clocks and clamps per partition
@@ -241,15 +243,47 @@ module rt_tile #(
     end
   endgenerate
 
+  // Per-column copies of the root pointer, cache_inv and the partition reset, and the
+  // partitions' event registers. Each column's copy sits below it, so no register drives
+  // all eight partitions across the tile.
+  wire [7:0] node_test;
+  wire [7:0] miss;
+  wire [7:0] part_fill_drop;
+  wire [7:0] part_upd_drop;
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      rt_column_control u_control (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .root_line      (root_line),
+        .cache_inv      (cache_inv),
+        .part_rst_n     (part_rst_n),
+        .col_root_line  (col_root_line[26*c +: 26]),
+        .col_cache_inv  (col_cache_inv[c]),
+        .col_part_rst_n (col_part_reset_n[c]),
+        .ev_node_test   ({ev_node_test[c + 4], ev_node_test[c]}),
+        .ev_miss        ({ev_miss[c + 4], ev_miss[c]}),
+        .ev_fill_drop   ({ev_fill_drop[c + 4], ev_fill_drop[c]}),
+        .ev_upd_drop    ({ev_upd_drop[c + 4], ev_upd_drop[c]}),
+        .node_test      ({node_test[c + 4], node_test[c]}),
+        .miss           ({miss[c + 4], miss[c]}),
+        .fill_drop      ({part_fill_drop[c + 4], part_fill_drop[c]}),
+        .upd_drop       ({part_upd_drop[c + 4], part_upd_drop[c]})
+      );
+    end
+  endgenerate
+
   // partitions: 0 to 3 in the near row, 4 to 7 in the far row; column k holds k and k+4
   rt_part u_part_0 (
     .clk          (part_clk[0]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (raw_scan_out[3:0]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[25:0]),
+    .cache_inv    (col_cache_inv[0]),
     .ray_valid    (part_ray_valid[0]),
     .ray_ready    (raw_ray_ready[0]),
     .ray_data     (col_ray_data[287:0]),
@@ -277,12 +311,12 @@ module rt_tile #(
 
   rt_part u_part_1 (
     .clk          (part_clk[1]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (raw_scan_out[7:4]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[51:26]),
+    .cache_inv    (col_cache_inv[1]),
     .ray_valid    (part_ray_valid[1]),
     .ray_ready    (raw_ray_ready[1]),
     .ray_data     (col_ray_data[575:288]),
@@ -310,12 +344,12 @@ module rt_tile #(
 
   rt_part u_part_2 (
     .clk          (part_clk[2]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (raw_scan_out[11:8]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[77:52]),
+    .cache_inv    (col_cache_inv[2]),
     .ray_valid    (part_ray_valid[2]),
     .ray_ready    (raw_ray_ready[2]),
     .ray_data     (col_ray_data[863:576]),
@@ -343,12 +377,12 @@ module rt_tile #(
 
   rt_part u_part_3 (
     .clk          (part_clk[3]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (raw_scan_out[15:12]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[103:78]),
+    .cache_inv    (col_cache_inv[3]),
     .ray_valid    (part_ray_valid[3]),
     .ray_ready    (raw_ray_ready[3]),
     .ray_data     (col_ray_data[1151:864]),
@@ -376,12 +410,12 @@ module rt_tile #(
 
   rt_part u_part_4 (
     .clk          (part_clk[4]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),
     .scan_out     (raw_scan_out[19:16]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[25:0]),
+    .cache_inv    (col_cache_inv[0]),
     .ray_valid    (part_ray_valid[4]),
     .ray_ready    (raw_ray_ready[4]),
     .ray_data     (col_ray_data[287:0]),
@@ -409,12 +443,12 @@ module rt_tile #(
 
   rt_part u_part_5 (
     .clk          (part_clk[5]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:20]),
     .scan_out     (raw_scan_out[23:20]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[51:26]),
+    .cache_inv    (col_cache_inv[1]),
     .ray_valid    (part_ray_valid[5]),
     .ray_ready    (raw_ray_ready[5]),
     .ray_data     (col_ray_data[575:288]),
@@ -442,12 +476,12 @@ module rt_tile #(
 
   rt_part u_part_6 (
     .clk          (part_clk[6]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[27:24]),
     .scan_out     (raw_scan_out[27:24]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[77:52]),
+    .cache_inv    (col_cache_inv[2]),
     .ray_valid    (part_ray_valid[6]),
     .ray_ready    (raw_ray_ready[6]),
     .ray_data     (col_ray_data[863:576]),
@@ -475,12 +509,12 @@ module rt_tile #(
 
   rt_part u_part_7 (
     .clk          (part_clk[7]),
-    .rst_n        (part_reset_n),
+    .rst_n        (col_part_reset_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[31:28]),
     .scan_out     (raw_scan_out[31:28]),
-    .root_line    (root_line),
-    .cache_inv    (cache_inv),
+    .root_line    (col_root_line[103:78]),
+    .cache_inv    (col_cache_inv[3]),
     .ray_valid    (part_ray_valid[7]),
     .ray_ready    (raw_ray_ready[7]),
     .ray_data     (col_ray_data[1151:864]),
@@ -506,10 +540,13 @@ module rt_tile #(
     .ev_upd_drop  (raw_ev_upd_drop[7])
   );
 
-  // Handshakes at the pins are also gated by the synchronized reset, which asserts
-  // at once, so no transfer completes at an edge while rst_n is low. The gates get
-  // their own synchronizer to keep the core reset's fanout off the port paths.
-  wire port_rst_n;
+  // Handshakes at the pins are also gated by a synchronized reset, which asserts at
+  // once, so no transfer completes at an edge while rst_n is low. Each pair of links
+  // has its own synchronizer next to its pins, because the pins span 650 um and the
+  // assertion must reach them within the output budget.
+  wire ray_port_rst_n;
+  wire leaf_port_rst_n;
+  wire fill_port_rst_n;
   wire ray_ready_q;
   wire res_valid_q;
   wire leaf_valid_q;
@@ -517,19 +554,33 @@ module rt_tile #(
   wire nreq_valid_q;
   wire fill_ready_q;
 
-  rt_reset_sync u_port_reset (
+  rt_reset_sync u_ray_port_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (port_rst_n)
+    .rst_n_out (ray_port_rst_n)
   );
 
-  assign ray_ready = ray_ready_q & port_rst_n;
-  assign res_valid = res_valid_q & port_rst_n;
-  assign leaf_valid = leaf_valid_q & port_rst_n;
-  assign upd_ready = upd_ready_q & port_rst_n;
-  assign nreq_valid = nreq_valid_q & port_rst_n;
-  assign fill_ready = fill_ready_q & port_rst_n;
+  rt_reset_sync u_leaf_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (leaf_port_rst_n)
+  );
+
+  rt_reset_sync u_fill_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fill_port_rst_n)
+  );
+
+  assign ray_ready = ray_ready_q & ray_port_rst_n;
+  assign res_valid = res_valid_q & ray_port_rst_n;
+  assign leaf_valid = leaf_valid_q & leaf_port_rst_n;
+  assign upd_ready = upd_ready_q & leaf_port_rst_n;
+  assign nreq_valid = nreq_valid_q & fill_port_rst_n;
+  assign fill_ready = fill_ready_q & fill_port_rst_n;
 
   // links
   rt_dispatch u_dispatch (
@@ -546,7 +597,7 @@ module rt_tile #(
     .part_ray_valid (part_ray_valid),
     .part_ray_ready (part_ray_ready),
     .col_ray_data   (col_ray_data),
-    .result_take    (result_take),
+    .result_taken   (result_taken),
     .clear_counts   (power_lost),
     .ray_taken      (ray_taken),
     .in_empty       (dispatch_in_empty),
@@ -561,7 +612,7 @@ module rt_tile #(
     .part_res_valid (part_res_valid),
     .part_res_ready (part_res_ready),
     .part_res_data  (part_res_data),
-    .result_take    (result_take),
+    .result_taken   (result_taken),
     .res_valid      (res_valid_q),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -585,6 +636,7 @@ module rt_tile #(
   rt_update_router u_update_router (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready_q),
     .upd_data         (upd_data),
@@ -683,10 +735,10 @@ module rt_tile #(
     .ray_taken     (ray_taken),
     .res_sent      (res_sent),
     .leaf_sent     (leaf_sent),
-    .ev_node_test  (ev_node_test),
-    .ev_miss       (ev_miss),
-    .ev_fill_drop  (ev_fill_drop),
-    .ev_upd_drop   (ev_upd_drop),
+    .node_test     (node_test),
+    .miss          (miss),
+    .fill_drop     (part_fill_drop),
+    .upd_drop      (part_upd_drop),
     .top_fill_drop (top_fill_drop),
     .top_upd_drop  (top_upd_drop),
     .clear         (clear[6:0]),

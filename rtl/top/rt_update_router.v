@@ -6,6 +6,7 @@
 module rt_update_router (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   input             upd_valid,
   output            upd_ready,
@@ -39,7 +40,9 @@ module rt_update_router (
   wire        head_valid;
   wire [47:0] head_data;
   wire [1:0]  count_next;
-  wire [3:0]  col_open;
+  wire [3:0]  col_busy;
+  wire [3:0]  col_load;
+  wire [3:0]  col_emptied;
   wire [1:0]  head_column;
   wire        head_far;
 
@@ -49,7 +52,7 @@ module rt_update_router (
   assign head_data = entry_q[read_pointer_q];
   assign head_column = head_data[7:6];
   assign head_far = head_data[8];
-  assign pop = head_valid & col_open[head_column] & (deliver | discard);
+  assign pop = head_valid & ~col_busy[head_column] & (deliver | discard);
   assign count_next = count_q + {1'b0, push} - {1'b0, pop};
 
   always @(posedge clk) begin
@@ -74,47 +77,60 @@ module rt_update_router (
     end
   end
 
-  // column registers
-  wire [3:0] col_valid;
-
+  // A column is busy from its load until its emptied pulse arrives.
   generate
-    for (c = 0; c < 4; c = c + 1) begin : gen_column
-      reg        valid_q;
-      reg        far_q;
-      reg [44:0] data_q;
-      wire       load;
-      wire       take;
-      wire       drop;
+    for (c = 0; c < 4; c = c + 1) begin : gen_busy
+      reg busy_q;
 
-      assign load = pop & (head_column == c);
-      assign take = valid_q & (far_q ? part_upd_ready[c + 4] : part_upd_ready[c]);
-      assign drop = valid_q & discard & ~take;
-      assign col_open[c] = ~valid_q | take | drop;
-      assign part_upd_valid[c] = valid_q & ~far_q;
-      assign part_upd_valid[c + 4] = valid_q & far_q;
-      assign dropped[c] = drop;
-      assign col_valid[c] = valid_q;
+      assign col_load[c] = pop & (head_column == c);
+      assign col_busy[c] = busy_q;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          valid_q <= 1'b0;
-          far_q <= 1'b0;
-        end else if (load) begin
-          valid_q <= 1'b1;
-          far_q <= head_far;
-        end else if (take || drop) begin
-          valid_q <= 1'b0;
+          busy_q <= 1'b0;
+        end else if (col_load[c]) begin
+          busy_q <= 1'b1;
+        end else if (col_emptied[c]) begin
+          busy_q <= 1'b0;
         end
       end
+    end
+  endgenerate
 
-      // partition field taken out
+  // column registers, with the partition field taken out
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      reg  dropped_q;
+      wire dropping;
+
+      rt_column_slot #(
+        .WIDTH (45)
+      ) u_slot (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load       (col_load[c]),
+        .load_far   (head_far),
+        .load_data  ({head_data[47:9], head_data[5:0]}),
+        .discard    (discard),
+        .near_valid (part_upd_valid[c]),
+        .near_ready (part_upd_ready[c]),
+        .far_valid  (part_upd_valid[c + 4]),
+        .far_ready  (part_upd_ready[c + 4]),
+        .data       (col_upd_data[45*c +: 45]),
+        .emptied    (col_emptied[c]),
+        .dropping   (dropping)
+      );
+
       always @(posedge clk) begin
-        if (load) begin
-          data_q <= {head_data[47:9], head_data[5:0]};
+        if (!rst_n) begin
+          dropped_q <= 1'b0;
+        end else begin
+          dropped_q <= dropping;
         end
       end
 
-      assign col_upd_data[45*c +: 45] = data_q;
+      assign dropped[c] = dropped_q;
     end
   endgenerate
 
@@ -141,6 +157,6 @@ module rt_update_router (
   end
 
   assign leaves_owed_zero = (leaves_owed_q == 13'd0) & ~leaf_sent_q;
-  assign empty = ~head_valid & ~|col_valid;
+  assign empty = ~head_valid & ~|col_busy;
 
 endmodule

@@ -5,6 +5,8 @@ sim/models/ICGx1_ASAP7_75t_R.v
 rtl/top/rt_clamp.v
 rtl/top/rt_rr_arbiter.v
 rtl/top/rt_column_merge.v
+rtl/top/rt_column_slot.v
+rtl/top/rt_column_control.v
 rtl/top/rt_dispatch.v
 rtl/top/rt_dispatch_start.v
 rtl/top/rt_result_arbiter.v

@@ -189,7 +189,7 @@ module tb;
   // rt_pwr_en rose; isolation is on whenever the supply has been off a few cycles.
   always @(posedge clk) begin
     if (rst_n && !test_mode) begin
-      if ((u_dut.part_reset_n === 1'b1 || u_dut.clamp_enable[0] === 1'b0) && !good_rose) begin
+      if ((|u_dut.col_part_reset_n === 1'b1 || u_dut.clamp_enable[0] === 1'b0) && !good_rose) begin
         fail("partition reset or isolation released without a power-good rise");
       end
       if (supply_off_age > 4 && u_dut.clamp_enable !== 8'hff) begin
@@ -669,7 +669,7 @@ module tb;
     if (ray_class.size() != 0 || res_valid) begin
       fail($sformatf("rt_pwr_en dropped with %0d rays outstanding", ray_class.size()));
     end
-    if (!u_dut.clamp_enable[0] || u_dut.part_reset_n || u_dut.clock_on) begin
+    if (!u_dut.clamp_enable[0] || |u_dut.col_part_reset_n || u_dut.clock_on) begin
       fail("rt_pwr_en dropped before isolation, clock stop and reset");
     end
     res_rate = 80;
@@ -1011,7 +1011,7 @@ module tb;
     rst_n = 1'b0;
     test_mode = 1'b1;
     wait_clk(2);
-    if (rt_pwr_en !== 1'b1 || u_dut.clamp_enable !== 8'h00 || u_dut.part_reset_n !== 1'b1 || u_dut.part_clock_enable !== 1'b1) begin
+    if (rt_pwr_en !== 1'b1 || u_dut.clamp_enable !== 8'h00 || u_dut.col_part_reset_n !== 4'hf || u_dut.part_clock_enable !== 1'b1) begin
       fail("test mode does not override the sequencer's outputs");
     end
     test_mode = 1'b0;

@@ -1,0 +1,64 @@
+// Per-column copies of the top's controls for the two partitions of a column, and the
+// registers of their event pulses, all placed below the column
+module rt_column_control (
+  input         clk,
+  input         rst_n,
+  input         test_mode,
+
+  input  [25:0] root_line,
+  input         cache_inv,
+  input         part_rst_n,
+
+  output [25:0] col_root_line,
+  output        col_cache_inv,
+  output        col_part_rst_n,
+
+  input  [1:0]  ev_node_test,
+  input  [1:0]  ev_miss,
+  input  [1:0]  ev_fill_drop,
+  input  [1:0]  ev_upd_drop,
+
+  output [1:0]  node_test,
+  output [1:0]  miss,
+  output [1:0]  fill_drop,
+  output [1:0]  upd_drop
+);
+
+  reg [25:0] root_line_q;
+  reg        cache_inv_q;
+  reg        part_rst_n_q;
+  reg [1:0]  node_test_q;
+  reg [1:0]  miss_q;
+  reg [1:0]  fill_drop_q;
+  reg [1:0]  upd_drop_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      root_line_q <= 26'd0;
+      cache_inv_q <= 1'b0;
+      part_rst_n_q <= 1'b0;
+      node_test_q <= 2'd0;
+      miss_q <= 2'd0;
+      fill_drop_q <= 2'd0;
+      upd_drop_q <= 2'd0;
+    end else begin
+      root_line_q <= root_line;
+      cache_inv_q <= cache_inv;
+      part_rst_n_q <= part_rst_n;
+      node_test_q <= ev_node_test;
+      miss_q <= ev_miss;
+      fill_drop_q <= ev_fill_drop;
+      upd_drop_q <= ev_upd_drop;
+    end
+  end
+
+  assign col_root_line = root_line_q;
+  assign col_cache_inv = cache_inv_q;
+  // test mode releases the partition reset after the last flop
+  assign col_part_rst_n = part_rst_n_q | test_mode;
+  assign node_test = node_test_q;
+  assign miss = miss_q;
+  assign fill_drop = fill_drop_q;
+  assign upd_drop = upd_drop_q;
+
+endmodule
