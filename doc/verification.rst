@@ -11,7 +11,13 @@ that the bench builds itself cover timing cases that need a particular shape of
 tree.
 
 The bench runs in Verilator, as sign-off runs it, and in the four-state
-simulator. ``tools/sim.mk`` holds the commands for both.
+simulator. Our own Verilator build turns on the RTL's assertions, which the
+four-state simulator always checks, so the hit-step, queue, credit and cache
+ownership assertions are checked in every run of both. A run passes only when
+its last line is ``BENCH PASS``, the simulator exits with 0 and the log holds
+no error or assertion report. ``tools/sim.mk`` holds the commands for both
+simulators (``make bench``, ``make bench-4state``) and for the unit benches in
+the four-state simulator (``make unit-4state``).
 
 Structure
 ---------
@@ -49,9 +55,10 @@ primitive unit     Answers every leaf reference with exactly one leaf-done updat
                    after a fixed or random delay. With the table applied, the
                    update carries the case table's hit only when its distance is
                    below every distance already sent for the ray, as
-                   :doc:`integration` requires. Injects end-ray updates, updates
-                   with wrong ray check bits and updates to free slots. Holds
-                   ``leaf_ready`` random or low, and can withhold updates.
+                   :doc:`integration` requires. A delay can be set for one leaf
+                   line. Injects end-ray updates, updates with wrong ray check
+                   bits and updates to free slots. Holds ``leaf_ready`` random or
+                   low, and can withhold updates.
 L1                 Takes each node request into a buffer and returns its credit
                    after a delay, then answers with one fill after a random
                    latency, in any order. Can withhold credits, hold the fill of
@@ -111,8 +118,8 @@ Ports, in every cycle:
 - Node requests never exceed the 16 credits, and every request names a node line
   of the image and a miss slot that is not already outstanding.
 - ``rt_pwr_en`` is high whenever ``test_mode`` is, and rises again only after
-  power-good has been seen low. No ray is taken unless power-good has risen since
-  ``rt_pwr_en`` rose.
+  power-good has been seen low (except in test mode). No ray is taken unless
+  power-good has risen since ``rt_pwr_en`` rose.
 - Register reads follow the register map: CTRL and ROOT read what was written with
   reserved bits 0, CLEAR reads 0, STATUS has no bit set above 15 and no power state
   7. Every invalid access gets the two-cycle error response and changes nothing,
@@ -161,7 +168,10 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
      - Case ``updates`` with the table: ``res_ready`` at 40%, ``leaf_ready`` at
        50% with 40-cycle low windows, credits withheld for 150 cycles, fills with
        gaps, updates withheld, AHB polling with wait states from another
-       subordinate.
+       subordinate. Then 320 rays of ``workload`` without hits, with
+       ``leaf_ready`` held low for 40 cycles out of every 100. Each ray must
+       reference exactly its upper set in order, and at least four of the low
+       windows must find a leaf reference waiting through all 40 cycles.
      - R12; back-pressure on every output
    * - ``misses``
      - Case ``misses`` (3,145 node lines) with partition 7 disabled: random fill
@@ -172,11 +182,15 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
      - R2, R3, R14 (stale fills); credit exhaustion
    * - ``updates``
      - Cases ``updates`` and ``first_hit`` with the table, random end-ray updates
-       and updates with wrong check bits. The last leaf-done is swept from 0 to
-       32 cycles after the only leaf reference. An end-ray update is swept from 0
-       to 40 cycles after the first leaf while the next node's fill is held, and
-       the slot's next ray follows. The row scene checks that hits prune far
-       leaves. Updates to free slots close the run.
+       and updates with wrong check bits. Then a ray over two leaves: with both
+       leaf-done updates at once its result comes a fixed time after the last
+       leaf reference (17 cycles), and the last leaf-done is then swept from 0
+       cycles to 8 cycles past that time, one cycle a step. An end-ray update is
+       swept from 0 to 40 cycles after the first leaf, two cycles a step, while
+       the next node's fill is held, and the slot's next ray follows. Both an
+       update taken with the ray parked on its miss (after the node request) and
+       one taken before the request must occur. The row scene checks that hits
+       prune far leaves. Updates to free slots close the run.
      - R4, P1, D2
    * - ``deep``
      - Case ``deep`` (trail overflow and rays just within it) and case
@@ -184,20 +198,27 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
      - trail overflow, rejected rays
    * - ``power``
      - A stream of rays first measures when an off request stops dispatch at the
-       ports. Then one ray into an idle tile is offered -4 to +4 cycles from that
-       moment, with the tile off request, and the tile must reach off with no ray
-       inside. Also a result held 1,000 cycles and then tile off, tile on during
-       drain, and back-to-back off and on, with the regulator's delays varied and
-       STATUS polled through every state.
+       ports, counted from the ``hclk`` edge where the write is posted on an idle
+       bus. Then one ray into an idle tile is offered -4 to +4 cycles from that
+       moment, with the tile off request posted the same way, and the tile must
+       reach off with no ray inside. The sweep must see both a ray taken and a
+       ray refused. Also a
+       result held 1,000 cycles and then tile off, tile on during drain, and
+       back-to-back off and on, with the regulator's delays varied and STATUS
+       polled through every state.
      - R5, R8; AHB access in every sequencer state
    * - ``power_faults``
-     - ``test_mode`` in reset; power-good that never rises (time-out error, no
-       ray taken, error cleared); power-good lost with fills and updates owed,
-       which must still be taken and counted as dropped; new rays after power
-       returns. A ray inside at the loss may return at most once within 100
-       cycles; one that appears later must have been held in the top's own
-       registers and is then checked like any other ray.
-     - R7 (port rule), R8, P4
+     - After a first power-up and power-down, ``test_mode`` is raised through a
+       core reset, then ``scan_en`` with random ``scan_in`` for 200 cycles once
+       power-good is high, then a core reset ends test mode. ``rt_pwr_en`` must
+       stay high, power-good must not fall, and no control output may go
+       unknown with the clamps open. Then power-good that never rises (time-out
+       error, no ray taken, error cleared); power-good lost with fills and
+       updates owed, which must still be taken and counted as dropped; new rays
+       after power returns. A ray inside at the loss may return at most once
+       within 100 cycles; one that appears later must have been held in the
+       top's own registers and is then checked like any other ray.
+     - R7, R8, P4
    * - ``refit``
      - Cases ``refit_a`` and ``refit_b`` at the same addresses in two dispatch
        periods. Then the register map: invalid sizes and offsets, writes to
@@ -224,40 +245,53 @@ and the leaf share must stay at or under 0.25. The off/on run prints
 Design review coverage
 ----------------------
 
+Every finding of :doc:`design_review` that the RTL can show is covered by at
+least one run. The RTL's own assertions are checked in every run of both
+simulators.
+
 =======  =================================================================
 finding  where it is covered
 =======  =================================================================
-R1       ``workload`` at four node tests a cycle; the hit-step and queue
-         assertions are the RTL's own
-R2, R3   ``misses`` (same-set timelines, rays joining every cycle)
-R4       ``updates`` (leaf-done sweep), one result per ray in every run
-R5       ``power`` (offsets, held result), ``offon``
+R1       ``workload`` at four node tests a cycle, with the RTL's hit-step
+         and hit queue assertions on
+R2, R3   ``misses`` (same-set timelines, rays joining every cycle), with the
+         RTL's cache ownership assertions on
+R4       ``updates`` (last leaf-done swept across the final step), one
+         result per ray in every run
+R5       ``power`` (offsets -4 to +4 around one ray, held result), ``offon``
 R6       ``core_reset``, ``offon``
-R7       ``power_faults`` and the port rule in every run; scan shift is not
-         part of this bench
+R7       ``power_faults`` (test mode through a core reset and a scan shift)
+         and the port rule in every run
 R8       ``power``, ``power_faults``, the power-good port rules
 R9-R11   layout and power runs, not this bench
-R12      ``backpressure``
+R12      ``backpressure`` (40-cycle ``leaf_ready`` lows with every leaf
+         checked and the hit-step assertion on)
 R13      ``workload`` (``leaf_share``)
 R14      ``core_reset``, ``misses``, the credit check
 R15      ``fabric_reset``, ``core_reset``
-P1       ``updates`` (end-ray sweep with the fill held)
-P2       lower sets in every run
+P1       ``updates`` (end-ray update while parked on a miss and while in
+         flight)
+P2       lower sets in every run, and the box tester's unit bench
 P3       ``refit``
 P4       ``core_reset``, ``power_faults``
 P5       ``fabric_reset``
+D1       ``workload``, with the hit-step assertion on
+D2       ``updates`` (the primitive unit sends only shorter distances, and a
+         ray's leaves are checked against them)
 =======  =================================================================
 
 Results
 -------
 
-The runs below were made against the RTL in the working tree while it was still
-being written, with seed 1 and ``clk`` at 0.909 ns. They are a snapshot, not a
-sign-off result.
+The runs below were made against the RTL in the working tree, with seed 1 and
+``clk`` at 0.909 ns, in Verilator with assertions on and in the four-state
+simulator. They are a snapshot, not a sign-off result. Times are wall-clock
+seconds on a loaded machine, for the run alone (the Verilator build takes about
+7 minutes and is not counted).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 48
+   :widths: 16 10 12 12 50
 
    * - run
      - cycles
@@ -265,85 +299,134 @@ sign-off result.
      - four-state
      - notes
    * - ``workload``
-     - 8,122
-     - pass, 2.9 s
-     - pass
-     - 3.993 node tests a cycle over a window of 4,945 cycles, leaf share 0.113
+     - 8,097
+     - pass, 3.0 s
+     - pass, 4.2 s
+     - 3.992 node tests a cycle over a window of 3,682 cycles, leaf share 0.108
+       (3.998 over 4,442 cycles and 0.110 in four states)
    * - ``offon``
-     - 6,152
-     - pass, 1.6 s
-     - pass
+     - 6,051
+     - pass, 1.7 s
+     - pass, 2.2 s
      - 600 rays, each returned once
    * - ``core_reset``
-     - 5,339
+     - 5,386
      - pass, 1.2 s
-     - fail
-     - miss 1
+     - pass, 3.1 s
+     - 4 late updates dropped after the second reset (5 in four states)
    * - ``fabric_reset``
-     - 8,023
-     - pass, 1.6 s
-     - pass
+     - 8,031
+     - pass, 1.3 s
+     - pass, 3.3 s
      -
    * - ``backpressure``
-     - 2,312
-     - pass, 0.6 s
-     - pass
-     -
+     - 4,960
+     - pass, 1.5 s
+     - pass, 3.3 s
+     - a leaf reference waited through 15 of the 40-cycle lows (19 in four
+       states)
    * - ``misses``
-     - 14,641
-     - pass, 3.7 s
-     - pass
-     - 3,619 node requests, 7 error fills, 20 stale fills, at most 16 requests
+     - 13,446
+     - pass, 2.9 s
+     - pass, 3.6 s
+     - 2,414 node requests, 6 error fills, 15 stale fills, at most 16 requests
        outstanding
    * - ``updates``
-     - 9,284
-     - pass, 1.8 s
-     - fail
-     - miss 1
+     - 12,460
+     - pass, 2.3 s
+     - pass, 3.7 s
+     - leaf-done swept 0 to 25 cycles; end-ray updates taken 11 times parked
+       and 10 times before the request
    * - ``deep``
-     - 3,183
-     - pass, 0.8 s
-     - pass
+     - 3,144
+     - pass, 0.5 s
+     - pass, 2.5 s
      - 24 rays end with trail overflow, 35 are rejected
    * - ``power``
-     - 12,493
-     - fail, 1.4 s
-     - fail
-     - miss 2
+     - 12,004
+     - pass, 1.5 s
+     - pass, 2.1 s
+     - dispatch stops 8 cycles after the off request is posted; sweep: 5 rays
+       taken, 4 refused; every power state seen in STATUS
    * - ``power_faults``
-     - 8,207
-     - pass, 0.7 s
-     - pass
-     - 40 fills and 4 updates owed at the loss were taken and counted as dropped
+     - 9,564
+     - pass, 0.8 s
+     - pass, 2.6 s
+     - 55 fills and 4 updates owed at the loss
    * - ``refit``
-     - 3,606
-     - pass, 0.9 s
-     - pass
+     - 3,625
+     - pass, 1.0 s
+     - pass, 2.7 s
      -
 
-The Verilator times add up to 17 s on a loaded machine. Every four-state run also
-stops with failed RTL assertions (miss 3), which the table does not count.
+The Verilator runs take 17.6 s together and the four-state runs 33.2 s. Cycle
+counts are Verilator's; the four-state runs differ by a few percent because
+the two simulators draw different random sequences. The sign-off command's lock,
+design and bench checks also passed with this bench and RTL, where the workload
+gave 3.996 node tests a cycle.
 
-Misses, each with its evidence at the ports:
+In the leaf-done sweep the result comes 17 cycles after the last leaf reference
+for leaf-done delays of 0 to 6 cycles, so there it waits for the final child
+select. From a delay of 7 cycles on it comes 11 cycles after the delay, so it
+waits for the leaf-done update. The sweep therefore crosses the point where the
+final child select and the last leaf-done meet, with about 7 cycles on the early
+side and 19 on the late side.
 
-1. First-hit rays whose hit arrives after the tile has finished traversing them
-   end with code 0 and the hit bit (``08070095`` for ray ``70095`` in
-   ``core_reset``, ``2807001d`` for ray ``7001d`` in ``updates``), where the
-   reference model gives code 1 (``09070095``). :doc:`interface` says that a hit
-   for a first-hit ray ends it with code 1, so this is taken as an RTL fault. It
-   depends on update timing and showed in the four-state runs only.
-2. A ray taken just after the off request reaches the sequencer stays inside
-   the tile while STATUS reports off, and returns after the next power-up (ray
-   ``f00028`` in the four-state run: taken at cycle 1,420, off at 1,707, leaf
-   and result at 2,071 and 2,089). No ray is lost in RTL simulation, but drain
-   must end only when the top's input and column registers are empty.
-3. The node cache's assertion that no two live miss entries hold one set and
-   way (``rt_node_cache.v`` line 408) fails at 455 ns in every partition in the
-   four-state simulator, and after power-good is lost further node cache and
-   scheduler assertions fail. Unknown entry state right after the partition
-   reset is the likely cause.
+Earlier snapshots of this bench showed three misses, and none of them shows in
+these runs:
 
-Not covered by this bench: scan shift, the RTL's internal assertions beyond
-their firing in these runs, power-off corruption of partition state (the RTL
-keeps its state while VDD_RT is off, so a lost ray shows only as a ray inside
-the tile at power-off), and the box tester's unit case.
+1. First-hit rays whose hit came after traversal ended with code 0. The
+   ``core_reset`` and ``updates`` runs now pass in both simulators.
+2. A ray taken just after the off request stayed inside while STATUS reported
+   off. The ``power`` sweep now passes in both simulators.
+3. Node cache and scheduler assertions failed at the start of ``power_faults``
+   in four states. The bench had raised ``test_mode`` before any reset, which
+   releases the partition resets and starts their clocks on unknown state. The
+   partitions' reset is synchronous and their clocks stop while the tile is
+   off, so only a power-up resets them. The run now powers the tile up and down
+   once before test mode, and no assertion fails.
+
+Three faults of the bench itself showed against the current RTL in four states
+and were fixed before the runs above:
+
+- The AHB manager drew the other subordinate's wait state for the new address
+  phase instead of the data phase. Starting from an idle bus, ``hready`` then
+  stayed low for good and ``refit`` hung until its watchdog. Wait states are
+  now drawn only for a data phase to the other subordinate.
+- ``core_reset`` counted the late updates before the second reset, and missed
+  an update for a leaf reference taken at the reset's first edge (UPD_DROPS
+  read 5 against 4). The late updates are now counted as they are taken after
+  the reset.
+- The ``power`` sweep timed its offsets from the moment the manager saw the
+  off request complete. The tile now stops dispatch before that moment, so
+  every offset came too late and the sweep missed its window. The offsets now
+  count from the ``hclk`` edge where the request is posted on an idle bus.
+
+Unit benches
+------------
+
+The unit benches are run in the four-state simulator by ``make unit-4state``,
+with the same rule for passing. Their Verilator runs belong to their own
+makefiles and were not repeated here.
+
+============================  ======================  ==========
+bench                         runs                    four-state
+============================  ======================  ==========
+box tester                    ``LANES`` 3 and 2       pass
+node cache                    ``LANES`` 3 and 2,      pass
+                              seeds 1 to 3
+partition                     seeds 1 to 3            pass
+tile top with stand-ins       all tests               pass
+============================  ======================  ==========
+
+Not covered
+-----------
+
+The RTL's scan chains are stitched after placement, so the scan shift in
+``power_faults`` drives ``scan_en`` and ``scan_in`` without disturbing any
+scanned register. It checks ``rt_pwr_en``, and that no control output goes
+unknown with the clamps open, and leaves the chains themselves to the scan shift
+simulation of the netlist, which this bench does not run. Also not covered here:
+power-off corruption of partition state (the RTL keeps its state while VDD_RT is
+off, so a lost ray shows only as a ray inside the tile at power-off), and the box
+tester's exact-arithmetic case, which only its unit bench runs.

@@ -232,7 +232,9 @@ module rt_tb_ahb_master (
           hwrite <= 1'($urandom);
           hsize <= 3'd2;
         end
-        other_ready = !(ap_valid && ap_other && ($urandom % 100) < other_wait_percent);
+        // The other subordinate may hold hready low only in its own data phase; a wait
+        // state drawn for an address phase would stall an idle bus for good.
+        other_ready = !(dp_valid && dp_other && ($urandom % 100) < other_wait_percent);
       end else if (dp_other) begin
         other_ready = (($urandom % 100) >= other_wait_percent);
       end

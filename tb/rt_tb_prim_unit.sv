@@ -24,6 +24,7 @@ module rt_tb_prim_unit (
   bit  hold_updates = 1'b0;
   bit  keep_on_reset = 1'b0;
   int  end_ray_percent = 0;
+  int  line_delay [int];
 
   // pending updates; an answer gets its hit and distance when it is offered
   longint p_due [$];
@@ -117,7 +118,7 @@ module rt_tb_prim_unit (
         u[42] = 1'b1;
         u[47:44] = leaf_data[3:0];
         if (end_ray_percent > 0 && ($urandom % 100) < end_ray_percent) u[43] = 1'b1;
-        p_due.push_back(cycle + delay());
+        p_due.push_back(cycle + (line_delay.exists(int'(leaf_data[58:33])) ? line_delay[int'(leaf_data[58:33])] : delay()));
         p_id.push_back(id);
         p_entry.push_back(entry_of.exists(key) ? entry_of[key] : -1);
         p_answer.push_back(1'b1);

@@ -162,12 +162,16 @@
     while (!(count_rays >= 60 && prim.pending() >= 4) && cycle - start < 5000) @(posedge clk);
     disp.enable = 1'b0;
     disp.withdraw();
+    // A leaf reference taken at the reset's first edge still adds an update, so the late
+    // updates are counted from the reset's end: every one taken after it must be dropped.
     prim.keep_on_reset = 1'b1;
-    late = prim.pending();
     core_reset(3);
+    late = prim.taken_total;
     wait_power(PS_ON, 20000);
     wait_status(32'hc0, 32'h40, 20000, "dispatch running after the second core reset");
     wait_links_quiet(3000);
+    late = prim.taken_total - late;
+    info($sformatf("%0d late updates taken after the second core reset", late));
     count_upd_drops += late;
     prim.keep_on_reset = 1'b0;
     for (int p = 0; p < 8; p++) begin
@@ -248,6 +252,7 @@
 
   task automatic run_backpressure();
     bit done = 1'b0;
+    int leaf_stalls = 0;
     watchdog_cycles = 60000;
     if (!load_case("updates")) return;
     apply_table = 1'b1;
@@ -292,6 +297,46 @@
     ahb.poll_enable = 1'b0;
     wait_links_quiet(3000);
     disp.res_ready_percent = 100;
+    check_counters();
+
+    // Rays without hits through 40-cycle leaf_ready lows: each must reference exactly its
+    // upper set in order, so a leaf that child select drops or repeats fails the ray.
+    disp.enable = 1'b0;
+    dispatch_off();
+    if (!load_case("workload")) return;
+    apply_table = 1'b0;
+    disp.gap_percent = 0;
+    prim.leaf_ready_percent = 100;
+    prim.delay_min = 2;
+    prim.delay_max = 8;
+    l1.gap_percent = 0;
+    dispatch_on(case_root);
+    queue_case_rays(0, 320);
+    disp.enable = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        while (!done) begin
+          bit held = 1'b1;
+          clocks(60);
+          prim.leaf_hold_low = 1'b1;
+          @(posedge clk);
+          for (int k = 0; k < 40; k++) begin
+            @(posedge clk);
+            if (leaf_valid !== 1'b1) held = 1'b0;
+          end
+          prim.leaf_hold_low = 1'b0;
+          if (held) leaf_stalls++;
+        end
+      end
+      begin
+        wait_rays_done(20000);
+        done = 1'b1;
+      end
+    join
+    wait_links_quiet(2000);
+    info($sformatf("leaf link held low for 40 cycles %0d times with a reference waiting throughout", leaf_stalls));
+    if (leaf_stalls < 4) fail($sformatf("only %0d leaf_ready lows met a waiting reference", leaf_stalls));
     check_counters();
   endtask
 
@@ -379,6 +424,8 @@
     bit done = 1'b0;
     int root;
     int bad = 0;
+    int end_parked = 0;
+    int end_in_flight = 0;
     watchdog_cycles = 60000;
     if (!load_case("updates")) return;
     apply_table = 1'b1;
@@ -429,26 +476,47 @@
     end
     check_counters();
 
-    // last leaf-done from before to after the final step
+    // Last leaf-done moved from before to after the final child select. With both
+    // leaf-done updates at once, the result follows the final select by a fixed latency,
+    // so the sweep runs from well before that result to past it.
     disp.enable = 1'b0;
     dispatch_off();
-    root = scene_one_leaf();
+    root = scene_two_leaves();
     dispatch_on(root);
-    for (int d = 0; d <= 32; d++) begin
-      int id = next_bench_id();
-      prim.delay_min = d;
-      prim.delay_max = d;
-      void'(bench_ray(id, ray_plus_x(), root));
-      queue_ray(id);
-      disp.enable = 1'b1;
-      wait_rays_done(2000);
-      wait_links_quiet(500);
+    prim.delay_min = 0;
+    prim.delay_max = 0;
+    begin
+      int finish = -1;
+      string sweep = "";
+      for (int d = -1; d <= finish + 8; d++) begin
+        int id = next_bench_id();
+        prim.line_delay[scene_last_line] = (d < 0) ? 0 : d;
+        void'(bench_ray(id, ray_plus_x(), root));
+        queue_ray(id);
+        disp.enable = 1'b1;
+        wait_rays_done(2000);
+        wait_links_quiet(500);
+        if (ray_state[id] != ST_DONE || !prim.last_leaf_cycle.exists(id)) begin
+          fail($sformatf("ray %0h of the leaf-done sweep did not finish", id));
+          break;
+        end
+        if (d < 0) begin
+          finish = int'(ray_result_cycle[id] - prim.last_leaf_cycle[id]);
+          if (finish > 40) fail($sformatf("result %0d cycles after the last leaf reference with its leaf-done at once", finish));
+        end else begin
+          sweep = {sweep, $sformatf(" %0d:%0d", d, ray_result_cycle[id] - prim.last_leaf_cycle[id])};
+        end
+      end
+      info($sformatf("leaf-done sweep: result %0d cycles after the last leaf reference when done at once", finish));
+      info($sformatf("leaf-done sweep, delay:result after the last leaf reference:%s", sweep));
     end
+    prim.line_delay.delete();
 
-    // end-ray update while the step is in flight or the ray is parked on a miss
+    // end-ray update while the step is in flight or the ray is parked on a miss; an
+    // update taken before the far line's node request leaves the tile counts as in flight
     root = scene_leaf_then_far();
     prim.end_ray_percent = 100;
-    for (int d = 0; d <= 40; d += 4) begin
+    for (int d = 0; d <= 40; d += 2) begin
       int id = next_bench_id();
       int next = next_bench_id();
       longint start;
@@ -471,6 +539,14 @@
       while (ray_state[id] != ST_DONE && cycle - start < 3000) @(posedge clk);
       prim.end_ray_percent = 0;
       queue_ray(next);
+      if (!ray_end_taken[id]) begin
+        fail($sformatf("ray %0h took no end-ray update (end-ray delay %0d)", id, d));
+      end else if (l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start
+                   && l1.request_cycle_of[scene_far_line] < ray_end_cycle[id]) begin
+        end_parked++;
+      end else begin
+        end_in_flight++;
+      end
       if (l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start) begin
         if (!l1.fill_cycle_of.exists(scene_far_line) || l1.fill_cycle_of[scene_far_line] < start
             || l1.fill_cycle_of[scene_far_line] > ray_result_cycle[id]) begin
@@ -483,6 +559,8 @@
     end
     prim.end_ray_percent = 0;
     l1.hold_line_until.delete();
+    info($sformatf("end-ray sweep: %0d updates taken with the ray parked on its miss, %0d before its request", end_parked, end_in_flight));
+    if (end_parked == 0 || end_in_flight == 0) fail("the end-ray sweep missed the parked or the in-flight case");
 
     // hits prune the far nodes of a row
     root = scene_row();
@@ -554,14 +632,20 @@
     int root;
     int t;
     int stop_latency = 6;
+    int offsets_taken = 0;
+    int offsets_refused = 0;
     watchdog_cycles = 90000;
     ahb.poll_enable = 1'b1;
     root = scene_one_leaf();
     l1.latency_min = 10;
     l1.latency_max = 20;
 
-    // how long an off request takes to stop dispatch, from a stream of rays
+    // How long an off request takes to stop dispatch, from a stream of rays. The tile can
+    // stop before the manager sees the write complete, so both this and the sweep below
+    // count from an hclk edge with the bus idle, where the write is posted, and polling
+    // rests meanwhile.
     start_tile(root);
+    ahb.poll_enable = 1'b0;
     for (int r = 0; r < 40; r++) begin
       int id = next_bench_id();
       void'(bench_ray(id, ray_plus_x(), root));
@@ -569,14 +653,16 @@
     end
     disp.enable = 1'b1;
     clocks(8);
+    ahb.wait_idle();
+    @(posedge hclk);
     t = ahb.post(1'b1, CTRL, 32'h0);
-    ahb.wait_ticket(t);
     begin
       longint t_off = cycle;
+      ahb.wait_ticket(t);
       wait_power(PS_OFF, 20000);
       stop_latency = int'(disp.last_take_cycle - t_off);
     end
-    info($sformatf("the last ray was taken %0d cycles after the off request's data phase", stop_latency));
+    info($sformatf("the last ray was taken %0d cycles after the off request was posted", stop_latency));
     start_tile(root);
     wait_rays_done(5000);
     disp.enable = 1'b0;
@@ -592,15 +678,22 @@
       clocks(50);
       void'(bench_ray(id, ray_plus_x(), root));
       queue_ray(id);
+      ahb.wait_idle();
+      @(posedge hclk);
       t = ahb.post(1'b1, CTRL, 32'h0);
-      ahb.wait_ticket(t);
       t_off = cycle;
       while (cycle < t_off + stop_latency + offset) @(posedge clk);
       disp.enable = 1'b1;
+      ahb.wait_ticket(t);
       wait_power(PS_OFF, 20000);
       if (rays_in_flight() != 0) fail($sformatf("ray in flight at power-off (offset %0d, off request at %0d):%s", offset, t_off, rays_in_flight_list()));
       disp.enable = 1'b0;
+      if (ray_state[id] == ST_DONE) offsets_taken++;
+      else offsets_refused++;
     end
+    info($sformatf("off request sweep: %0d rays taken and returned before off, %0d refused", offsets_taken, offsets_refused));
+    if (offsets_taken == 0 || offsets_refused == 0) fail("the off request sweep did not straddle the moment dispatch stops");
+    ahb.poll_enable = 1'b1;
     disp.enable = 1'b1;
     start_tile(root);
     wait_rays_done(3000);
@@ -671,6 +764,37 @@
     int root;
     watchdog_cycles = 90000;
     ahb.poll_enable = 1'b0;
+
+    // Test mode through a core reset and a scan shift. The partitions' reset is synchronous
+    // and their clocks stop while off, so only a power-up resets them; test_mode before the
+    // first one would run them from unknown state. The regulator model checks rt_pwr_en in
+    // every cycle, and the port checks that no control output goes unknown with the clamps
+    // open.
+    tile_on();
+    tile_off();
+    if (rt_pwr_en !== 1'b0) fail("rt_pwr_en is not low with the tile off");
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset(4);
+    start = cycle;
+    while (rt_pwr_good !== 1'b1 && cycle - start < 2000) @(posedge clk);
+    if (rt_pwr_good !== 1'b1) fail("rt_pwr_good never rose with test_mode high");
+    @(negedge clk);
+    scan_en = 1'b1;
+    for (int k = 0; k < 200; k++) begin
+      scan_in = {3'($urandom), $urandom};
+      @(negedge clk);
+      if (rt_pwr_good !== 1'b1) fail("rt_pwr_good fell during scan shift");
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    core_reset(4);
+    clocks(2);
+    if (rt_pwr_en !== 1'b0) fail("rt_pwr_en still high after test mode with the tile off");
+    while (rt_pwr_good !== 1'b0) @(posedge clk);
+    clocks(20);
 
     // power-good never rises: time-out error, no ray taken
     regulator.never_rise = 1'b1;

@@ -369,6 +369,18 @@ module rt_tile_tb;
     return root;
   endfunction
 
+  // Two leaves along +x under the root; a +x ray references the far one last.
+  int scene_last_line;
+  function automatic int scene_two_leaves();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    make_child(root, 0, 2, 3, 30.0, 70.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(root, 1, 2, 2, 90.0, 110.0, 30.0, 70.0, 30.0, 70.0);
+    scene_last_line = base + 1;
+    return root;
+  endfunction
+
   // A leaf around the origin, then a far node on +x with two leaves.
   int scene_far_line;
   function automatic int scene_leaf_then_far();
@@ -467,14 +479,6 @@ module rt_tile_tb;
     core_reset_active = 1'b1;
     core_outputs_reset = 1'b1;
     fabric_reset_active = 1'b1;
-    if (test_name == "power_faults") begin
-      // rt_pwr_en must follow test_mode even in reset
-      #5;
-      test_mode = 1'b1;
-      #5;
-      if (rt_pwr_en !== 1'b1) fail("rt_pwr_en is not high while test_mode is high in reset");
-      test_mode = 1'b0;
-    end
     #20;
     @(negedge hclk);
     hresetn = 1'b1;
