@@ -127,10 +127,15 @@ part-early: $(PART)/3_place.odb sram-libs
 	signoff run signoff/rt_part.toml --early $(PART)/3_place.def --out $(SIGNOFF_OUT)/rt_part.early
 tile-early: $(TILE)/synth/rt_tile.v $(TILE)/part_views/rt_part.lef sram-libs
 	signoff run signoff/rt_tile.toml --early $(TILE)/synth/rt_tile.v --out $(SIGNOFF_OUT)/rt_tile.early
+# Both levels side by side, six cores each; the mutant runs are most of the time.
+DESIGN_CHECKS := lock,design,bench,mutants
 design: sram-libs
-	@status=0; \
-	signoff run signoff/rt_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rt_part.design || status=1; \
-	signoff run signoff/rt_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rt_tile.design || status=1; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run signoff/rt_part.toml --only $(DESIGN_CHECKS) -j 6 --out $(SIGNOFF_OUT)/rt_part.design > $(SIGNOFF_OUT)/rt_part.design.log 2>&1 & part=$$!; \
+	signoff run signoff/rt_tile.toml --only $(DESIGN_CHECKS) -j 6 --out $(SIGNOFF_OUT)/rt_tile.design > $(SIGNOFF_OUT)/rt_tile.design.log 2>&1 & tile=$$!; \
+	wait $$part || status=1; \
+	wait $$tile || status=1; \
+	cat $(SIGNOFF_OUT)/rt_part.design.log $(SIGNOFF_OUT)/rt_tile.design.log; \
 	exit $$status
 
 # Each CI check runs even when an earlier one failed; the status counts them all.

@@ -33,7 +33,10 @@ document                 contents
 :doc:`protocol_models`   the Murphi models of the miss and fill rules
 :doc:`reference_model`   the reference model and the test cases
 :doc:`verification`      the testbench and its runs
-:doc:`flow`              constraints, synthesis, floorplan and placement
+:doc:`flow`              constraints, synthesis, partition floorplan and
+                         placement
+:doc:`floorplan`         the tile floorplan, grid, bumps and placement
+:doc:`backend`           the partition's clock tree, routing and views
 :doc:`integration`       what the shader cluster must provide
 :doc:`design_review`     faults found in the plan and their tests
 =======================  ====================================================
@@ -115,6 +118,12 @@ and arbiters below that column.
 Tile outline. 4 x 171 + 3 x 12 + 4 = 724 um wide and 80 + 2 x 134 + 12 + 2 =
 362 um tall (0.26 mm2), 2.0:1. Channels between partitions are plain (no cells)
 and 12 um wide at most.
+
+As built, the partition synthesizes to about 40,800 cells at three lanes, far
+above the estimate, mostly in the box tester and the node cache (runs
+synth-lanes-3 and part-place-4). The same 53% then gives a 184.6 x 144.7 um core,
+a 186.8 x 146.9 um partition and a 787.5 x 387.7 um tile, still 2.03:1
+(:doc:`floorplan`).
 
 =========  ================================================================
 layers     use
