@@ -184,7 +184,14 @@ the column: its partitions' clamps and clock gates, its column registers and
 merges, and its copies of the controls, found by name, and then every gate whose
 loads all lie in that fence or that column's partitions. A column holds about
 450 um2 of cells, so the band is 15% full before repair. The shared logic stays in
-the lower 62 um of the strip. A first global placement orders the chains; chains 32 and
+the lower 62 um of the strip. The half-tile registers of the outgoing links and the
+half-tile event sums are not fenced; the placer puts them between their columns and
+the shared logic. The six synchronizers of ``rst_n`` share a fence 12 um wide and
+2.16 um tall at the ``rst_n`` pin (x = 301.6 um). Repair builds the net into their
+clear pins from short segments of small buffers, to keep its edges sharp, at about
+1.3 ps/um, so that net is kept a few microns long, and their outputs, which repair
+buffers as any other net, cover the distance to the port gates and the reset tree.
+A first global placement orders the chains; chains 32 and
 33 on ``clk`` and 34 on ``hclk`` are stitched by location, as in the partition.
 Then come timing-driven global placement, without the placer's own repairs,
 design repair with a 100 um limit on unbuffered wire, setup repair and
@@ -208,8 +215,8 @@ shared logic and back within a cycle. The RTL now crosses the strip only from
 register to register, one way a cycle, and the fences are back. The runs are
 recorded in ``runs/tile-place.rst``.
 
-Run ``tile-place-10`` (netlist: a synthesis of the top with the partition as a
-black box, 18,677 cells; partition views from the placed partition):
+Run ``tile-place-13`` (netlist: a synthesis of the top with the partition as a
+black box, 15,163 cells; partition views from the placed partition):
 
 =====================================  =============  ==================
 figure                                 target         measured
@@ -218,15 +225,15 @@ tile                                   about 2:1      787.5 x 387.7 um,
                                                       2.03:1
 channels                               12 um at most  11.988 um (columns),
                                                       11.520 um (rows)
-top cells placed, taps aside           30,000 at most 36,079
-repair buffers among them                             17,382
-setup WNS, impl and func               -45 ps         -418.1 ps
-setup TNS, func mode                                  -3,721 ps
+top cells placed, taps aside           30,000 at most 35,451
+repair buffers among them                             20,258
+setup WNS, impl and func               -45 ps         -18.5 ps
+setup TNS, func mode                                  -32.7 ps
 hold WNS before the tree                              -8.5 ps
 global route overflow, M2 to M7        none on M4,    none on any layer
                                        M6
-M4 tracks used, worst cut of strip     50% planned    78%
-M6 tracks used, worst cut of strip     50% planned    64%
+M4 tracks used, worst cut of strip     50% planned    79%
+M6 tracks used, worst cut of strip     50% planned    63%
 =====================================  =============  ==================
 
 By kind of endpoint (func mode):
@@ -234,45 +241,54 @@ By kind of endpoint (func mode):
 ==================================  ========  ========  ==============================
 paths to                            failing   WNS, ps   main cause
 ==================================  ========  ========  ==============================
-top registers                       20        -418.1    column registers and column
-                                                        event flops into the shared
-                                                        output registers and event
-                                                        sums, 500 to 600 um across
-                                                        the strip
-partition pins                      0         +128.8
-tile ports                          0         +40.9
-``rst_n`` bound (909 ps)            0         +1.3      reset assertion to
-                                                        ``nreq_valid``
-scan ports and pins                 0         +375.5
+top registers                       2         -18.5     the partition field of a fill
+                                                        at the pins (x = 652 um) into
+                                                        the look-ahead of
+                                                        ``fill_ready`` (x = 303 um),
+                                                        and a far partition's
+                                                        ``ev_miss`` into its event
+                                                        flop
+partition pins                      0         +95.7
+tile ports                          0         +36.9
+``rst_n`` bound (909 ps)            0         +124.6
+scan ports and pins                 0         +354.6
 ==================================  ========  ========  ==============================
 
-The partition ready outputs, ``root_line``, ``cache_inv`` and the port resets,
-which failed in run ``tile-place-6``, now pass. What fails is the one-way wire
-across the strip, which needs a register stage between the far columns and the
-shared logic. The repair buffers are still mostly on the wide data paths: about
-3 a bit from a column register to its two partitions (9,813) and 5.2 a bit from
-the input registers to the four columns (4,198).
+The wires across the strip, which failed in run ``tile-place-10`` by up to
+418 ps, now pass: everything that flows from the columns to the shared logic
+stops in a register in the middle of its half (the top's design document,
+"Data paths"). The two paths that still fail are short of the cycle by their
+ports and by the partition's output timing, not by the strip.
+
+The top has 35,451 cells against 30,000. The column registers of rays, updates
+and fills now hold the complement of their data, which saves 1,683 placed cells
+(run ``tile-place-15`` placed the same RTL without it). Most repair buffers are
+still on the wide data paths: about 3.7 a bit from a column register to its two
+partitions (12,500), one at each partition pin to meet repair's slew target for
+partition inputs, a BUFx12f for the far pin, one in front of both and, for a
+fifth of the flops, one to the scan input of the next flop in the chain; and
+5.7 a bit from the input registers over 600 um to the four columns (4,500).
 
 Congestion
 ----------
 
-Global routing of the placed top (run ``tile-place-10``) on M2 to M7 ends with no
+Global routing of the placed top (run ``tile-place-13``) on M2 to M7 ends with no
 overflow on any layer. ``flow/tile/strip_cut.py`` counts, at every gcell edge
 along the strip, the nets whose horizontal routes cross it:
 
 =====  ======  ===================  ====================
 layer  tracks  between columns 1,2  worst cut
 =====  ======  ===================  ====================
-M2     2,190   779 (36%)            1,247 (57%), x = 599
-M4     1,642   797 (49%)            1,281 (78%), x = 320
-M6     1,231   477 (39%)            782 (64%), x = 320
+M2     2,190   646 (29%)            1,316 (60%), x = 622
+M4     1,642   693 (42%)            1,290 (79%), x = 620
+M6     1,231   415 (34%)            772 (63%), x = 282
 =====  ======  ===================  ====================
 
 In run ``tile-place-6`` the worst cuts were 58% of M4 and 44% of M6, under
 column 2, where the fill bus fans out to the columns. With the column fences the
 shared logic and the buses between the columns share the lower 62 um of the
-strip, and the worst cut moves under column 1. M4 and M6 exceed the plan's 50%
-but route.
+strip, and the worst cuts lie under columns 1 and 3. M4 and M6 exceed the plan's
+50% but route.
 
 Checks
 ------

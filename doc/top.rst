@@ -24,21 +24,27 @@ module                  function
                         rays in flight per partition
 ``rt_dispatch_start``   dispatch start: wait for a quiet tile, ``cache_inv``, root
                         pointer, running flag
-``rt_result_arbiter``   result column registers and output register
-``rt_leaf_arbiter``     leaf reference column registers and output register,
-                        partition field inserted in bits 32:30
-``rt_nreq_arbiter``     node request column registers, credit counter, output
-                        register, partition field inserted in bits 31:29
+``rt_result_arbiter``   result column registers, half-tile registers and output
+                        register, the takes for the rays-in-flight counts
+``rt_leaf_arbiter``     leaf reference column registers, half-tile registers and
+                        output register, partition field inserted in bits 32:30
+``rt_nreq_arbiter``     node request column registers, half-tile registers,
+                        credit counter, output register, partition field
+                        inserted in bits 31:29
 ``rt_update_router``    two-entry update queue, column registers, leaf references
                         owed an update
 ``rt_fill_path``        fill input register, column registers, fills owed
 ``rt_power_seq``        power sequencer, isolation, partition clock enable and
                         reset, quiet detection, lost-power handling, error bits
-``rt_counters``         the seven event counters
+``rt_counters``         the seven event counters and the half-tile sums of the
+                        partition events
 ``rt_reg_bridge``       ``clk`` side of the register crossings
 ``rt_ahb_regs``         AHB-Lite register block on ``hclk``
 ``rt_column_merge``     outgoing column register shared by the near and far
                         partition
+``rt_half_merge``       half-tile register of an outgoing link, fed by the
+                        column registers of columns 0 and 1 (west) or 2 and 3
+                        (east)
 ``rt_column_slot``      incoming column register shared by the near and far
                         partition
 ``rt_column_control``   a column's copies of ``root_line``, ``cache_inv`` and the
@@ -55,14 +61,31 @@ path from a strip register to a partition register is one cycle with nothing but
 wire in between. Toward the pins every output is a flop, gated only by the port
 reset described under `Clocks and resets`_.
 
+The column registers of rays, updates and fills (``rt_column_slot``) hold the
+complement of their data. The kit's flops have only an inverted output, so each of
+these flops drives its two partition pins from that output and is loaded from the
+inverted output of the input register or update queue, with no inverter on either
+side. This saves one inverter a bit in each column register and in the registers
+that feed them: 4,362 cells in synthesis and 1,683 after placement, where repair
+puts a buffer in place of some of those inverters (runs ``tile-place-13`` and
+``tile-place-15``).
+
 The logic that serves several columns (the input registers, the arbiters, the
 counts and the sequencer) never sees a partition output in the cycle in which it
 changes. A partition's ready or valid goes through its clamp into its column's
 register logic only, and the shared logic learns of a take one cycle later, from a
 flop below the column. In the other direction the shared logic loads or drains a
-column register, and that is the only signal that crosses the strip within a
-cycle. The price is one cycle per handshake in each column, which the rates
-below allow for.
+column register. The price is one cycle per handshake in each column, which the
+rates below allow for.
+
+The strip is 787 um long, and repair builds long wires from small buffers at about
+1 ps/um, so a wire from a far column to the shared logic takes most of a cycle on
+its own. Everything that flows from the columns toward the shared logic therefore
+passes a register in the middle of each half of the strip: the half-tile registers
+of results, leaf references and node requests (``rt_half_merge``), the second
+register of the result takes, and the half-tile sums of the partition events. The
+west half holds columns 0 and 1, the east half columns 2 and 3. No path then runs
+more than about half the strip in a cycle.
 
 Rays
 ~~~~
@@ -82,28 +105,42 @@ column's emptied flop, which is set in the cycle after the partition takes the r
 (or after a discard drops it). A column therefore takes a ray at most every three
 cycles.
 
-The count of rays in flight for a partition goes up when the choice gives it a ray
-and down when the result arbiter takes that partition's result, both one cycle
-late, from registers. A ray in a column register is thus already counted, and at
+The count of rays in flight for a partition goes up one cycle after the choice
+gives it a ray and down two cycles after the result arbiter takes that partition's
+result, both from registers (the take passes a register below its column and a
+second one in its half). A ray in a column register is thus already counted, and at
 most 64 rays are given to a partition. The late increment cannot let a 65th ray
-through, because the column stays busy for at least two cycles after the choice. A
-ray with reserved flags still counts, because the partition sends a result for it.
-The counts are cleared at a power loss and held at zero while the top discards.
+through, because the column stays busy for at least two cycles after the choice,
+and the late decrement only holds a count up for longer. A ray with reserved flags
+still counts, because the partition sends a result for it. The counts are cleared
+at a power loss and held at zero while the top discards and for one cycle after,
+since a result taken in the cycle of the loss reaches them that late.
+
+The partition enables from CTRL (or all partitions, when none is enabled) reach the
+choice through a register, so a change of CTRL takes one more ``clk`` cycle.
 
 Results and leaf references
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Results, leaf references and node requests share one structure. A column register
-takes from the near or the far partition of its column, and the output register takes
-round-robin from the four column registers. The ready that a partition sees is a
-flop: it is raised for one side in a cycle when the column register will be empty,
-preferring a side whose valid is already waiting and taking turns when both wait.
-The output register loads while it is being emptied. The drain of a column register
-comes from a flop, one cycle after the output register took its entry, and the
-choice leaves that column out until then. A column register therefore fills at most
-every third cycle (0.33 a cycle per column, 1.33 for the tile), and results and leaf
-references still leave at one a cycle when at least three columns have them. At
-the planned peak of one leaf reference a cycle, each column carries 0.25.
+Results, leaf references and node requests share one structure of three stages. A
+column register takes from the near or the far partition of its column, a half-tile
+register takes round-robin from the two column registers of its half, and the output
+register takes round-robin from the two half-tile registers. The ready that a
+partition sees is a flop: it is raised for one side in a cycle when the column
+register will be empty, preferring a side whose valid is already waiting and taking
+turns when both wait. Each later stage loads while it is being emptied. The drain of
+a column register comes from a flop of its half-tile register, and the drain of a
+half-tile register from a flop of the output register, each one cycle after the take,
+and the stage that took leaves the drained register out until then.
+
+A column register therefore fills at most every third cycle (0.33 a cycle per column)
+and a half-tile register every second cycle (0.5 a cycle per half), so results and
+leaf references leave at one a cycle when both halves have them. At the planned peak
+of one leaf reference a cycle, each column carries 0.25 and each half 0.5. An entry
+spends at least one cycle in each of the three registers, so a result, leaf
+reference or node request is at the pins two cycles after the edge of its
+partition's handshake at the earliest, one cycle later than without the half-tile
+registers.
 
 The leaf reference gets its partition number in bits 32:30 and the node request in
 bits 31:29, taken from the column and the side that the column register was loaded
@@ -112,7 +149,7 @@ from.
 Node requests and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request leaves the column registers only while the credit counter is above zero.
+A request leaves the half-tile registers only while the credit counter is above zero.
 The counter starts at ``NREQ_CREDITS`` after ``rst_n``, goes down by one for each
 request sent and up by one a cycle after each ``nreq_credit`` pulse, which is
 registered at the pin. ``nreq_valid`` is high for one cycle per request. We also
@@ -153,16 +190,19 @@ that the look-ahead is never wrong.
 Throughput
 ~~~~~~~~~~
 
-================  ==========================  ===================================
-link              at the pins                 per column
-================  ==========================  ===================================
-rays in           one every two cycles        one every three cycles
-results out       one a cycle                 one every three cycles
-leaf refs out     one a cycle                 one every three cycles
-updates in        one a cycle                 one every three cycles
-node requests     one a cycle, with credit    one every three cycles
-fills in          one a cycle                 one every three cycles
-================  ==========================  ===================================
+================  ==========================  ==========================  ======================
+link              at the pins                 per half                    per column
+================  ==========================  ==========================  ======================
+rays in           one every two cycles                                    one every three cycles
+results out       one a cycle                 one every two cycles        one every three cycles
+leaf refs out     one a cycle                 one every two cycles        one every three cycles
+updates in        one a cycle                                             one every three cycles
+node requests     one a cycle, with credit    one every two cycles        one every three cycles
+fills in          one a cycle                                             one every three cycles
+================  ==========================  ==========================  ======================
+
+The outgoing links reach one a cycle only when both halves have entries. With all
+traffic in one half they carry one every two cycles.
 
 Dispatch start and the root pointer
 -----------------------------------
@@ -224,12 +264,19 @@ code   state         rt_pwr_en  clamps  clocks  part reset  leaves when
 =====  ============  =========  ======  ======  ==========  ===========================
 
 The tile is quiet when every partition's count of rays in flight is zero, every
-partition reports idle, the top's input, column, queue and output registers are
-empty, ``ray_ready`` is low, and no fill is owed. The partitions' idle bits are
-registered in the top, and the condition must hold for 4 consecutive cycles, longer
-than the idle status takes to arrive. ``ray_ready`` is part of the condition because
-a ray can still be taken in the cycle after the drain starts. STATUS bit 3 (tile
-idle) shows the same condition without ``ray_ready`` and without the hold.
+partition reports idle, the top's input, column, half-tile, queue and output
+registers are empty, ``ray_ready`` is low, and no fill is owed. The partitions' idle
+bits are registered in the top, and the condition must hold for 4 consecutive cycles,
+longer than the idle status takes to arrive. ``ray_ready`` is part of the condition
+because a ray can still be taken in the cycle after the drain starts. STATUS bit 3
+(tile idle) shows the same condition without ``ray_ready`` and without the hold.
+
+Each half-tile register reports its own state and that of its two column registers
+as one flag, registered in the middle of its half, so the column registers of the
+outgoing links reach the condition a cycle late. No entry slips through that cycle:
+an entry leaves a column or half-tile register only a cycle after the next stage
+took it, so it is always seen in one of them, and a result just taken from a
+partition is still counted among the rays in flight until the flag shows it.
 
 Rules beyond the table:
 
@@ -313,25 +360,33 @@ clock enable ORed with ``test_mode``, and its test enable is ``scan_en``. The wi
 data registers of the ray and fill paths (input and column registers) and the update
 column registers sit behind ``rt_clock_gate`` as well, 22 gates in all.
 
-``rst_n`` passes five ``rt_reset_sync``: one on ``clk`` for the core logic, three on
+``rst_n`` passes six ``rt_reset_sync``: one on ``clk`` for the core logic, four on
 ``clk`` for the port gates below, and one on ``hclk`` for the register block's side
 of the crossings. ``hresetn`` passes one ``rt_reset_sync`` on ``hclk``, and
 ``rt_pwr_good`` passes an ``rt_sync``. Every other flop has a synchronous reset or
-none: data registers behind a valid flag, and the root holding register, have no
-reset.
+none: data registers behind a valid flag, the root holding register, and the
+columns' copies of ``root_line`` and ``cache_inv`` have no reset. The copies follow
+their sources a cycle late, and the partitions are held in reset from the first
+edge of a core reset, so nothing reads a copy before it is known. Leaving them off
+the reset tree shortens the assertion paths to the west columns.
 
 Because the synchronized resets assert at once but the flops reset at the next edge,
 the pin valids and readies are ANDed with a synchronized copy of ``rst_n``. No
 transfer completes at an edge where ``rst_n`` is low. The pins span 650 um of the
-south edge, so each pair of links has its own synchronizer next to its pins:
+south edge, so each group of neighbouring pins has its own synchronizer, and
+``nreq_valid``, which stands 350 um east of ``fill_ready``, has one of its own:
 
 ======================  ==========================================
 synchronizer            gates
 ======================  ==========================================
 ``u_ray_port_reset``    ``ray_ready``, ``res_valid``
 ``u_leaf_port_reset``   ``leaf_valid``, ``upd_ready``
-``u_fill_port_reset``   ``fill_ready``, ``nreq_valid``
+``u_fill_port_reset``   ``fill_ready``
+``u_nreq_port_reset``   ``nreq_valid``
 ======================  ==========================================
+
+The layout places every synchronizer of ``rst_n`` at the ``rst_n`` pin (see the
+floorplan document, "Placement").
 
 The partition reset is a flop in the sequencer, copied once more in each column
 (``rt_column_control``) and ORed with ``test_mode`` after the copy. A partition's
@@ -402,8 +457,10 @@ counters within 10 ``hclk`` cycles. A CLEAR write takes effect on the core side 
 well under two ``clk`` periods) rather than a false path.
 
 Counters are 32 bits and wrap. Partition events are registered below their column
-(``rt_column_control``), as are the column registers' drops, then summed in the next
-cycle and added in the one after. Each counter is split into halves: the upper half
+(``rt_column_control``), as are the column registers' drops, summed for each half
+of the tile in the next cycle, the two halves added in the one after and the sum
+added to the counter in the third, so a counter shows an event four cycles after the
+partition reported it. Each counter is split into halves: the upper half
 loads a copy of itself plus one, made the cycle before, when the lower half carries.
 With at most 12 events a cycle, two carries are over 5,000 cycles apart.
 
@@ -468,10 +525,9 @@ that reset and isolation are released only after power-good rose following
 ``rt_pwr_en``, that the clamps are on whenever VDD_RT has been off for more than 4
 cycles, and that ``rt_pwr_en`` is high in test mode.
 
-All tests passed in the four-state simulator with seeds 1 and 7, and in Verilator
-(``--binary --timing --assert``) with seeds 1 and 5, on the design before the column
-busy flags. After them (run ``tile-place-7`` on) all 13 tests passed with seed 1 in
-both simulators; the other seeds were not rerun. ``make -C tests/unit/top``
+All 13 tests pass in the four-state simulator with seeds 1 and 7 and in Verilator
+(``--binary --timing --assert``) with seeds 1 and 5, on the design with the
+half-tile registers (run ``tile-place-13``). ``make -C tests/unit/top``
 builds and runs both. The Verilator build compiles its C++ without optimization
 (about 3 minutes), because the test tasks make large coroutines. The ``drain_offsets`` test found a ray taken in the
 cycle that the drain ended; ``ray_ready`` is now part of the quiet condition.
@@ -483,24 +539,24 @@ STATUS read (it lasts 4 cycles).
 Synthesis
 ---------
 
-A quick synthesis of ``rt_tile`` with ``rt_part`` as a black box, with the project's
-synthesis script and the functional-mode constraints at 909 ps (SS, RVT and LVT,
-registers kept as written), gave the figures below. The partitions' pins have no
-timing model in this run, there is no placement or clock tree, and high-fanout nets
-are not buffered, so the slack is an estimate.
+Synthesis of ``rt_tile`` with ``rt_part`` as a black box, with the project's
+synthesis script and the implementation constraints at 909 ps (SS, RVT and LVT,
+registers kept as written), gives the figures below (``synth-top-6`` in the run
+table). The partitions' pins have no timing model there, there is no placement or
+clock tree, and high-fanout nets are not buffered, so the slack is an estimate.
 
 =========================  ==================================================
 figure                     value
 =========================  ==================================================
-cells (the top's own)      16,555, of which 6,243 registers and 18 clock gates
-area                       2,582 um2
-worst setup slack          -17 ps, ``leaf_ready`` to the leaf output data
-                           register (one gate driving 68 loads, unbuffered)
-total negative slack       -478 ps, all on that register
+cells (the top's own)      15,163, of which 6,732 registers and 22 clock gates
+area                       2,722 um2
+worst setup slack          -207 ps, ``drain_q`` of the node request output
+                           into the credit count (one gate driving 69 loads,
+                           unbuffered)
 =========================  ==================================================
 
-About 6,100 of the cells are inverters on the flops' inverted outputs. The worst path
-needs a buffer tree on the output register's load enable, which placement repair
-adds. The synthesis' own layout estimate, which adds a clock tree of about 200 ps,
-puts the register to pin paths (``nreq_valid``, ``fill_ready``) 60 ps short of their
-output budget, so the output budgets need a look once the clock tree is known.
+About 2,300 of the cells are inverters, 4,185 fewer
+than before the column registers held the complement. Placement repair buffers
+the high-fanout nets, and the path above then passes by 109 ps. The placed figures
+are in the floorplan document, and the equivalence checker proved this netlist
+equal to the RTL (run ``top-equiv-1``).

@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Nine runs of the top's flow through global placement, all on one synthesis of
+Runs of the top's flow through global placement, all on one synthesis of
 the partition (placed, WNS +40.5 ps) and the top RTL of the day, with timing
 taken at placement in a fresh session (ideal clocks, placement parasitics, 5%
 derates, 30 ps setup uncertainty). The target is a setup WNS no worse than
@@ -25,6 +25,22 @@ tile-place-8  -231.9    -921        36,359       17,694   no repair inside
                                                           global placement
 tile-place-9  -273.0    -8,344      36,144       17,467   column cones fenced
 tile-place-10 -418.1    -3,721      36,079       17,382   wire length limit
+tile-place-11 -58.5     -153        35,641       20,402   half-tile registers,
+                                                          event sums, column
+                                                          copies without reset,
+                                                          complement registers
+tile-place-12 -367.2    -2,407      35,746       20,344   own synchronizer for
+                                                          ``nreq_valid``, core
+                                                          reset fenced at pin
+tile-place-13 -18.5     -33         35,451       20,258   result takes and
+                                                          enables registered,
+                                                          all rst_n
+                                                          synchronizers at pin
+tile-place-14 -25.8     -40         35,308       20,104   wire length limit
+                                                          180 um (not kept)
+tile-place-15 -8.7      -9          37,134       17,610   column registers
+                                                          holding true data
+                                                          (not kept)
 ============  ========  ==========  ===========  =======  ======================
 
 tile-place-2. The flow of tile-place-1 (see the floorplan document) on the
@@ -236,3 +252,138 @@ hold is before the tree. Runs 8 and 9 had no global route or floorplan check.
 All figures rest on the partition views from its placed database with ideal
 clocks and single-corner SRAM views, so they are estimates. Equivalence of the
 top was not run.
+
+tile-place-11. The RTL now crosses the strip in two steps wherever data flows
+from the columns to the shared logic:
+
+- Results, leaf references and node requests pass a half-tile register
+  (``rt_half_merge``) between the column registers and the output register,
+  one for columns 0 and 1 and one for 2 and 3. Each drains its two columns from
+  its own flops and is drained by a flop of the output register, as the columns
+  were before.
+- The partition events are summed for each half in registers between the
+  column event flops and the counters' adders.
+- Each half-tile register reports a registered empty flag to the sequencer's
+  quiet condition in place of the column valids.
+- The columns' copies of ``root_line`` and ``cache_inv`` have no reset.
+- The column registers of rays, updates and fills hold the complement, so
+  their flops drive the partition pins from the inverted output and take the
+  input register's inverted output, with no inverter on either side.
+
+Synthesis (``synth-top-5``) gave 15,162 cells against 18,677, and the placed top
+had 4,128 fewer inverters and 3,020 more repair buffers. WNS went from -418.1 to
+-58.5 ps with 4 failing endpoints. Every path between registers on ``clk``
+passed (+4.5 ps); what failed was the assertion bound from ``rst_n``::
+
+    rst_n (in)                                                  14.6
+    u_ray_port_reset/load_slew... 5 buffers (BUFx2, BUFx4f)    210.5
+    u_fill_port_reset/_09_/Y (OA222x2)  at x = 454 um           331.1
+    max_length136409/Y (BUFx3)                                  465.7
+    fill_ready (out)  at x = 303 um                             512.5   -58.5
+
+``u_fill_port_reset`` served ``fill_ready`` (x = 303 um) and ``nreq_valid``
+(x = 655 um), so it stood halfway and both paths ran there and back. The core
+reset synchronizer stood at x = 460 um, 160 um east of the ``rst_n`` pin, and
+its tree reached the column 0 merges at 888.9 ps against 870.7 (-18.2 ps).
+
+tile-place-12. ``nreq_valid`` got its own synchronizer and the core reset
+synchronizer a fence at the ``rst_n`` pin. The column 0 reset paths passed, but
+two things failed. ``nreq_valid`` missed by 65.8 ps: the net from the pin into
+the synchronizers' clear pins is built by repair from seven BUFx2 and BUFx4f
+over 220 um (287 ps), a layout-tool rule for nets ahead of set and reset pins
+that keeps their edges sharp. And the placement moved so that the result takes
+of column 0 reached the rays-in-flight counts over 430 um, the last BUFx2
+driving 60 fF (-367.2 ps)::
+
+    u_result_arbiter.gen_column[0].near_taken_q/QN               65.7
+    load_slew117351/Y (BUFx2, 59.9 fF, 309 ps slew)             533.3
+    _19270_/Y (NOR2x1)                                          972.3
+    u_dispatch.gen_count[0].count_q[5]/D                       1204.4  -367.2
+
+The dispatch's choice also missed by 26 ps at ``gen_count[6].assigned_q``,
+through the partition enables from their synchronizers and the eight-way
+arbiter.
+
+tile-place-13. Three fixes:
+
+- The result takes pass a second register in their half on the way to the
+  counts, so a count goes down two cycles after the take. The counts are now
+  held at zero for one cycle after the top stops discarding, because a result
+  taken in the cycle of a power loss reaches them that late.
+- The dispatch registers its mask of allowed partitions (CTRL's enables, or all
+  when none is enabled).
+- All six synchronizers of ``rst_n`` share a fence 12 um wide at the ``rst_n``
+  pin, so the sharp-edged net is a few microns long and their outputs, which
+  repair buffers as any other net, cover the distance.
+
+WNS is -18.5 ps and TNS -32.7 ps, with 2 failing endpoints. The worst reads the
+partition field of a fill at the pins (``fill_data[517]``, x = 652 um, 455 ps
+input delay) into the look-ahead of ``fill_ready`` (x = 303 um); the other is a
+far partition's ``ev_miss`` output, which the partition's view drives over
+160 um of the near partition to 626.5 ps with a 328 ps slew, into its column's
+event flop (-14.2 ps). The assertion bound from ``rst_n`` passes by 124.6 ps and
+``nreq_valid`` by 36.9 ps. The same inputs run again gave the same figures.
+
+tile-place-14. ``repair_design`` with a 180 um wire length limit in place of
+100 um (the tool warns that limits under 174 um add delay) saved 143 cells, and
+WNS was -25.8 ps. The limit went back to 100 um.
+
+tile-place-15. To measure the complement registers we placed the RTL of
+tile-place-13 with the column registers holding true data (synthesis
+``synth-top-7``, 19,525 cells). Repair then adds 2,648 fewer buffers, because
+the inverter behind each flop served as the first driver of the long wires, but
+the placed netlist has 4,181 more inverters, so the complement saves 1,683 placed
+cells
+(4.5%). WNS was -8.7 ps on the ``ev_miss`` path, and the fill look-ahead had
++15.6 ps against -18.5 ps in tile-place-13. That path passes no column register,
+so we take the difference as the placement's variation. The complement stays.
+
+Equivalence. The equivalence checker proved the synthesized netlist of
+``synth-top-6`` equal to the RTL in 8 s (``top-equiv-1``), with both clocks,
+``scan_en`` and ``test_mode`` held at 0, both resets applied at the start, the
+partitions compared at their pins, the scan outputs taken off both sides and
+glitch checks off. The placed netlist was not compared.
+
+Functional checks on the RTL of tile-place-13: the 13 unit tests of the top pass
+in the four-state simulator (seeds 1 and 7) and in Verilator (seeds 1 and 5), and
+the 11 runs of the tile testbench pass in Verilator (``make bench``, seed 1). The
+workload run measures 3.996 node tests a cycle (3.992 before) with a leaf share of
+0.113. The sign-off command's lock, design and bench checks pass (15 bench
+items, 3.996 node tests a cycle), and so do its early checks on the synthesized
+netlist (constraints, exceptions, SDC). The tile testbench was not run in the
+four-state simulator.
+
+=====================================  =============  =============
+figure                                 tile-place-10  tile-place-13
+=====================================  =============  =============
+setup WNS, func and impl, ps           -418.1         -18.5
+setup TNS, func, ps                    -3,721         -32.7
+failing endpoints, func                20             2
+top registers, worst slack, ps         -418.1         -18.5
+partition pins, worst slack, ps        +128.8         +95.7
+tile ports, worst slack, ps            +40.9          +36.9
+``rst_n`` bounds, worst slack, ps      -70.2          +124.6
+top cells placed, taps aside           36,079         35,451
+repair buffers                         17,382         20,258
+inverters                              6,476          2,322
+registers                              6,412          6,732
+hold WNS before the tree, ps           -8.5           -8.5
+M4 / M6 tracks, worst strip cut        78% / 64%      79% / 63%
+global route overflow                  none           none
+=====================================  =============  =============
+
+The timing target is met. The cell count is not: the top has 35,451 cells
+against 30,000. Of the repair buffers, about 12,500 drive the column registers'
+data to the partitions (3.7 a bit: one buffer at each partition pin, a BUFx12f
+for the far one, a buffer in front of both, and for 1,314 flops one more to the
+scan input of the next flop in the chain, which is up to 80 um away), and about
+4,500 drive the input registers' data to the four columns (5.7 a bit over 600
+um). The per-pin buffers come from repair's slew target at partition inputs,
+60% of the partition's 298 ps limit.
+
+Not run or not checked: clock tree, routing, extraction and sign-off timing;
+hold is before the tree. The placed netlist was not compared with the RTL.
+The synthesis estimate of its own layout (counters' carry into the upper half,
+171 ps short) was not looked at, since the placed timing of that path passes.
+All figures rest on the partition views from its placed database with ideal
+clocks and single-corner SRAM views, so they are estimates.

@@ -67,6 +67,28 @@ for {set column 0} {$column < 4} {incr column} {
     puts "fences: column $column, $members cells by name"
 }
 
+# Synchronizers of rst_n
+# The net from the rst_n pin into the synchronizers' clear pins is built from short
+# segments of small buffers, to keep its edges sharp, at about 1.3 ps/um. Left free,
+# the synchronizers went to the middle of their loads, up to 220 um from the pin, and
+# the assertion bound failed on that net alone. They are held in a small fence at the
+# pin, so that the distance is covered by their outputs, which repair buffers as any
+# other net.
+set strip_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set reset_pin [[[$block findBTerm rst_n] getBPins] getBBox]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+set reset_half_width [expr {round(6.0 * $dbu)}]
+set reset_region [odb::dbRegion_create $block reset_synchronizers]
+odb::dbBox_create $reset_region [expr {$reset_x - $reset_half_width}] $strip_bottom \
+    [expr {$reset_x + $reset_half_width}] [expr {$strip_bottom + round(2.16 * $dbu)}]
+set reset_group [odb::dbGroup_create $reset_region reset_synchronizers]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(core|link|ray_port|leaf_port|fill_port|nreq_port)_reset/} [$inst getName]]} {
+        $reset_group addInst $inst
+    }
+}
+puts "fences: [llength [$reset_group getInsts]] cells of the rst_n synchronizers at x = [expr {$reset_x / double($dbu)}] um"
+
 # Cones that feed one column
 # Synthesis flattens the column modules, so their gates and the inverters behind their
 # flops carry no module name. A gate whose every load is in one column's fence, or is
@@ -84,7 +106,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
-        if {[dict exists $column_of $name] || [$master isBlock] || [$master isSequential]} {
+        if {[dict exists $column_of $name] || [$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
             continue
         }
         set target -1

@@ -32,18 +32,22 @@ module rt_column_control (
   reg [1:0]  fill_drop_q;
   reg [1:0]  upd_drop_q;
 
+  // The copies of root_line and cache_inv have no reset, which keeps them off the
+  // reset tree. They follow their sources a cycle late, and the partitions are held
+  // in reset from the first reset edge, so nothing reads them before they are known.
+  always @(posedge clk) begin
+    root_line_q <= root_line;
+    cache_inv_q <= cache_inv;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      root_line_q <= 26'd0;
-      cache_inv_q <= 1'b0;
       part_rst_n_q <= 1'b0;
       node_test_q <= 2'd0;
       miss_q <= 2'd0;
       fill_drop_q <= 2'd0;
       upd_drop_q <= 2'd0;
     end else begin
-      root_line_q <= root_line;
-      cache_inv_q <= cache_inv;
       part_rst_n_q <= part_rst_n;
       node_test_q <= ev_node_test;
       miss_q <= ev_miss;

@@ -27,7 +27,7 @@ module rt_column_slot #(
   reg             valid_q;
   reg             far_q;
   reg             emptied_q;
-  reg [WIDTH-1:0] data_q;
+  reg [WIDTH-1:0] data_n_q;
   wire            data_clk;
   wire            take;
   wire            drop;
@@ -58,13 +58,16 @@ module rt_column_slot #(
     .gclk    (data_clk)
   );
 
+  // The register holds the complement. The kit's flops have only an inverted output,
+  // so each flop then drives the partition pins itself, and the shared register that
+  // loads it feeds it from its own inverted output, with no inverter on either side.
   always @(posedge data_clk) begin
-    data_q <= load_data;
+    data_n_q <= ~load_data;
   end
 
   assign near_valid = valid_q & ~far_q;
   assign far_valid = valid_q & far_q;
-  assign data = data_q;
+  assign data = ~data_n_q;
   assign emptied = emptied_q;
   assign dropping = drop;
 

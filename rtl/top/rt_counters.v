@@ -1,7 +1,7 @@
 // Event counters: rays, results, node tests, misses, leaf references, fill drops and
-// update drops. Partition and column events arrive from registers below the columns
-// and are summed a cycle before the add, so the far row's pulses and the adders fit
-// the clock. Counters wrap.
+// update drops. Partition and column events arrive from registers below the columns,
+// are summed for each half of the tile in registers between the columns and the
+// adders, and the two halves are added a cycle before the count. Counters wrap.
 module rt_counters (
   input             clk,
   input             rst_n,
@@ -21,6 +21,7 @@ module rt_counters (
 );
 
   genvar n;
+  genvar h;
 
   function [3:0] ones;
     input [11:0] bits;
@@ -50,7 +51,50 @@ module rt_counters (
     end
   end
 
-  // sums
+  // half-tile sums: columns 0 and 1 west, 2 and 3 east
+  wire [2*3-1:0] half_node_test;
+  wire [2*3-1:0] half_miss;
+  wire [2*3-1:0] half_fill_drop;
+  wire [2*3-1:0] half_upd_drop;
+
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : gen_half
+      reg [2:0] node_test_q;
+      reg [2:0] miss_q;
+      reg [2:0] fill_drop_q;
+      reg [2:0] upd_drop_q;
+      wire [3:0] node_test_sum;
+      wire [3:0] miss_sum;
+      wire [3:0] fill_drop_sum;
+      wire [3:0] upd_drop_sum;
+
+      assign node_test_sum = ones({8'd0, node_test[2*h + 5 -: 2], node_test[2*h + 1 -: 2]});
+      assign miss_sum = ones({8'd0, miss[2*h + 5 -: 2], miss[2*h + 1 -: 2]});
+      assign fill_drop_sum = ones({6'd0, top_fill_drop[2*h + 1 -: 2], fill_drop[2*h + 5 -: 2], fill_drop[2*h + 1 -: 2]});
+      assign upd_drop_sum = ones({6'd0, top_upd_drop[2*h + 1 -: 2], upd_drop[2*h + 5 -: 2], upd_drop[2*h + 1 -: 2]});
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          node_test_q <= 3'd0;
+          miss_q <= 3'd0;
+          fill_drop_q <= 3'd0;
+          upd_drop_q <= 3'd0;
+        end else begin
+          node_test_q <= node_test_sum[2:0];
+          miss_q <= miss_sum[2:0];
+          fill_drop_q <= fill_drop_sum[2:0];
+          upd_drop_q <= upd_drop_sum[2:0];
+        end
+      end
+
+      assign half_node_test[3*h +: 3] = node_test_q;
+      assign half_miss[3*h +: 3] = miss_q;
+      assign half_fill_drop[3*h +: 3] = fill_drop_q;
+      assign half_upd_drop[3*h +: 3] = upd_drop_q;
+    end
+  endgenerate
+
+  // sums of the two halves and the pin events
   reg [3:0] increment_q [0:6];
 
   always @(posedge clk) begin
@@ -65,11 +109,11 @@ module rt_counters (
     end else begin
       increment_q[0] <= {3'd0, ray_q};
       increment_q[1] <= {3'd0, res_q};
-      increment_q[2] <= ones({4'd0, node_test});
-      increment_q[3] <= ones({4'd0, miss});
+      increment_q[2] <= {1'b0, half_node_test[2:0]} + {1'b0, half_node_test[5:3]};
+      increment_q[3] <= {1'b0, half_miss[2:0]} + {1'b0, half_miss[5:3]};
       increment_q[4] <= {3'd0, leaf_q};
-      increment_q[5] <= ones({top_fill_drop, fill_drop});
-      increment_q[6] <= ones({top_upd_drop, upd_drop});
+      increment_q[5] <= {1'b0, half_fill_drop[2:0]} + {1'b0, half_fill_drop[5:3]};
+      increment_q[6] <= {1'b0, half_upd_drop[2:0]} + {1'b0, half_upd_drop[5:3]};
     end
   end
 

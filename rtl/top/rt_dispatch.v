@@ -80,12 +80,24 @@ module rt_dispatch (
   wire [3:0] col_emptied;
   wire [3:0] col_busy;
 
-  // a ray already taken goes to any partition when none is enabled
+  // A ray already taken goes to any partition when none is enabled. The enables come
+  // from synchronizers and change rarely, so the mask is registered to keep it off the
+  // choice's path.
+  reg [7:0] allowed_q;
+
   assign use_all = ~|part_enable;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      allowed_q <= 8'd0;
+    end else begin
+      allowed_q <= part_enable | {8{use_all}};
+    end
+  end
 
   generate
     for (p = 0; p < 8; p = p + 1) begin : gen_eligible
-      assign eligible[p] = ~count_full[p] & ~col_busy[p % 4] & (part_enable[p] | use_all);
+      assign eligible[p] = ~count_full[p] & ~col_busy[p % 4] & allowed_q[p];
       assign assign_ray[p] = move & (grant_index == p);
     end
   endgenerate
@@ -149,11 +161,22 @@ module rt_dispatch (
   endgenerate
 
   // Rays in flight per partition, counted from the choice (column register included)
-  // to the result taken by the result arbiter. Both events reach the count a cycle
-  // late, from registers, which keeps the count off the choice's path. The late
-  // choice is safe because its column stays busy for at least two more cycles, and
-  // the counts are held at zero while the top discards after a power loss.
+  // to the result taken by the result arbiter. The choice reaches the count a cycle
+  // late and the take two cycles late, from registers, which keeps the count off the
+  // choice's path. The late choice is safe because its column stays busy for at least
+  // two more cycles, and a late take only holds a count up for longer. The counts are
+  // held at zero while the top discards after a power loss and for one cycle more,
+  // because a result taken in the cycle of the loss reaches them that late.
   wire [7:0] count_is_zero;
+  reg        discard_tail_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      discard_tail_q <= 1'b0;
+    end else begin
+      discard_tail_q <= discard;
+    end
+  end
 
   generate
     for (p = 0; p < 8; p = p + 1) begin : gen_count
@@ -169,7 +192,7 @@ module rt_dispatch (
       end
 
       always @(posedge clk) begin
-        if (!rst_n || clear_counts || discard) begin
+        if (!rst_n || clear_counts || discard || discard_tail_q) begin
           count_q <= 7'd0;
         end else if (assigned_q && !result_taken[p]) begin
           count_q <= count_q + 7'd1;

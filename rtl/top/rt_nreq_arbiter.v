@@ -1,7 +1,8 @@
-// Node request arbiter: column registers, then round-robin across the columns. A
-// request leaves only with a credit; the L1 returns one on nreq_credit. The
-// partition number goes into bits 31:29 of the request. A column learns a cycle late
-// that it was drained, and the choice leaves it out until then.
+// Node request arbiter: column registers, half-tile registers for columns 0 and 1 and
+// for 2 and 3, then round-robin across the halves. A request leaves only with a
+// credit; the L1 returns one on nreq_credit. The partition number goes into bits
+// 31:29 of the request at the column. Every stage learns a cycle late that it was
+// drained, and the stage after it leaves it out until then.
 module rt_nreq_arbiter #(
   parameter NREQ_CREDITS = 16
 ) (
@@ -24,12 +25,17 @@ module rt_nreq_arbiter #(
   localparam CREDIT_BITS = 6;
 
   genvar c;
+  genvar h;
 
   wire [3:0]      col_valid;
   wire [4*32-1:0] col_request;
-  reg  [3:0]      drain_q;
-  wire [3:0]      grant;
-  wire [1:0]      grant_index;
+  wire [3:0]      col_drain;
+  wire [1:0]      half_valid;
+  wire [2*32-1:0] half_request;
+  wire [1:0]      half_empty;
+  reg  [1:0]      drain_q;
+  wire [1:0]      grant;
+  wire            grant_index;
   wire            any_valid;
   wire            send;
 
@@ -58,7 +64,7 @@ module rt_nreq_arbiter #(
         .far_ready  (part_nreq_ready[c + 4]),
         .near_take  (),
         .far_take   (),
-        .drain      (drain_q[c]),
+        .drain      (col_drain[c]),
         .col_valid  (col_valid[c]),
         .col_far    (col_far),
         .col_data   (col_data)
@@ -69,13 +75,32 @@ module rt_nreq_arbiter #(
     end
   endgenerate
 
+  // half-tile registers: columns 0 and 1 west, 2 and 3 east
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : gen_half
+      rt_half_merge #(
+        .WIDTH (32)
+      ) u_half (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .col_valid (col_valid[2*h +: 2]),
+        .col_data  (col_request[64*h +: 64]),
+        .col_drain (col_drain[2*h +: 2]),
+        .drain     (drain_q[h]),
+        .valid     (half_valid[h]),
+        .data      (half_request[32*h +: 32]),
+        .empty     (half_empty[h])
+      );
+    end
+  endgenerate
+
   rt_rr_arbiter #(
-    .N          (4),
-    .INDEX_BITS (2)
+    .N          (2),
+    .INDEX_BITS (1)
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (col_valid & ~drain_q),
+    .request     (half_valid & ~drain_q),
     .advance     (send),
     .grant       (grant),
     .grant_index (grant_index),
@@ -98,14 +123,14 @@ module rt_nreq_arbiter #(
   // output register, one cycle a request
   always @(posedge clk) begin
     if (!rst_n) begin
-      drain_q <= 4'd0;
+      drain_q <= 2'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 32'd0;
     end else begin
-      drain_q <= grant & {4{send}};
+      drain_q <= grant & {2{send}};
       out_valid_q <= send;
       if (send) begin
-        out_data_q <= col_request[32*grant_index +: 32];
+        out_data_q <= half_request[32*grant_index +: 32];
       end
     end
   end
@@ -113,7 +138,7 @@ module rt_nreq_arbiter #(
   assign nreq_valid = out_valid_q;
   assign nreq_data = out_data_q;
   assign request_sent = send;
-  assign empty = ~out_valid_q & ~|col_valid;
+  assign empty = ~out_valid_q & (&half_empty);
 
   always @(posedge clk) begin
     if (rst_n) begin

@@ -1,7 +1,9 @@
-// Result arbiter: each column register takes from its near or far partition, and the
-// output register takes round-robin from the four columns. The output register
-// loads while it is being emptied, so results leave at one a cycle. A column learns
-// a cycle late that it was drained, and the choice leaves it out until then.
+// Result arbiter: each column register takes from its near or far partition, a
+// half-tile register from the two columns of its half, and the output register
+// round-robin from the two halves. The output register loads while it is being
+// emptied, so results leave at one a cycle when both halves have them. Every stage
+// learns a cycle late that it was drained, and the stage after it leaves it out
+// until then.
 module rt_result_arbiter (
   input            clk,
   input            rst_n,
@@ -20,15 +22,21 @@ module rt_result_arbiter (
 );
 
   genvar c;
+  genvar h;
 
-  wire [3:0]    col_valid;
+  wire [3:0]      col_valid;
   wire [4*32-1:0] col_data;
-  reg  [3:0]    drain_q;
-  wire [3:0]    grant;
-  wire [1:0]    grant_index;
-  wire          any_valid;
-  wire          out_open;
-  wire          out_load;
+  wire [3:0]      col_drain;
+  wire [7:0]      col_taken;
+  wire [1:0]      half_valid;
+  wire [2*32-1:0] half_data;
+  wire [1:0]      half_empty;
+  reg  [1:0]      drain_q;
+  wire [1:0]      grant;
+  wire            grant_index;
+  wire            any_valid;
+  wire            out_open;
+  wire            out_load;
 
   reg           out_valid_q;
   reg [31:0]    out_data_q;
@@ -53,7 +61,7 @@ module rt_result_arbiter (
         .far_ready  (part_res_ready[c + 4]),
         .near_take  (near_take),
         .far_take   (far_take),
-        .drain      (drain_q[c]),
+        .drain      (col_drain[c]),
         .col_valid  (col_valid[c]),
         .col_far    (),
         .col_data   (col_data[32*c +: 32])
@@ -70,18 +78,54 @@ module rt_result_arbiter (
         end
       end
 
-      assign result_taken[c] = near_taken_q;
-      assign result_taken[c + 4] = far_taken_q;
+      assign col_taken[c] = near_taken_q;
+      assign col_taken[c + 4] = far_taken_q;
+    end
+  endgenerate
+
+  // half-tile registers: columns 0 and 1 west, 2 and 3 east
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : gen_half
+      rt_half_merge #(
+        .WIDTH (32)
+      ) u_half (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .col_valid (col_valid[2*h +: 2]),
+        .col_data  (col_data[64*h +: 64]),
+        .col_drain (col_drain[2*h +: 2]),
+        .drain     (drain_q[h]),
+        .valid     (half_valid[h]),
+        .data      (half_data[32*h +: 32]),
+        .empty     (half_empty[h])
+      );
+
+      // the takes pass a second register on their way to the counts
+      reg [1:0] near_taken_q;
+      reg [1:0] far_taken_q;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          near_taken_q <= 2'd0;
+          far_taken_q <= 2'd0;
+        end else begin
+          near_taken_q <= col_taken[2*h +: 2];
+          far_taken_q <= col_taken[2*h + 4 +: 2];
+        end
+      end
+
+      assign result_taken[2*h +: 2] = near_taken_q;
+      assign result_taken[2*h + 4 +: 2] = far_taken_q;
     end
   endgenerate
 
   rt_rr_arbiter #(
-    .N          (4),
-    .INDEX_BITS (2)
+    .N          (2),
+    .INDEX_BITS (1)
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (col_valid & ~drain_q),
+    .request     (half_valid & ~drain_q),
     .advance     (out_load),
     .grant       (grant),
     .grant_index (grant_index),
@@ -94,20 +138,20 @@ module rt_result_arbiter (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      drain_q <= 4'd0;
+      drain_q <= 2'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 32'd0;
     end else begin
-      drain_q <= grant & {4{out_load}};
+      drain_q <= grant & {2{out_load}};
       if (out_load) begin
         out_valid_q <= 1'b1;
       end else if (res_ready) begin
         out_valid_q <= 1'b0;
       end
       // the data follows the arbiter whenever the register is free, which keeps the
-      // column valids out of the wide enable
+      // half valids out of the wide enable
       if (out_open) begin
-        out_data_q <= col_data[32*grant_index +: 32];
+        out_data_q <= half_data[32*grant_index +: 32];
       end
     end
   end
@@ -115,6 +159,6 @@ module rt_result_arbiter (
   assign res_valid = out_valid_q;
   assign res_data = out_data_q;
   assign res_sent = out_valid_q & res_ready;
-  assign empty = ~out_valid_q & ~|col_valid;
+  assign empty = ~out_valid_q & (&half_empty);
 
 endmodule

@@ -541,12 +541,14 @@ module rt_tile #(
   );
 
   // Handshakes at the pins are also gated by a synchronized reset, which asserts at
-  // once, so no transfer completes at an edge while rst_n is low. Each pair of links
-  // has its own synchronizer next to its pins, because the pins span 650 um and the
-  // assertion must reach them within the output budget.
+  // once, so no transfer completes at an edge while rst_n is low. The pins span 650 um
+  // and the assertion must reach them within the output budget, so each group of
+  // neighbouring pins has its own synchronizer. nreq_valid has one of its own, because
+  // the fill data pins stand between it and fill_ready.
   wire ray_port_rst_n;
   wire leaf_port_rst_n;
   wire fill_port_rst_n;
+  wire nreq_port_rst_n;
   wire ray_ready_q;
   wire res_valid_q;
   wire leaf_valid_q;
@@ -575,11 +577,18 @@ module rt_tile #(
     .rst_n_out (fill_port_rst_n)
   );
 
+  rt_reset_sync u_nreq_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (nreq_port_rst_n)
+  );
+
   assign ray_ready = ray_ready_q & ray_port_rst_n;
   assign res_valid = res_valid_q & ray_port_rst_n;
   assign leaf_valid = leaf_valid_q & leaf_port_rst_n;
   assign upd_ready = upd_ready_q & leaf_port_rst_n;
-  assign nreq_valid = nreq_valid_q & fill_port_rst_n;
+  assign nreq_valid = nreq_valid_q & nreq_port_rst_n;
   assign fill_ready = fill_ready_q & fill_port_rst_n;
 
   // links

@@ -6,6 +6,7 @@ rtl/top/rt_clamp.v
 rtl/top/rt_rr_arbiter.v
 rtl/top/rt_column_merge.v
 rtl/top/rt_column_slot.v
+rtl/top/rt_half_merge.v
 rtl/top/rt_column_control.v
 rtl/top/rt_dispatch.v
 rtl/top/rt_dispatch_start.v
