@@ -24,16 +24,18 @@ our own work added the D rows. Each row names the test or run that covers it;
      - serious
      - Four credits from pick to data read (hit) or compare (miss), a queue of
        four; a credit freed by a read serves the pick of the same cycle.
-     - RTL assertions (queue overflow, hit step over 20); workload run at 4.0;
-       pipeline Murphi model.
+     - RTL assertions (queue overflow, hit step over 20) in every bench run;
+       ``workload`` at 3.99; Murphi runs ``pipeline_queue`` and
+       ``pipeline_fill_first``.
    * - R2
      - Valid, pending and LRU in the one-port tag SRAM word are rewritten whole
        from stale copies, so a fill's valid is undone and the line stays pending.
      - serious
      - State bits in reset flops; the SRAM holds the two tags only, written at
        allocation.
-     - Directed miss timelines; pending-way assertion; Murphi model with the
-       whole-word variant failing.
+     - Node cache unit bench (second miss 10 cycles before to 3 after the
+       first fill); pending-way assertion; Murphi ``pipeline_whole_word``
+       fails as it should.
    * - R3
      - Compare on a tag read one cycle old: a ray joining in its fill's cycle is
        never woken, and two misses one cycle apart take one victim.
@@ -41,105 +43,116 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Compare and victim choice use the flops with allocations and fills
        bypassed; a held way is never a victim; a ray joining in the fill cycle
        is woken.
-     - Murphi pipeline model; node cache unit cases; ownership assertions.
+     - Murphi ``pipeline_set`` and ``pipeline_stale_compare``; node cache unit
+       bench (join in the fill cycle, misses one cycle apart); ``misses``;
+       ownership assertions.
    * - R4
      - A ray that finishes with a leaf outstanding never sends its result, or
        sends two.
      - serious
      - One sender: a result stage sends a slot that is finished, has no leaf
        outstanding and has not sent.
-     - Updates run (last leaf done moved around the final step); one result per
-       ray id in every run.
+     - ``updates`` (last leaf-done swept from 0 to 25 cycles across the final
+       child select); one result per ray id in every run.
    * - R5
      - Drain ignores the top's own registers, so a ray in a column register is
        lost at power-off, and a held result is dropped.
      - serious
      - Drain waits for counts, registers and misses; the top's output registers
        finish their handshakes while off.
-     - Power run (off request at offsets -4 to +4 around one ray; result held
-       1,000 cycles, then off).
+     - ``power`` (off request at -4 to +4 cycles around one ray; result held
+       1,000 cycles, then off); top unit tests ``drain_offsets`` and
+       ``power_cycle``.
    * - R6
      - Tag state unknown after power-up and pending after a core reset.
      - serious
      - State bits are reset flops (R2).
-     - Off/on run on the netlist from unknown SRAM contents; core reset with
-       misses outstanding.
+     - ``core_reset`` and ``offon`` on the RTL; the off/on run on the final
+       netlist is not run yet.
    * - R7
      - ``rt_pwr_en`` follows the scanned sequencer in scan shift, so VDD_RT can
        drop while chains shift.
      - serious
      - ``rt_pwr_en`` is ORed with ``test_mode`` after the last flop.
-     - RTL assertion; scan shift simulation with a regulator model.
+     - RTL assertion; ``power_faults`` shifts with ``test_mode`` high; top unit
+       test ``test_mode``; the netlist scan simulation is not run yet.
    * - R8
      - A tile-on request during drain releases reset on a power-good that is
        about to fall.
      - serious
      - Power-down waits for power-good low and a minimum off time; power-up
        waits for a new rise; errors for a lost or missing power-good.
-     - Power run with regulator delays and faults; release-order assertion.
+     - ``power`` and ``power_faults``; top unit tests ``never_good``,
+       ``good_lost``, ``on_during_drain``, ``off_during_power_up``;
+       release-order assertion.
    * - R9
      - The south strip is too thin for the horizontal wires across it (79% of
        M4 and M6 tracks).
      - serious
      - Column-first arbitration; strip height from the worst cut at 50% of the
        tracks (80 um).
-     - Top global route with no overflow on M4 and M6 across the strip.
+     - Top global route after placement (tile-place-13): no overflow, but the
+       worst cut uses 79% of the M4 tracks, above the planned 50%. Open.
    * - R10
      - The kit's SRAM Liberty charges power on every edge, four times the
        specified read power.
      - serious
      - Run-time Liberty copies without internal power; the specified read powers
        added for the analysis.
-     - Power and drop runs at each level.
+     - Sign-off power and drop runs at each level.
    * - R11
      - Hold buffers at about 1,300 SRAM inputs a partition were not in the cell
        budget.
      - minor
      - Counted in the placed estimate; room kept along the SRAM pin edges.
-     - Hold buffer count after the partition's clock tree.
+     - Hold buffers after the partition's clock tree (part-cts-3).
    * - R12
      - Child select stalls or drops a leaf when the leaf register is full.
      - minor
      - It writes back with the child still in the trail and repeats later.
-     - Back-pressure run with ``leaf_ready`` low for 40 cycles.
+     - ``backpressure`` (``leaf_ready`` low 40 of every 100 cycles, every leaf
+       checked in order).
    * - R13
      - Four node tests a cycle need at most one leaf hand-off in four.
      - minor
      - The workload prints the hand-off share.
-     - Workload run (``leaf_share``).
+     - ``workload`` (``leaf_share`` 0.11).
    * - R14
      - A core reset alone restarts the credit count while old credits return,
        and old fills land on reused miss slots.
      - minor
      - ``rst_n`` also resets the L1's state for the tile; a fill with no live
        entry is dropped and counted.
-     - Core reset run; credit assertion.
+     - ``core_reset``; top unit test ``resets``; Murphi ``link`` and the
+       failing ``link_own_reset``; credit assertion.
    * - R15
      - An ``hresetn`` alone makes the core load a zero root mid-traffic.
      - minor
      - The root is taken only when the synchronized dispatch enable rises.
-     - Fabric reset run.
+     - ``fabric_reset``; top unit test ``root_capture``.
    * - P1
      - An end-ray update frees a slot while the ray's step or miss is live; the
        fill then gives the next ray in the slot a second step.
      - serious
      - A result waits until the slot has no step in flight and is not parked;
        a finished ray hands off no leaf.
-     - Updates run: end-ray while parked and while in the box tester.
+     - ``updates`` (end-ray sweep landing while parked and before the
+       request).
    * - P2
      - One rounded frame origin per axis cannot be conservative for both entry
        and exit planes, and a bit-exact model hides the missed boxes.
      - serious
      - Lower and upper bounds of the transformed origin, each used where it is
        conservative; infinite reciprocals defined.
-     - Box tester unit test against exact arithmetic; every run checks the
-       leaves that the exact test reaches.
+     - Box tester self-check against exact arithmetic (the one-origin variant
+       fails); every bench run checks the leaves that the exact test
+       reaches.
    * - P3
      - Node caches keep old lines when the BVH is rebuilt at the same addresses.
      - serious
      - When dispatch enable rises the tile waits for idle, clears every cache
        and then takes the root.
-     - Refit run with the BVH changed in place.
+     - ``refit`` (BVH changed in place between two enables).
    * - P4
      - After power-good loss or a core reset, late fills and updates land on
        reused miss slots and ray slots.
@@ -147,26 +160,52 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Fills and updates still owed are taken and dropped after power-good
        loss; updates carry ray check bits; ``rst_n`` also resets the primitive
        unit's state for the tile.
-     - Power run with late fills and updates; core reset run.
+     - ``power_faults`` and ``core_reset`` (late fills and updates dropped and
+       counted); Murphi ``link_early_power_up`` fails as it should.
    * - P5
      - A root written one ``hclk`` cycle after the enable can be captured half
        changed.
      - serious
      - The root is copied into a holding register when the enable is written,
        and neither a write nor ``hresetn`` changes it until the core has it.
-     - Fabric reset run (root write one cycle after the enable; ``hresetn``
-       soon after it).
+     - ``fabric_reset``; top unit test ``root_capture`` (root written one
+       ``hclk`` cycle after the enable; ``hresetn`` one cycle after it).
    * - D1
      - An age matrix for oldest-first picks costs about 2,000 flops and a
        64-wide compare in each partition.
      - minor
      - Round-robin from the slot after the last pick; every ready ray is picked
        within 64 picks.
-     - Workload run; hit-step assertion.
+     - ``workload``; hit-step assertion.
    * - D2
      - A hit update writes the distance without reading it, so a late, longer
        distance would lengthen a ray.
      - minor
      - The primitive unit sends only shorter distances (:doc:`interface`,
        "Update"); stated in :doc:`integration`.
-     - Updates run.
+     - ``updates``.
+   * - D3
+     - The partition came out at about 40,800 cells at three lanes and 40,400
+       at two, against the plan's 26,000; by count alone two lanes would be
+       chosen.
+     - minor
+     - Three lanes kept, because two cap the tile at 2.67 node tests a cycle,
+       below the four that the requirements ask for; the core grows to
+       184.6 x 144.7 um (runs ``synth-lanes.rst``).
+     - ``workload`` at 3.99; partition placement and routing runs.
+   * - D4
+     - Wires of 500 to 600 um across the strip from the far columns to the
+       shared output registers missed the cycle by up to 418 ps.
+     - serious
+     - Results, leaf references and node requests pass a merge register in
+       each half of the tile; event pulses are summed per half. The tile still
+       sends one a cycle when both halves have traffic.
+     - tile-place-13 (-18.5 ps); ``workload``, ``backpressure``.
+   * - D5
+     - Repair adds about 17,000 buffers to the top, mostly on the column
+       registers' data to the partitions, so the top places 35,451 cells
+       against the 30,000 ceiling.
+     - minor
+     - Column registers hold the complement (1,683 fewer cells); the rest is
+       open.
+     - tile-place-13 and tile-place-15.
