@@ -121,6 +121,7 @@ $(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
 tile-synth: $(TILE)/synth/rt_tile.v
 
 include flow/tile/tile.mk
+include checks.mk
 
 # Sign-off runs
 part-early: $(PART)/3_place.odb sram-libs
