@@ -157,3 +157,8 @@ ci:
 model:
 	model/murphi/run.sh all
 .PHONY: model
+
+# README picture: the routed partition's picture, scaled down and reduced to 32 colours
+readme-image: build/part/6_final.png
+	convert $< -resize 360x -colors 32 PNG8:doc/images/rt_part_routed.png
+.PHONY: readme-image
