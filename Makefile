@@ -121,6 +121,7 @@ $(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
 tile-synth: $(TILE)/synth/rt_tile.v
 
 include flow/tile/tile.mk
+include flow/tile/backend.mk
 include checks.mk
 
 # Sign-off runs

@@ -1,0 +1,54 @@
+# Top back end: clock trees, routing, finishing, the merged GDS and a picture. The
+# Makefile includes this after its own variables, the stamp function, the tool functions
+# and flow/tile/tile.mk.
+
+include tools/tile_backend.mk
+
+TILE_PART_VIEWS := $(PART)/views
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_BACKEND := $(TILE_FLOW) flow/tile/backend.tcl flow/tile/timing.tcl $(TILE_BACKEND_HOOKS) \
+	$(wildcard constraints/rt_tile/*.sdc) $(TILE_PART_VIEWS)/rt_part.lef $(TILE_PART_VIEWS)/rt_part_SS.lib $(TILE_PART_VIEWS)/rt_part_FF.lib
+TILE_ENV := PART_VIEWS=$(TILE_PART_VIEWS)
+
+# Clock trees, setup and hold repair
+$(TILE)/stamps/cts: $(TILE)/2_place.odb FORCE
+	$(call stamp,$@,$(TILE)/2_place.def $(TILE_BACKEND) flow/tile/cts.tcl)
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts
+	@echo "layout stage: flow/tile/cts.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/cts.tcl,$(TILE),$(TILE)/4_cts.log,$(TILE_ENV))
+	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/4_cts_report.log,$(TILE_ENV) STAGE=4_cts PARASITICS=global)
+	@cat $(TILE)/4_cts_summary.rpt
+	flow/common/check_log.sh $(TILE)/4_cts.log $(TILE)/4_cts_check_setup.rpt || { rm -f $@; exit 1; }
+tile-cts: $(TILE)/4_cts.odb
+
+# Global route (stops on overflow), repair on its wires, detailed route
+$(TILE)/stamps/route: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$@,$(TILE)/4_cts.def $(TILE_BACKEND) flow/tile/route.tcl)
+$(TILE)/5_route.odb: $(TILE)/stamps/route
+	@echo "layout stage: flow/tile/route.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/route.tcl,$(TILE),$(TILE)/5_route.log,$(TILE_ENV))
+	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_route_report.log,$(TILE_ENV) STAGE=5_route PARASITICS=extracted)
+	@cat $(TILE)/5_route_summary.rpt
+	flow/common/check_log.sh $(TILE)/5_route.log $(TILE)/5_route_check_setup.rpt || { rm -f $@; exit 1; }
+tile-route: $(TILE)/5_route.odb
+
+# Fillers, netlist, extraction and timing at both corners, the merged GDS and a picture
+$(TILE)/stamps/finish: $(TILE)/5_route.odb FORCE
+	$(call stamp,$@,$(TILE)/5_route.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
+$(TILE)/6_final.odb: $(TILE)/stamps/finish
+	@echo "layout stage: flow/tile/finish.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/finish.tcl,$(TILE),$(TILE)/6_final.log,$(TILE_ENV))
+	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/6_final_report.log,$(TILE_ENV) STAGE=6_final PARASITICS=extracted)
+	@cat $(TILE)/6_final_summary.rpt
+	@echo "stream: $(TILE)/6_final.def + $(PART)/6_final.gds -> $(TILE)/6_final.gds"
+	@klayout -zz -r flow/tile/stream.py -rd in_def=$(TILE)/6_final.def -rd part_lef=$(TILE_PART_VIEWS)/rt_part.lef \
+	    -rd part_gds=$(PART)/6_final.gds -rd out_gds=$(TILE)/6_final.gds -rd platform=$(TILE_PLATFORM) \
+	    > $(TILE)/stream.log 2>&1 || { tail -20 $(TILE)/stream.log; rm -f $@; exit 1; }
+	@DEF=$(TILE)/6_final.def PART_VIEWS=$(TILE_PART_VIEWS) IMAGE=$(TILE)/6_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/6_final_picture.log 2>&1 || { rm -f $@; exit 1; }
+tile-finish: $(TILE)/6_final.odb
+
+.PHONY: tile-cts tile-route tile-finish

@@ -1,0 +1,161 @@
+# Top back-end settings by stage, and what the back-end stages share
+
+# Corners
+# Setup is repaired at SS, hold at SS and FF. Each corner reads the partition's model of
+# that corner, written from the routed partition with its own tree in the clock arcs.
+set corners {slow SS fast FF}
+set part_views $::env(PART_VIEWS)
+
+# Cells barred from every stage, as at placement; hold repair frees the HB delay cells.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
+
+# Clock tree
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+# Each partition's clock pin is driven from the strip's top on wide M7 (five times the
+# width, 2.5 ohm/um), which the layer's width table allows.
+set partition_clock_buffer BUFx16f_ASAP7_75t_R
+set partition_clock_width {M7 0.16}
+set partition_clock_spacing {M7 0.064}
+# Branch of an early partition: delay cell and the offset at SS left alone (ps)
+set partition_clock_delay_cell BUFx4_ASAP7_75t_R
+set partition_clock_step 12
+# Largest distance of a partition's register mean from the top's register mean (ps)
+set partition_clock_window 40
+
+# Repair after the tree (ps)
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+# Clock nets stay on M5 to M7. On M2 to M7 the global router put the trunks across the
+# strip on the thin lower layers, and the tree came out 330 ps slower than built.
+set clock_layers M5-M7
+set route_congestion_iterations 100
+# Worst slacks at global route (ps) below which the detailed route does not start
+set route_setup_floor -20
+set route_hold_floor -5
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Both corners' Liberty with the partition's model of each
+proc read_corners {} {
+    global corners platform_dir vt_flavours part_views partition_master
+    define_corners {*}[dict keys $corners]
+    set nldm $platform_dir/lib/NLDM
+    dict for {corner pvt} $corners {
+        foreach vt $vt_flavours {
+            foreach group {SEQ INVBUF SIMPLE AO OA} {
+                read_liberty -corner $corner [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}VT_${pvt}_nldm_*.lib*] 0]
+            }
+        }
+        read_liberty -corner $corner $part_views/${partition_master}_$pvt.lib
+    }
+}
+
+# Partition outputs
+# An isolated partition's outputs float up to their clamp gates, so no repair may put a
+# buffer between a partition output and its clamp.
+proc keep_partition_outputs {} {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_part_*] -filter "direction == output"]]
+}
+
+# Nets into the partitions' clock pins
+proc partition_clock_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    for {set index 0} {$index < 8} {incr index} {
+        lappend nets [[[[$block findInst u_part_$index] findITerm clk] getNet] getName]
+    }
+    return $nets
+}
+
+# Nets held to a range of layers, by the layout tool's own command through its hooks;
+# without them the routers choose.
+proc hold_to_layers {nets layers} {}
+
+# Arrival of clk at a pin at a corner, the mean of its rise arrivals; empty for a pin
+# of another clock
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Partition insertion delay from its model at a corner: the model's earliest and latest
+# register clock paths at a clock slew of 40 ps, the tree's aim
+proc partition_insertion {corner} {
+    global part_views partition_master corners
+    set pvt [dict get $corners $corner]
+    set in [open $part_views/${partition_master}_$pvt.lib]
+    set kind ""
+    set delays {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> found]} {
+            set kind $found
+        } elseif {$kind ne "" && [regexp {values\("([^"]+)"} $line -> row]} {
+            dict set delays $kind [lindex [split $row ,] 4]
+            set kind ""
+        }
+    }
+    close $in
+    return $delays
+}
+
+# Top registers against the partitions' registers
+# The top's registers' mean clock arrival at each corner, against each partition's clock
+# pin plus its insertion delay. Returns the largest distance found.
+proc clock_balance {} {
+    global corners
+    set worst 0.0
+    foreach corner [dict keys $corners] {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock_pins -edge_triggered] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set arrival [clock_arrival $pin $corner]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        set mean [expr {$sum / $count}]
+        set delays [partition_insertion $corner]
+        set insertion [expr {([dict get $delays min] + [dict get $delays max]) / 2.0}]
+        puts [format "clock: %s top register mean %.1f ps over %d registers, partition insertion %.1f to %.1f ps" \
+            $corner $mean $count [dict get $delays min] [dict get $delays max]]
+        for {set index 0} {$index < 8} {incr index} {
+            set pin [get_pins u_part_$index/clk]
+            set arrival [clock_arrival $pin $corner]
+            set offset [expr {$arrival + $insertion - $mean}]
+            puts [format "clock: %s u_part_%d pin %.1f ps, registers %+.1f ps from the top's" \
+                $corner $index $arrival $offset]
+            set worst [expr {max($worst, abs($offset))}]
+        }
+    }
+    return $worst
+}
+
+# Options of the layout tool's own for a step; none unless its hooks give them
+proc layout_options {step} {
+    return {}
+}
+if {[info exists ::env(BACKEND_HOOKS)]} {
+    source $::env(BACKEND_HOOKS)
+}
+
+# Written after every stage: the database and its DEF
+proc write_stage {name} {
+    global out_dir
+    write_db $out_dir/$name.odb
+    write_def $out_dir/$name.def
+}

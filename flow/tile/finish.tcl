@@ -1,0 +1,40 @@
+# Top finish: fillers, final database and netlist
+#   make tile-finish, with PART_VIEWS and OUT_DIR in the environment
+
+source flow/tile/settings.tcl
+source flow/common/design.tcl
+source flow/tile/backend.tcl
+
+set out_dir $::env(OUT_DIR)
+read_corners
+read_db $out_dir/5_route.odb
+set_asap7_rc $platform_dir
+
+# Fillers
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Supplies: every cell and partition on the grid, and each net in one piece
+set open_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_pins
+        }
+    }
+}
+if {$open_pins > 0} {
+    stage_fail "$open_pins supply pins are on no net"
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VDD_RT VSS} {
+    check_power_grid -net $net
+}
+
+# The timing session after this stage extracts the parasitics from the saved database:
+# extraction drops the router's patches from the design it runs on.
+write_stage 6_final
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$filler_cells] $out_dir/6_final.v
