@@ -120,6 +120,7 @@ $(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
 	@$(call synthesize,rt_tile,$(TILE)/synth,constraints/rt_tile/impl.sdc,,rt_part,$(addprefix $(TILE)/synth/rtl/,$(TILE_RTL)))
 tile-synth: $(TILE)/synth/rt_tile.v
 
+include flow/part/backend.mk
 include flow/tile/tile.mk
 include flow/tile/backend.mk
 include checks.mk

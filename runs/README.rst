@@ -4,10 +4,12 @@ Runs
 ``runs.csv`` lists every run that decided something, in the order they were
 made; the record named in its last column tells the cause, the fix and what
 was not checked. Cells count every instance the stage reports (taps, repair
-buffers and SRAMs in); area is the stage's own figure, SRAMs in. WNS, TNS and
-hold are in ps, taken at placement with ideal clocks. Overflow is the global
-placer's density overflow; routing has not been run, so there is no DRC
-count yet.
+buffers and SRAMs in, fillers out); area is the stage's own figure, SRAMs in.
+WNS, TNS and hold are in ps. Through global placement they are taken with
+ideal clocks, and overflow is the global placer's density overflow. From the
+clock tree on, clocks are propagated, setup is taken at SS and hold at FF,
+overflow is the global router's and DRC is the count of violations that the
+detailed router leaves.
 
 ==========================  ===============================================
 record                      runs
@@ -17,4 +19,7 @@ record                      runs
 ``part-equiv.rst``          the placed partition against its RTL
 ``check-floorplan.rst``     the floorplan check seen to fail on a bad input
 ``tile-place.rst``          the top through global placement
+``part-cts.rst``            the partition's clock tree and the SRAM clocks
+``part-route.rst``          the partition's routing, finish and views
+``signoff-part-1.rst``      the first whole sign-off run of the partition
 ==========================  ===============================================

@@ -28,3 +28,21 @@ tile-place-7,rt_tile,3,global placement,44600,-411.7,-6423.0,-8.4,0.0959,,225193
 tile-place-8,rt_tile,3,global placement,41333,-231.9,-921.4,-8.5,,,224975,tile-place.rst
 tile-place-9,rt_tile,3,global placement,41118,-273.0,-8343.7,-8.5,0.0961,,224934,tile-place.rst
 tile-place-10,rt_tile,3,global placement,41053,-418.1,-3720.9,-8.5,0.0961,,224927,tile-place.rst
+synth-top-5,rt_tile,,synthesis,15162,,,,,,2715,tile-place.rst
+tile-place-11,rt_tile,3,global placement,40615,-58.5,-153.1,-8.8,0.0937,,225124,tile-place.rst
+tile-place-12,rt_tile,3,global placement,40720,-367.2,-2406.6,-8.9,0.0937,,225052,tile-place.rst
+synth-top-6,rt_tile,,synthesis,15163,,,,,,2722,tile-place.rst
+top-equiv-1,rt_tile,,equivalence,15163,,,,,,,tile-place.rst
+tile-place-13,rt_tile,3,global placement,40425,-18.5,-32.7,-8.5,0.0957,,225039,tile-place.rst
+tile-place-14,rt_tile,3,global placement,40282,-25.8,-40.0,-8.5,0.0957,,224992,tile-place.rst
+synth-top-7,rt_tile,,synthesis,19525,,,,,,2914,tile-place.rst
+tile-place-15,rt_tile,3,global placement,42108,-8.7,-8.7,-8.5,0.0966,,225100,tile-place.rst
+tile-cts-1,rt_tile,3,clock tree (stopped),,,,,,,,tile-route.rst
+tile-cts-4,rt_tile,3,clock tree,45805,-737.9,-737366.2,-12.8,,,225655,tile-route.rst
+tile-cts-6,rt_tile,3,clock tree,45695,-943.0,-1491325.5,-193.0,,,225405,tile-route.rst
+tile-cts-7,rt_tile,3,clock tree,46557,-1059.3,-1503162.2,-246.0,,,225565,tile-route.rst
+tile-route-1,rt_tile,3,global route (stopped),63215,-898.6,,-190.5,0,,,tile-route.rst
+signoff-part-1,rt_part,3,sign-off (part-finish-1),51844,31.9,0.0,6.9,0,0,14951,signoff-part-1.rst
+part-route-2,rt_part,3,detailed route,51851,17.6,0.0,7.0,0,0,14952,part-route.rst
+part-finish-2,rt_part,3,final (fillers out),51851,17.6,0.0,7.0,0,0,14952,part-route.rst
+signoff-part-2,rt_part,3,sign-off slack and electrical (part-finish-2),51851,15.1,0.0,7.5,0,0,14952,signoff-part-1.rst

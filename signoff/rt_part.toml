@@ -4,7 +4,8 @@ design = "designs/rt_part.json"
 
 [files]
 synth = "build/part/synth/rt_part.v"
-def = "build/part/place/rt_part.def"
+def = "build/part/6_final.def"
+gds = "build/part/6_final.gds"
 
 # Modes
 [[mode]]
@@ -57,5 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after the first placement"
 
+# Peak load: the workload run's steady window, with every partition full. The SRAMs'
+# Liberty copies above carry no internal power, and the locked macro_mw adds their read
+# power.
 [power]
 mode = "func"
+workload = "+test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
