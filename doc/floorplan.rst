@@ -218,23 +218,23 @@ recorded in ``runs/tile-place.rst``.
 Run ``tile-place-13`` (netlist: a synthesis of the top with the partition as a
 black box, 15,163 cells; partition views from the placed partition):
 
-=====================================  =============  ==================
-figure                                 target         measured
-=====================================  =============  ==================
-tile                                   about 2:1      787.5 x 387.7 um,
-                                                      2.03:1
-channels                               12 um at most  11.988 um (columns),
-                                                      11.520 um (rows)
-top cells placed, taps aside           30,000 at most 35,451
-repair buffers among them                             20,258
-setup WNS, impl and func               -45 ps         -18.5 ps
-setup TNS, func mode                                  -32.7 ps
-hold WNS before the tree                              -8.5 ps
-global route overflow, M2 to M7        none on M4,    none on any layer
+=====================================  ==============  ====================
+figure                                 target          measured
+=====================================  ==============  ====================
+tile                                   about 2:1       787.5 x 387.7 um,
+                                                       2.03:1
+channels                               12 um at most   11.988 um (columns),
+                                                       11.520 um (rows)
+top cells placed, taps aside           30,000 at most  35,451
+repair buffers among them                              20,258
+setup WNS, impl and func               -45 ps          -18.5 ps
+setup TNS, func mode                                   -32.7 ps
+hold WNS before the tree                               -8.5 ps
+global route overflow, M2 to M7        none on M4,     none on any layer
                                        M6
-M4 tracks used, worst cut of strip     50% planned    79%
-M6 tracks used, worst cut of strip     50% planned    63%
-=====================================  =============  ==================
+M4 tracks used, worst cut of strip     50% planned     79%
+M6 tracks used, worst cut of strip     50% planned     63%
+=====================================  ==============  ====================
 
 By kind of endpoint (func mode):
 

@@ -158,7 +158,7 @@ partition, chain 0 given one flop too many     simulation: chain 0, 60 bits
 partition, ``idle_q`` fed from its own output  simulation: ``idle`` unknown in
 (no reset reaches it)                          all 1,000 cycles
 partition DEF with every RVT cell made SLVT    targets: SLVT 65.3%
-``tests/cases/ir_over``: reports with        targets: VSS 0.49 + 1.95 =
+``tests/cases/ir_over``: reports with          targets: VSS 0.49 + 1.95 =
 0.49% (partition) and 1.95% (top) on VSS       2.44%
 =============================================  ===============================
 

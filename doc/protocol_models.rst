@@ -137,13 +137,13 @@ Sizes
 One set, two ways, three lines that map to it and 2 miss entries are the smallest
 case in which misses collide on a set. The model is run in three configurations.
 
-=========================  ====  =============  ==============================================
-run                        rays  other rays     checks
-=========================  ====  =============  ==============================================
-``pipeline_set``           2     none           all
-``pipeline_set_three_rays`` 3     none           all but deadlock
-``pipeline_queue``         1     any number     all
-=========================  ====  =============  ==============================================
+============================  ====  =============  ==================
+run                           rays  other rays     checks
+============================  ====  =============  ==================
+``pipeline_set``              2     none           all
+``pipeline_set_three_rays``   3     none           all but deadlock
+``pipeline_queue``            1     any number     all
+============================  ====  =============  ==================
 
 Rays of other sets stand in for the hit-queue load: the scheduler may pick one
 whenever it has a credit, and at C it hits, retries, or allocates (taking a miss
