@@ -105,6 +105,8 @@ Scoreboard, in every run:
   bench's own counts at the end of each phase. NODE_TESTS equals the case's node
   tests where no hit was sent and ``leaf_ready`` never fell, and is at least the
   leaf count elsewhere.
+- At the same points STATUS shows every partition idle (bits 15:8) and the tile
+  idle (bit 3), because every ray is back and no fill or update is owed.
 
 Ports, in every cycle:
 
@@ -178,8 +180,15 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        latency and order, error responses on eight lines, stale fills to
        partition 7, credits withheld. Then a scene with two nodes in one cache
        set, the first fill released 0 to 10 cycles after the second line's
-       request, with rays joining both misses every cycle.
-     - R2, R3, R14 (stale fills); credit exhaustion
+       request, with rays joining both misses every cycle. The two lines are 128
+       lines apart in one pass and 2^20 apart in the other, so that they differ in
+       one high address bit only. Last, a set whose two ways hold other lines
+       when a third line gets an error fill, twice in every partition: 40 rays
+       wait on a line above it and then look the line up one after another, with
+       a fill latency of 4 and then 5 cycles to move the error fill against the
+       lookups. A ray that finds the stale way valid takes the wrong node and
+       misses its leaf.
+     - R2, R3, R14 (stale fills); credit exhaustion; error fills
    * - ``updates``
      - Cases ``updates`` and ``first_hit`` with the table, random end-ray updates
        and updates with wrong check bits. Then a ray over two leaves: with both
@@ -194,8 +203,14 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
      - R4, P1, D2
    * - ``deep``
      - Case ``deep`` (trail overflow and rays just within it) and case
-       ``reserved``.
-     - trail overflow, rejected rays
+       ``reserved``. Then bench scenes: a chain 14 nodes deep with a second
+       internal child at every level, so that the way back up reads every trail
+       level from 0 to 13; rays parallel to a slab and outside it, with t_max and
+       the other far bounds at +inf, which must hit none of six boxes; and rays
+       400 to 624 planes from a node whose frame lies at 2^20, along each axis,
+       with planes 1/64 and 4 apart and t_max a tenth past the entry.
+     - trail overflow and trail levels, rejected rays, infinite entry, frame
+       transform far from the frame
    * - ``power``
      - A stream of rays first measures when an off request stops dispatch at the
        ports, counted from the ``hclk`` edge where the write is posted on an idle
@@ -205,15 +220,18 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        ray refused. Also a
        result held 1,000 cycles and then tile off, tile on during drain, and
        back-to-back off and on, with the regulator's delays varied and STATUS
-       polled through every state.
-     - R5, R8; AHB access in every sequencer state
+       polled through every state. Last, 32 rays whose leaf-done updates are
+       withheld: STATUS must show each partition that holds one as busy, and the
+       tile as not idle, then every partition idle once they are back.
+     - R5, R8; AHB access in every sequencer state; partition idle
    * - ``power_faults``
      - After a first power-up and power-down, ``test_mode`` is raised through a
        core reset, then ``scan_en`` with random ``scan_in`` for 200 cycles once
        power-good is high, then a core reset ends test mode. ``rt_pwr_en`` must
        stay high, power-good must not fall, and no control output may go
-       unknown with the clamps open. Then power-good that never rises (time-out
-       error, no ray taken, error cleared); power-good lost with fills and
+       unknown with the clamps open. Then power-good that never rises (no error
+       before, the time-out error no sooner than 4,096 cycles after
+       ``rt_pwr_en`` rises, no ray taken, error cleared); power-good lost with fills and
        updates owed, which must still be taken and counted as dropped; new rays
        after power returns. A ray inside at the loss may return at most once
        within 100 cycles; one that appears later must have been held in the
@@ -222,8 +240,11 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
    * - ``refit``
      - Cases ``refit_a`` and ``refit_b`` at the same addresses in two dispatch
        periods. Then the register map: invalid sizes and offsets, writes to
-       read-only registers, reserved bits, transfers to another subordinate,
-       CLEAR.
+       read-only registers, reserved bits, transfers to another subordinate.
+       After one stale fill and one update to a free slot every counter is above
+       0, and CLEAR bits 0 to 6 are then written one at a time. Each must empty
+       its own counter and leave the later ones as they were, and with the tile
+       idle no counter may move for 100 ``hclk`` cycles.
      - P3; register map
    * - ``box_tester`` case
      - Not run by this bench (a unit test of the box tester).
@@ -286,8 +307,8 @@ Results
 The runs below were made against the RTL in the working tree, with seed 1 and
 ``clk`` at 0.909 ns, in Verilator with assertions on and in the four-state
 simulator. They are a snapshot, not a sign-off result. Times are wall-clock
-seconds on a loaded machine, for the run alone (the Verilator build takes about
-7 minutes and is not counted).
+seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
+15 minutes and is not counted).
 
 .. list-table::
    :header-rows: 1
@@ -299,78 +320,81 @@ seconds on a loaded machine, for the run alone (the Verilator build takes about
      - four-state
      - notes
    * - ``workload``
-     - 8,097
+     - 8,119
      - pass, 3.0 s
-     - pass, 4.2 s
-     - 3.992 node tests a cycle over a window of 3,682 cycles, leaf share 0.108
-       (3.998 over 4,442 cycles and 0.110 in four states)
+     - pass, 5.5 s
+     - 3.996 node tests a cycle over a window of 4,884 cycles, leaf share 0.113
+       (3.991 over 4,956 cycles and 0.113 in four states)
    * - ``offon``
      - 6,051
-     - pass, 1.7 s
-     - pass, 2.2 s
+     - pass, 1.2 s
+     - pass, 3.5 s
      - 600 rays, each returned once
    * - ``core_reset``
-     - 5,386
-     - pass, 1.2 s
-     - pass, 3.1 s
-     - 4 late updates dropped after the second reset (5 in four states)
+     - 4,097
+     - pass, 1.1 s
+     - pass, 3.6 s
+     - 6 late updates dropped after the second reset (3 in four states)
    * - ``fabric_reset``
-     - 8,031
+     - 8,007
      - pass, 1.3 s
-     - pass, 3.3 s
+     - pass, 5.7 s
      -
    * - ``backpressure``
-     - 4,960
-     - pass, 1.5 s
-     - pass, 3.3 s
-     - a leaf reference waited through 15 of the 40-cycle lows (19 in four
+     - 4,883
+     - pass, 1.1 s
+     - pass, 4.7 s
+     - a leaf reference waited through 15 of the 40-cycle lows (18 in four
        states)
    * - ``misses``
-     - 13,446
-     - pass, 2.9 s
-     - pass, 3.6 s
-     - 2,414 node requests, 6 error fills, 15 stale fills, at most 16 requests
-       outstanding
+     - 32,361
+     - pass, 7.9 s
+     - pass, 8.9 s
+     - 2,404 node requests, 6 error fills, 15 stale fills, at most 16 requests
+       outstanding in the first part; 206 rays end on an error fill in all
    * - ``updates``
-     - 12,460
+     - 12,768
      - pass, 2.3 s
-     - pass, 3.7 s
+     - pass, 6.9 s
      - leaf-done swept 0 to 25 cycles; end-ray updates taken 11 times parked
        and 10 times before the request
    * - ``deep``
-     - 3,144
-     - pass, 0.5 s
-     - pass, 2.5 s
-     - 24 rays end with trail overflow, 35 are rejected
+     - 6,812
+     - pass, 1.2 s
+     - pass, 6.0 s
+     - 24 rays end with trail overflow, 35 are rejected; every far-frame ray
+       referenced its leaf
    * - ``power``
-     - 12,004
-     - pass, 1.5 s
-     - pass, 2.1 s
+     - 12,836
+     - pass, 2.5 s
+     - pass, 2.3 s
      - dispatch stops 8 cycles after the off request is posted; sweep: 5 rays
-       taken, 4 refused; every power state seen in STATUS
+       taken, 4 refused; every power state seen in STATUS; STATUS 0x43
+       with rays held in every partition
    * - ``power_faults``
-     - 9,564
+     - 9,597
      - pass, 0.8 s
      - pass, 2.6 s
-     - 55 fills and 4 updates owed at the loss
+     - 46 fills and 4 updates owed at the loss (42 in four states)
    * - ``refit``
-     - 3,625
+     - 4,974
      - pass, 1.0 s
-     - pass, 2.7 s
+     - pass, 3.5 s
      -
 
-The Verilator runs take 17.6 s together and the four-state runs 33.2 s. Cycle
-counts are Verilator's; the four-state runs differ by a few percent because
-the two simulators draw different random sequences. The sign-off command's lock,
-design and bench checks also passed with this bench and RTL, where the workload
-gave 3.996 node tests a cycle.
+The Verilator runs take 23.3 s together and the four-state runs 53.1 s. Most of
+the increase is the error-fill scene of ``misses``. Cycle counts are Verilator's;
+the four-state runs differ by a few percent because the two simulators draw
+different random sequences. The sign-off command's lock, design and bench checks
+also passed with this bench and RTL, where the workload gave 3.996 node tests a
+cycle.
 
-In the leaf-done sweep the result comes 17 cycles after the last leaf reference
-for leaf-done delays of 0 to 6 cycles, so there it waits for the final child
-select. From a delay of 7 cycles on it comes 11 cycles after the delay, so it
-waits for the leaf-done update. The sweep therefore crosses the point where the
-final child select and the last leaf-done meet, with about 7 cycles on the early
-side and 19 on the late side.
+In the leaf-done sweep the result comes 17 or 18 cycles after the last leaf
+reference for leaf-done delays of 0 to 6 cycles, so there it waits for the final
+child select. From a delay of 6 cycles on it comes 12 cycles after the delay, so
+it waits for the leaf-done update. The sweep therefore crosses the point where
+the final child select and the last leaf-done meet, with about 6 cycles on the
+early side and 19 on the late side.
 
 Earlier snapshots of this bench showed three misses, and none of them shows in
 these runs:
@@ -401,6 +425,101 @@ and were fixed before the runs above:
   off request complete. The tile now stops dispatch before that moment, so
   every offset came too late and the sweep missed its window. The offsets now
   count from the ``hclk`` edge where the request is posted on an idle bus.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 changes over every module and 20 more
+in control logic, and a change counts as caught when some run fails or hangs. The
+tile needs 26 of 30 and 14 of 20. The partition's check runs this same bench with
+its changes placed in partition 0 only, so there a test catches a change only if it
+exercises partition 0. A tile change also sits in one partition (the one named
+below), so the tests below run in every partition.
+
+Each test was checked against its change by rebuilding the check's own mutated
+netlist with the new bench and repeating the run with that change selected. At the
+tile's draw the first check caught 21 of 30 and 18 of 20, and the partition's
+caught 23 of 30 (one more proved equivalent) and 18 of 20.
+
+=====  ======================================  ==================================
+draw   change                                  test, and result against it
+=====  ======================================  ==================================
+tile   partition 3, update input: ``advance``  none. The partition's check proves
+1      always 1 (``~apply_full_q`` stuck)      the same change (``advance`` stuck
+                                               at 1) equivalent, so it cannot be
+                                               caught
+tile   partition 3, lane 2: infinite entry     ``deep``, rays parallel to a slab
+2      not rejected                            and outside it: caught (a leaf
+                                               outside the upper set)
+tile   partition 3, z axis: bit 9 of the       ``deep``, rays 400 to 624 planes
+5      difference in the 16-place              from a frame at 2^20: not caught.
+       normalizing step                        The rays reference their leaf with
+                                               and without the change
+tile   partition 3, waiter table: slot 43      not caught. It needs slot 43 of
+8      owes entry 2 when not woken             partition 3 parked on entry 2 and a
+                                               later fill of that entry, which no
+                                               run makes happen
+tile   power sequencer: partition 6 always     ``power``, STATUS bits 15:8 while
+11     idle to the drain                       rays wait for leaf-done: caught
+tile   partition 5, cache state: an error      ``misses``, error fill into a way
+14     fill reads valid in the next cycle      that holds another line: caught
+                                               (rays lose their leaf)
+tile   partition 3 always idle                 ``power``, as for 11: caught
+17
+tile   partition 0, trail store: levels 8      ``deep``, the 14-level chain:
+19     and 9 not written                       caught (side leaves missing)
+tile   CLEAR bit 2 never reaches the core      ``refit``, CLEAR one bit at a time:
+30                                             caught (NODE_TESTS not emptied)
+part   miss queue: bit 20 of an entry's line   ``misses``, same-set pass with lines
+4      inverted in the join compare            2^20 apart: not caught
+part   scheduler: a credit returned at issue   none. It only delays a pick by one
+8      no longer serves that pick              cycle, and the bench measures
+                                               throughput for the whole tile
+part   y axis: bit 3 of the leading-zero       ``deep``, rays from a frame with
+11     count stuck at 0                        planes 4 apart: not caught
+part   waiter table: one slot's entry read     none; ``misses`` and the idle check
+13     from the slot 32 away                   at every counter check did not
+                                               catch it
+part   node test event inverted                ``refit``, counters still for 100
+16                                             ``hclk`` cycles with the tile idle:
+                                               caught
+part   fill register not cleared by the        none. It needs a partition stopped
+18     partition reset                         with a fill in that register
+part   tag SRAM always enabled                 none. No port-visible effect was
+24                                             found
+=====  ======================================  ==================================
+
+The tile's control draw also left two changes of the slot table (the first end code
+and the leaf count of partitions 6 and 7). The control draw passes without them and
+no test was added for them.
+
+After the new tests the checks gave the following.
+
+=========  ============  ============  ============  ============
+draw       tile before   tile after    part before   part after
+=========  ============  ============  ============  ============
+all        21 of 30      28 of 30      23 of 30      24 of 30
+control    18 of 20      16 of 20      18 of 20      18 of 20
+=========  ============  ============  ============  ============
+
+The RTL of the top changed between the two tile checks, so some changes were
+drawn under other numbers. At the tile the z-axis change above (now 6) and the
+update input change (1) survive, and the cache's reset of ``park_q`` was proved
+equivalent. The control draw lost
+two catches. A retry on every miss in partition 3 (``retry_q``) had only been
+caught by a hang of ``refit`` in its register-map part, which the new bench's
+timing no longer meets. A time-out error of the power sequencer set out of reset
+passed ``power_faults``, because that run only waited for the error to appear.
+The run now also requires STATUS to show no error before power-up and the error no
+sooner than 4,096 cycles after ``rt_pwr_en`` rises. That check was added after the
+mutant checks above and was not run against the change.
+
+The tile's check now passes. The partition's check still fails at 24 of 30 against
+the 26 it needs. Only the node test event (16) was newly caught. The survivors
+marked "not caught" have a test aimed at them that passes with the change in
+place, and we have not found why these changes leave the ports as they are. The
+partition's second check set aside the update input change that the first one
+proved equivalent.
 
 Unit benches
 ------------

@@ -391,13 +391,14 @@
     fill_errors_seen = 1'b0;
     l1.latency_min = 4;
     l1.latency_max = 4;
-    root = scene_same_set();
+    for (int pass = 0; pass < 2; pass++)
     for (int k = 0; k <= 10; k++) begin
       int ids [$];
       longint start;
       disp.enable = 1'b0;
       dispatch_off();
       wait_rays_done(5000);
+      if (k == 0) root = scene_same_set((pass == 0) ? 128 : (1 << 20));
       dispatch_on(root, 8'h01);
       start = cycle;
       l1.hold_line_until[scene_pair_x] = 64'h7fff_ffff_ffff;
@@ -410,6 +411,42 @@
       while (!(l1.request_cycle_of.exists(scene_pair_y) && l1.request_cycle_of[scene_pair_y] >= start)
              && cycle - start < 3000) @(posedge clk);
       l1.hold_line_until[scene_pair_x] = cycle + k;
+      wait_rays_done(5000);
+    end
+    l1.hold_line_until.delete();
+    wait_links_quiet(2000);
+    check_counters();
+
+    // An error fill leaves its way invalid with the data of the line that was there
+    // before. One -x ray puts two other lines of the set in both ways. Then +x rays wait
+    // on the gate line, and once it fills they look up the third line one after another,
+    // so lookups follow its error fill closely. The fill latency moves the error fill
+    // against the lookups, and rays that look the line up after it must miss again.
+    root = scene_stale_way();
+    for (int k = 0; k < 16; k++) begin
+      int id = next_bench_id();
+      longint start;
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_rays_done(5000);
+      dispatch_on(root, 8'(1 << (k % 8)));
+      l1.latency_min = 4 + k / 8;
+      l1.latency_max = 4 + k / 8;
+      void'(bench_ray(id, ray_minus_x(), root));
+      queue_ray(id);
+      disp.enable = 1'b1;
+      wait_rays_done(3000);
+      l1.error_next[scene_stale_x] = 1'b1;
+      l1.hold_line_until[scene_stale_gate] = 64'h7fff_ffff_ffff;
+      for (int r = 0; r < 40; r++) begin
+        id = next_bench_id();
+        void'(bench_ray(id, ray_plus_x(), root));
+        queue_ray(id);
+      end
+      start = cycle;
+      while ((ray_queue.size() > 0 || disp.current >= 0) && cycle - start < 3000) @(posedge clk);
+      clocks(20);
+      l1.hold_line_until[scene_stale_gate] = cycle;
       wait_rays_done(5000);
     end
     l1.hold_line_until.delete();
@@ -600,7 +637,12 @@
   // -------------------------------------------------------------------------
   // deep: trail overflow, and rays with reserved flags
 
+  localparam bit [31:0] RECIP_INF = 32'h7f80_0000;
+  localparam bit [31:0] RECIP_HUGE = 32'h7f00_0000;
+  localparam bit [31:0] SIGN = 32'h8000_0000;
+
   task automatic run_deep();
+    int root;
     watchdog_cycles = 40000;
     apply_table = 1'b1;
     if (load_case("deep")) begin
@@ -621,6 +663,76 @@
       wait_rays_done(20000);
       wait_links_quiet(1000);
       if (count_code[CODE_REJECTED] == 0) fail("no ray was rejected");
+    end
+
+    // a 14-level chain with a second child at every level, so the way back up reads
+    // every trail level from 0 to 13
+    root = scene_comb(14);
+    disp.enable = 1'b0;
+    dispatch_off();
+    if (ahb.ctrl_model[1] == 1'b0) tile_on();
+    dispatch_on(root);
+    for (int r = 0; r < 24; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+    end
+    disp.enable = 1'b1;
+    wait_rays_done(20000);
+    wait_links_quiet(1000);
+
+    // Rays parallel to a slab and outside it, with t_max and every other far bound at
+    // +inf. Their entry is +inf, so none of the six boxes may be hit.
+    root = scene_six_leaves();
+    disp.enable = 1'b0;
+    dispatch_off();
+    dispatch_on(root);
+    for (int r = 0; r < 32; r++) begin
+      int id = next_bench_id();
+      bit [287:0] data;
+      case (r % 4)
+        0: data = ray_raw(10.0, 50.0, 50.0, RECIP_INF, RECIP_HUGE, RECIP_HUGE, RECIP_INF);
+        1: data = ray_raw(90.0, 50.0, 50.0, RECIP_INF | SIGN, RECIP_HUGE, RECIP_HUGE | SIGN, RECIP_INF);
+        2: data = ray_raw(50.0, 10.0, 50.0, RECIP_HUGE, RECIP_INF, RECIP_HUGE, RECIP_INF);
+        default: data = ray_raw(50.0, 50.0, 90.0, RECIP_HUGE | SIGN, RECIP_HUGE, RECIP_INF | SIGN, RECIP_INF);
+      endcase
+      void'(bench_ray(id, data, root));
+      queue_ray(id);
+    end
+    disp.enable = 1'b1;
+    wait_rays_done(5000);
+    wait_links_quiet(1000);
+
+    // Origins 400 to 624 planes away from a frame at 2^20 along one axis. With planes
+    // 1/64 apart the difference to the frame has its leading one at bit 8 or 9 of the
+    // aligned sum, and with planes 4 apart at bit 16 or 17. t_max lies a tenth past the
+    // entry, so an origin moved by a few percent misses the leaf.
+    for (int exponent = -6; exponent <= 2; exponent += 8) begin
+      int leaves = count_leaves;
+      root = scene_far_frame(exponent);
+      disp.enable = 1'b0;
+      dispatch_off();
+      dispatch_on(root);
+      for (int r = 0; r < 192; r++) begin
+        int id = next_bench_id();
+        int axis = r % 3;
+        real distance = 400.0 + 32.0 * real'((r / 3) % 8);
+        real o [3];
+        bit [31:0] recip [3];
+        for (int a = 0; a < 3; a++) begin
+          o[a] = FAR_FRAME + 128.0 * pow2(exponent);
+          recip[a] = RECIP_INF;
+        end
+        o[axis] = FAR_FRAME + distance * pow2(exponent);
+        recip[axis] = f32(-1.0);
+        void'(bench_ray(id, ray_raw(o[0], o[1], o[2], recip[0], recip[1], recip[2],
+                                    f32(1.1 * (distance - 192.0) * pow2(exponent))), root));
+        queue_ray(id);
+      end
+      disp.enable = 1'b1;
+      wait_rays_done(5000);
+      wait_links_quiet(1000);
+      if (count_leaves - leaves != 192) fail($sformatf("rays far from the frame made %0d leaf references, expected 192", count_leaves - leaves));
     end
     check_counters();
   endtask
@@ -747,6 +859,39 @@
       queue_ray(id);
     end
     wait_rays_done(20000);
+
+    // STATUS shows a partition busy while it holds a ray that waits for its leaf-done
+    // update, and every partition idle once all rays are back
+    root = scene_one_leaf();
+    dispatch_off();
+    dispatch_on(root);
+    prim.hold_updates = 1'b1;
+    for (int r = 0; r < 32; r++) begin
+      int id = next_bench_id();
+      void'(bench_ray(id, ray_plus_x(), root));
+      queue_ray(id);
+    end
+    begin
+      bit [31:0] s;
+      bit [7:0] holding = 8'h00;
+      longint start = cycle;
+      while (!(ray_queue.size() == 0 && prim.p_due.size() == rays_in_flight()) && cycle - start < 3000) @(posedge clk);
+      foreach (ray_state[id]) begin
+        if (ray_state[id] == ST_TAKEN && ray_slot[id] >= 0) holding[ray_slot[id] / 64] = 1'b1;
+      end
+      hclocks(24);
+      status(s);
+      info($sformatf("STATUS %08h with rays held in partitions %08b", s, holding));
+      if (holding != 8'hff) fail($sformatf("rays held in partitions %08b only", holding));
+      if ((s[15:8] & holding) != 8'h00) fail($sformatf("STATUS reads partitions %08b idle while they hold rays", s[15:8] & holding));
+      if (s[3]) fail("STATUS reads the tile idle while partitions hold rays");
+      prim.hold_updates = 1'b0;
+      wait_rays_done(3000);
+      wait_links_quiet(1000);
+      hclocks(24);
+      status(s);
+      if (s[15:8] != 8'hff || !s[3]) fail($sformatf("STATUS %08h with every ray back: not every partition idle", s));
+    end
     ahb.poll_enable = 1'b0;
     wait_links_quiet(2000);
     info($sformatf("power states seen in STATUS: off %0d up %0d reset %0d on %0d drain %0d isolate %0d down %0d",
@@ -796,7 +941,7 @@
     while (rt_pwr_good !== 1'b0) @(posedge clk);
     clocks(20);
 
-    // power-good never rises: time-out error, no ray taken
+    // power-good never rises: time-out error after 4,096 cycles, no ray taken
     regulator.never_rise = 1'b1;
     root = scene_one_leaf();
     for (int r = 0; r < 2; r++) begin
@@ -805,9 +950,15 @@
       queue_ray(id);
     end
     disp.enable = 1'b1;
+    status(s);
+    if (s[5:4] != 2'b00) fail($sformatf("STATUS %08h shows an error before power-up", s));
     ahb.write(ROOT, 32'(root) << 6);
     ahb.write(CTRL, {16'h0, partitions, 8'h03});
+    start = cycle;
+    while (rt_pwr_en !== 1'b1 && cycle - start < 5000) @(posedge clk);
+    start = cycle;
     wait_status(32'h10, 32'h10, 40000, "power-good time-out error");
+    if (cycle - start < 4096) fail($sformatf("time-out error %0d cycles after rt_pwr_en rose", cycle - start));
     if (count_rays != 0) fail("rays taken while power-good never rose");
     ahb.write(CTRL, 32'h0);
     wait_power(PS_OFF, 20000);
@@ -911,13 +1062,41 @@
     ahb.other_wait_percent = 0;
     check_counters();
 
-    // CLEAR empties the counters that it names
-    ahb.write(CLEAR, 32'h0000_0001);
-    count_rays = 0;
-    ahb.write(CLEAR, 32'h0000_0010);
-    count_leaves = 0;
+    // one dropped fill and one dropped update, so that no counter reads 0
+    void'(l1.inject_stale(0, 0, case_root));
+    begin
+      bit [47:0] u = '0;
+      u[8:0] = 9'h005;
+      u[43:42] = 2'b11;
+      prim.inject(-1, u, 1'b0, 0);
+      count_upd_drops++;
+    end
+    wait_links_quiet(1000);
     check_counters();
-    ahb.write(CLEAR, 32'h0000_007f);
+
+    // CLEAR bit n empties counter n and no other
+    begin
+      bit [31:0] previous [7];
+      for (int n = 0; n < 7; n++) begin
+        ahb.read(RAYS + 4 * n, previous[n]);
+        if (previous[n] == 0) fail($sformatf("counter %02h reads 0 before its clear", RAYS + 4 * n));
+      end
+      for (int n = 0; n < 7; n++) begin
+        ahb.write(CLEAR, 32'(1) << n);
+        hclocks(24);
+        for (int m = 0; m < 7; m++) begin
+          ahb.read(RAYS + 4 * m, v);
+          if (m <= n && v != 0) fail($sformatf("counter %02h reads %0d after CLEAR bit %0d", RAYS + 4 * m, v, n));
+          if (m > n && v != previous[m]) fail($sformatf("counter %02h reads %0d after CLEAR bit %0d, %0d before", RAYS + 4 * m, v, n, previous[m]));
+        end
+      end
+    end
+    // with the tile idle, no counter moves
+    hclocks(100);
+    for (int m = 0; m < 7; m++) begin
+      ahb.read(RAYS + 4 * m, v);
+      if (v != 0) fail($sformatf("counter %02h reads %0d, counted with the tile idle", RAYS + 4 * m, v));
+    end
     reset_counts();
     check_counters();
   endtask

@@ -333,6 +333,10 @@ module rt_tile_tb;
     if (exact_drops ? v != 32'(count_upd_drops) : v < 32'(count_upd_drops)) fail($sformatf("UPD_DROPS reads %0d, bench expected %0d", v, count_upd_drops));
     info($sformatf("counters: rays %0d results %0d leaves %0d requests %0d fill drops %0d update drops %0d",
                    count_rays, count_results, count_leaves, count_requests, count_fill_drops, count_upd_drops));
+    // Counters are only checked once every ray is back and the links are quiet, so every
+    // partition, and the tile, must read idle by now. An isolated partition reads idle too.
+    ahb.read(STATUS, v);
+    if (v[15:8] != 8'hff || !v[3]) fail($sformatf("STATUS %08h at rest: partitions %08b idle, tile idle %0d", v, v[15:8], v[3]));
   endtask
 
   // A counter's shadow changes in steps; the cycle of a step, read back to back, dates the value
@@ -397,10 +401,11 @@ module rt_tile_tb;
     return root;
   endfunction
 
-  // Two nodes in one cache set (lines 128 apart), one reached by +x rays, one by -x rays.
+  // Two nodes in one cache set, one reached by +x rays, one by -x rays. The lines are 128
+  // apart, or 2^20 apart so that they differ in one high address bit only.
   int scene_pair_x;
   int scene_pair_y;
-  function automatic int scene_same_set();
+  function automatic int scene_same_set(int distance = 128);
     int root = alloc_lines(1);
     int base = alloc_lines(6);
     int a_base = alloc_lines(128);
@@ -408,7 +413,7 @@ module rt_tile_tb;
     int x_base = alloc_lines(6);
     int y_base = alloc_lines(6);
     scene_pair_x = a_base;
-    scene_pair_y = a_base + 128;
+    scene_pair_y = a_base + distance;
     b_base = scene_pair_y;
     void'(alloc_lines(6));
     make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
@@ -445,6 +450,87 @@ module rt_tile_tb;
     return root;
   endfunction
 
+  // A chain of nodes, each with a second internal child that ends in one leaf. A +x ray
+  // goes down the chain first, so every level of the chain keeps one unvisited child in
+  // the trail, and the side leaves are only reached on the way back up.
+  function automatic int scene_comb(int depth);
+    int root = alloc_lines(1);
+    int line = root;
+    int parent = 0;
+    for (int d = 0; d < depth; d++) begin
+      int base = alloc_lines(6);
+      int side_base = alloc_lines(6);
+      make_node(line, 0.0, 0.0, 0.0, 0, 0, 0, base, parent);
+      make_child(line, 0, (d == depth - 1) ? 2 : 1, 1, 10.0, 60.0, 40.0, 60.0, 40.0, 60.0);
+      make_child(line, 1, 1, 0, 100.0, 140.0, 40.0, 60.0, 40.0, 60.0);
+      make_node(base + 1, 0.0, 0.0, 0.0, 0, 0, 0, side_base, line);
+      make_child(base + 1, 0, 2, 2, 100.0, 140.0, 40.0, 60.0, 40.0, 60.0);
+      parent = line;
+      line = base;
+    end
+    return root;
+  endfunction
+
+  // Six leaves in one box, for rays that run parallel to one of its slabs.
+  function automatic int scene_six_leaves();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    for (int i = 0; i < 6; i++) make_child(root, i, 2, 1, 30.0, 70.0, 30.0, 70.0, 30.0, 70.0);
+    return root;
+  endfunction
+
+  // A node whose frame origin lies at 2^20 on every axis, with one leaf from plane 64 to
+  // plane 192 on every axis.
+  localparam real FAR_FRAME = 1048576.0;
+
+  function automatic int scene_far_frame(int exponent);
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    real low = FAR_FRAME + 64.0 * pow2(exponent);
+    real high = FAR_FRAME + 192.0 * pow2(exponent);
+    make_node(root, FAR_FRAME, FAR_FRAME, FAR_FRAME, exponent, exponent, exponent, base, 0);
+    make_child(root, 0, 2, 1, low, high, low, high, low, high);
+    return root;
+  endfunction
+
+  // Three nodes in one cache set. -x rays visit scene_stale_a and scene_stale_b, so both
+  // ways of the set hold them. +x rays pass scene_stale_gate and then miss on
+  // scene_stale_x, whose way still holds the data of one of the other two.
+  int scene_stale_gate;
+  int scene_stale_x;
+  int scene_stale_a;
+  int scene_stale_b;
+  function automatic int scene_stale_way();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    int area = alloc_lines(3 * 128);
+    int x_base = alloc_lines(6);
+    int a_base = alloc_lines(6);
+    int b_base = alloc_lines(6);
+    scene_stale_gate = base;
+    scene_stale_x = area;
+    scene_stale_a = area + 128;
+    scene_stale_b = area + 256;
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    make_child(root, 0, 1, 0, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(root, 1, 1, 0, 20.0, 30.0, 30.0, 70.0, 30.0, 70.0);
+    make_child(root, 2, 1, 0, 0.0, 10.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(base + 0, 0.0, 0.0, 0.0, 0, 0, 0, scene_stale_x, root);
+    make_child(base + 0, 0, 1, 0, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(base + 1, 0.0, 0.0, 0.0, 0, 0, 0, scene_stale_a, root);
+    make_child(base + 1, 0, 1, 0, 20.0, 30.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(base + 2, 0.0, 0.0, 0.0, 0, 0, 0, scene_stale_b, root);
+    make_child(base + 2, 0, 1, 0, 0.0, 10.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(scene_stale_x, 0.0, 0.0, 0.0, 0, 0, 0, x_base, base + 0);
+    make_child(scene_stale_x, 0, 2, 1, 100.0, 140.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(scene_stale_a, 0.0, 0.0, 0.0, 0, 0, 0, a_base, base + 1);
+    make_child(scene_stale_a, 0, 2, 1, 20.0, 30.0, 30.0, 70.0, 30.0, 70.0);
+    make_node(scene_stale_b, 0.0, 0.0, 0.0, 0, 0, 0, b_base, base + 2);
+    make_child(scene_stale_b, 0, 2, 1, 0.0, 10.0, 30.0, 70.0, 30.0, 70.0);
+    return root;
+  endfunction
+
   int bench_id = 'hf00000;
 
   function automatic int next_bench_id();
@@ -458,6 +544,17 @@ module rt_tile_tb;
 
   function automatic bit [287:0] ray_minus_x(bit [7:0] flags = 8'h0);
     return make_ray(50.0, 50.0 + real'($urandom % 8) * 0.25, 50.0, -1.0, 0.00390625, 0.0078125, 0.0, 1000.0, flags);
+  endfunction
+
+  // ray with its reciprocal direction and t_max given as binary32 patterns
+  function automatic bit [287:0] ray_raw(real ox, real oy, real oz, bit [31:0] rx, bit [31:0] ry,
+                                         bit [31:0] rz, bit [31:0] tmax);
+    bit [287:0] r = make_ray(ox, oy, oz, 1.0, 1.0, 1.0, 0.0, 1.0, 8'h0);
+    r[159:128] = rx;
+    r[191:160] = ry;
+    r[223:192] = rz;
+    r[287:256] = tmax;
+    return r;
   endfunction
 
   // -------------------------------------------------------------------------
