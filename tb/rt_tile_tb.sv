@@ -9,8 +9,8 @@ module rt_tile_tb;
   real  period_ns = 0.909;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [34:0] scan_in = '0;
@@ -571,6 +571,10 @@ module rt_tile_tb;
     void'($value$plusargs("trace=%d", trace_left));
     void'($urandom(seed));
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Both resets fall before the first clock edge, so the reset synchronizers clear at
+    // once whatever state the flops start in.
+    #0.01;
     rst_n = 1'b0;
     hresetn = 1'b0;
     core_reset_active = 1'b1;
