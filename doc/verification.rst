@@ -541,11 +541,14 @@ tile top with stand-ins       all tests               pass
 Not covered
 -----------
 
-The RTL's scan chains are stitched after placement, so the scan shift in
-``power_faults`` drives ``scan_en`` and ``scan_in`` without disturbing any
-scanned register. It checks ``rt_pwr_en``, and that no control output goes
-unknown with the clamps open, and leaves the chains themselves to the scan shift
-simulation of the netlist, which this bench does not run. Also not covered here:
+The RTL has no scan chains, so on the RTL the scan shift in ``power_faults``
+disturbs no register. On the final partition netlist it fills the partitions'
+flops with scan data, and the open clamps pass their valids, so the core is held
+in reset over the shift (the gate-level failure this caused is in
+``runs/gatesim-power-faults.rst``). The run checks ``rt_pwr_en``, and that no
+control output goes unknown with the clamps open, and leaves the chains
+themselves to the scan shift simulation of the netlist (``make -f checks.mk
+scan-sim``). Also not covered here:
 power-off corruption of partition state (the RTL keeps its state while VDD_RT is
 off, so a lost ray shows only as a ray inside the tile at power-off), and the box
 tester's exact-arithmetic case, which only its unit bench runs.

@@ -924,6 +924,14 @@
     start = cycle;
     while (rt_pwr_good !== 1'b1 && cycle - start < 2000) @(posedge clk);
     if (rt_pwr_good !== 1'b1) fail("rt_pwr_good never rose with test_mode high");
+
+    // The core stays in reset over the shift. On the final netlist the shift fills the
+    // partitions' flops with scan data and the open clamps pass their valids, which the
+    // top would otherwise take as results.
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
     @(negedge clk);
     scan_en = 1'b1;
     for (int k = 0; k < 200; k++) begin
