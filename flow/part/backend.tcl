@@ -22,6 +22,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # Routing
 set port_buffer_cell BUFx4_ASAP7_75t_R
+# Outputs drive the top's clamps, which no top cell may buffer ahead of: the far row's
+# wires run 160 um and more over the near partition (948 ps of slew with a BUFx4 at
+# global route of the top, run tile-route-1), so every output leaves through this cell.
+set output_buffer_cell BUFx12f_ASAP7_75t_R
 set route_congestion_iterations 100
 # Worst slacks at global route (ps) below which the detailed route does not start
 set route_setup_floor -20

@@ -43,6 +43,7 @@ puts "route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by
 # port. Done before the repairs, this buffered 910 ports, most of which the hold cells
 # cover later.
 set port_buffers 0
+set output_resized 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} {
@@ -56,13 +57,37 @@ foreach bterm [$block getBTerms] {
             set bare 1
         }
     }
-    if {$bare} {
-        set name port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name -net_name $name
+    set name port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    if {$input} {
+        if {$bare} {
+            insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name -net_name $name
+            incr port_buffers
+        }
+        continue
+    }
+    # An output: a buffer that drives it alone is resized to the output cell, anything
+    # else gets the output cell in front of the port.
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] == 1 && $loads == 0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        if {[[$driver getMaster] getName] ne $output_buffer_cell} {
+            $driver swapMaster [[ord::get_db] findMaster $output_buffer_cell]
+            incr output_resized
+        }
+    } else {
+        insert_buffer -buffer_cell $output_buffer_cell -net [$net getName] -buffer_name $name -net_name $name
         incr port_buffers
     }
 }
-puts "route: $port_buffers ports given a buffer"
+puts "route: $port_buffers ports given a buffer, $output_resized output buffers resized to $output_buffer_cell"
 
 detailed_placement
 check_placement -verbose
