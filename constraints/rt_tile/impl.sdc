@@ -27,13 +27,17 @@ set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
+# Into the register block scan_en would fall under the one-period bound of the clk to
+# hclk crossings, which outranks a multicycle path; a bound of its own on the port takes
+# precedence and gives it the same 11 periods.
+set_max_delay 9999 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 
 # Resets
 # rst_n and hresetn are asserted asynchronously and released through reset synchronizers.
 # The zero port delays only give them a clock for the timer. Their wires, and the
 # assertion through the synchronizers' clear arcs, are bounded to one core period and
 # have no hold or removal check, since the resets come from no clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

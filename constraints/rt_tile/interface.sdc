@@ -60,9 +60,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
 
 # Regulator
 # The port delays of zero only give the two pins a clock for the timer; the bounds below
-# replace their setup checks.
-set_input_delay {*}$core 0 [get_ports rt_pwr_good]
-set_output_delay {*}$core 0 [get_ports rt_pwr_en]
+# replace their setup checks. They take the clock without the registers' mean arrival,
+# since a bound that ignores clock latency would otherwise still carry the tree's.
+set_input_delay -clock clk 0 [get_ports rt_pwr_good]
+set_output_delay -clock clk 0 [get_ports rt_pwr_en]
 # rt_pwr_good is asynchronous and enters a two-flop synchronizer; bound its wire and
 # leave it no hold check, since its timing against clk is unknown.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rt_pwr_good]

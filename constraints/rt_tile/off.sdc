@@ -23,7 +23,7 @@ source constraints/rt_tile/scan_ports.sdc
 # The zero port delays only give them a clock for the timer. Their wires, and the
 # assertion through the synchronizers' clear arcs, are bounded to one core period and
 # have no hold or removal check, since the resets come from no clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
