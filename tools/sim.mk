@@ -6,12 +6,12 @@ SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 SIM_RTL_FILES ?= $(wildcard rtl/common/*.v) $(wildcard rtl/part/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/models/*.v)
 SIM_BENCH_FILES ?= $(shell cat $(SIM_ROOT)/tb/bench.f)
-SIM_BENCH_DEPS = $(SIM_BENCH_FILES) tb/rt_tb_runs.svh tb/bench.f
+SIM_BENCH_DEPS = $(SIM_BENCH_FILES) tb/rt_tb_runs.svh tb/rt_tb_cover.svh tb/bench.f
 SIM_DIR ?= build/bench
 SIM_PERIOD_NS ?= 0.909
 SIM_SEED ?= 1
 SIM_THREADS ?= 3
-SIM_RUNS ?= workload offon core_reset fabric_reset backpressure misses updates deep power power_faults refit
+SIM_RUNS ?= workload offon core_reset fabric_reset backpressure misses updates deep power power_faults refit special_inputs
 
 SIM_VERILATOR_DIR = $(SIM_DIR)/verilator
 SIM_VERILATOR_BIN = $(SIM_VERILATOR_DIR)/Vrt_tile_tb
