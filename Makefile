@@ -42,6 +42,7 @@ help:
 	@echo "make tile-early    top: sign-off constraint checks on the synthesized netlist"
 	@echo "make design        both levels: sign-off lock, design and bench"
 	@echo "make ci            all of the above, as CI runs it"
+	@echo "make signoff       both levels to GDS, the sign-off command on each, own checks"
 	@echo "make model         Murphi models of the miss, fill and credit rules (not in CI)"
 	@echo "make versions      versions of the implementation tools"
 
@@ -153,7 +154,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off command on the
+# partition and then on the tile (whose levels check reads the partition's run), and the
+# own checks on the final netlists. Every step runs; the status counts them all.
+SIGNOFF_JOBS ?= 6
+OWN_SIGNOFF_CHECKS := scan-sim xcheck targets offon flat-timing
+signoff: sram-libs
+	@failed=0; \
+	$(MAKE) --no-print-directory part-views tile-finish || failed=$$((failed + 1)); \
+	signoff run signoff/rt_part.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rt_part || failed=$$((failed + 1)); \
+	signoff run signoff/rt_tile.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rt_tile || failed=$$((failed + 1)); \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory -f checks.mk $$check || { failed=$$((failed + 1)); echo "=== $$check failed"; }; \
+	done; \
+	echo "sign-off: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci signoff
 
 # Protocol models, outside CI: needs the rumur package
 model:

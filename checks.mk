@@ -1,6 +1,7 @@
-# Own sign-off checks: scan shift through every chain and reset from all-X on the final
-# netlists, and the targets that the sign-off command does not measure. Include from the
-# Makefile, or run from the project root with make -f checks.mk.
+# Own sign-off checks: scan shift through every chain, reset from all-X and the off/on
+# run on the final netlists, flat timing across both levels, and the targets that the
+# sign-off command does not measure. Include from the Makefile, or run from the project
+# root with make -f checks.mk.
 
 include tools/checks.mk
 
@@ -31,9 +32,10 @@ gate_verdict = grep -hE '^(PASS|FAIL|unknown|STATUS|cycle|SCAN|XCHECK)' $(1); \
 	grep -q '^$(2)' $(1) && ! grep -qE '^(FAIL|ERROR)|SCAN FAIL|XCHECK FAIL' $(1)
 
 .PHONY: own-checks scan-sim xcheck targets scan-sim-spoilt xcheck-spoilt targets-spoilt \
-	$(addprefix scan-sim-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
+	$(addprefix scan-sim-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
+	offon offon-spoilt flat-timing flat-timing-rt_tile flat-timing-rt_part flat-timing-estimate flat-timing-spoilt
 
-own-checks: scan-sim xcheck targets
+own-checks: scan-sim xcheck targets offon flat-timing
 
 $(CHECK_CELLS): tests/gatelevel/cell_models.py
 	@mkdir -p $(CHECKS)
@@ -64,6 +66,72 @@ $(addprefix xcheck-,$(LEVELS)): xcheck-%: $(CHECK_CELLS)
 targets:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; python3 flow/check_targets.py | tee $(CHECKS)/targets.log
+
+# Off/on run: the bench's offon run on the final netlists, with the partitions' supply
+# modelled by tests/offon. The tile's newest netlist stands in until it is routed.
+OFFON := $(CHECKS)/offon
+OFFON_TILE_NETLIST ?= $(firstword $(wildcard build/tile/6_final.v build/tile/4_cts.v build/tile/2_place.v))
+
+# $(call offon_files,DIR,TILE_NETLIST): the simulator's file list
+offon_files = { printf '%s\n' -Itb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_NETLIST_rt_part) $(2); \
+	cat tb/bench.f; printf '%s\n' tests/offon/offon_watch.sv $(1)/rt_part_power.sv; } > $(1)/files.f
+
+# $(call offon_verdict,LOG): the run's verdict lines; fails unless the bench and the
+# supply watch both passed
+offon_verdict = grep -hE '^(OFFON|BENCH (PASS|FAIL)|FIGURE|rays )' $(1) | tail -n 12; cat $(1).time; \
+	grep -q '^BENCH PASS$$' $(1) && grep -q '^OFFON PASS$$' $(1) && ! grep -qE '^(BENCH|OFFON) FAIL' $(1)
+
+offon: $(CHECK_CELLS)
+	@rm -rf $(OFFON) && mkdir -p $(OFFON)
+	@echo "offon: tile netlist $(OFFON_TILE_NETLIST)"
+	python3 tests/offon/power_model.py $(CHECK_NETLIST_rt_part) $(OFFON)/rt_part_power.sv
+	@$(call offon_files,$(OFFON),$(OFFON_TILE_NETLIST))
+	-@$(call offon_sim,$(OFFON)/files.f,$(OFFON)/sim.log)
+	@$(call offon_verdict,$(OFFON)/sim.log)
+
+# Flat timing: both levels' netlists and parasitics in one session a mode and corner
+FLAT := $(CHECKS)/flat
+FLAT_MODES := func shift off
+FLAT_CORNERS := SS FF
+FLAT_PARTITIONS := 0 1 2 3 4 5 6 7
+FLAT_PART_NETLIST ?= build/part/6_final.v
+FLAT_PART_SPEF ?= build/part/6_final.spef
+FLAT_TILE_NETLIST ?= $(firstword $(wildcard build/tile/6_final.v build/tile/4_cts.v build/tile/2_place.v))
+FLAT_TILE_SPEF ?= build/tile/6_final.spef
+FLAT_SRAM_LIBS ?= build/flow/lib
+
+FLAT_TOP_rt_tile := rt_tile
+FLAT_NETLISTS_rt_tile = $(FLAT_PART_NETLIST) $(FLAT_TILE_NETLIST)
+FLAT_SPEFS_rt_tile = . $(FLAT_TILE_SPEF) $(foreach index,$(FLAT_PARTITIONS),u_part_$(index) $(FLAT_PART_SPEF))
+FLAT_TOP_rt_part := rt_part
+FLAT_NETLISTS_rt_part = $(FLAT_PART_NETLIST)
+FLAT_SPEFS_rt_part = . $(FLAT_PART_SPEF)
+
+# $(call flat_env,TOP,NETLISTS,SPEFS,MODE,CORNER,OUT_DIR[,SDC]): one session's settings
+flat_env = FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SPEFS="$(3)" FLAT_MODE=$(4) FLAT_CORNER=$(5) \
+	FLAT_SDC=$(or $(7),constraints/$(1)/$(4).sdc) FLAT_SRAM_LIBS=$(FLAT_SRAM_LIBS) FLAT_OUT=$(6)
+
+flat-timing: flat-timing-rt_tile
+
+# Every mode and corner of one level; the partition alone is compared with its own
+# sign-off run
+flat-timing-rt_tile flat-timing-rt_part: flat-timing-%:
+	@rm -rf $(FLAT)/$* && mkdir -p $(FLAT)/$*
+	@echo "flat timing of $*: $(FLAT_NETLISTS_$*)"
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(call flat_timing,$(call flat_env,$(FLAT_TOP_$*),$(FLAT_NETLISTS_$*),$(FLAT_SPEFS_$*),$$mode,$$corner,$(FLAT)/$*),$(FLAT)/$*/$${mode}_$$corner.log) \
+	        || status=1; \
+	done; done; exit $$status
+
+# The unrouted top with stand-in parasitics from a global route of its database. Its
+# figures are estimates, never a pass of flat-timing.
+FLAT_ESTIMATE := $(CHECKS)/flat_estimate
+FLAT_ESTIMATE_DB ?= $(basename $(FLAT_TILE_NETLIST)).odb
+
+flat-timing-estimate:
+	@rm -rf $(FLAT_ESTIMATE) && mkdir -p $(FLAT_ESTIMATE)
+	@$(call flat_estimate,DB=$(FLAT_ESTIMATE_DB) SPEF=$(FLAT_ESTIMATE)/rt_tile.spef PART_VIEWS=build/part/views,$(FLAT_ESTIMATE)/spef.log)
+	$(MAKE) --no-print-directory -f checks.mk flat-timing-rt_tile FLAT=$(FLAT_ESTIMATE) FLAT_TILE_SPEF=$(FLAT_ESTIMATE)/rt_tile.spef
 
 # Each check must fail on a spoilt copy of its input: a scan link left open (the
 # chain trace), a scan flop with its enable tied low and a chain one flop longer than
@@ -109,3 +177,32 @@ targets-spoilt:
 	python3 flow/check_targets.py --signoff tests/cases/ir_over > $(SPOILT)/targets/ir.log || true
 	@grep 'IR drop on' $(SPOILT)/targets/ir.log
 	@$(call must_fail,IR drop over 2.4% on VSS,! grep -q 'FAIL  IR drop on VSS.*0.490 + 1.950' $(SPOILT)/targets/ir.log)
+
+# The off/on run with the clamp on u_part_0's nreq_valid held open
+offon-spoilt: $(CHECK_CELLS)
+	@rm -rf $(SPOILT)/offon && mkdir -p $(SPOILT)/offon
+	python3 tests/offon/open_clamp.py $(OFFON_TILE_NETLIST) $(SPOILT)/offon/open_clamp.v 0 nreq_valid
+	python3 tests/offon/power_model.py $(CHECK_NETLIST_rt_part) $(SPOILT)/offon/rt_part_power.sv
+	@$(call offon_files,$(SPOILT)/offon,$(SPOILT)/offon/open_clamp.v)
+	-@$(call offon_sim,$(SPOILT)/offon/files.f,$(SPOILT)/offon/sim.log)
+	@$(call must_fail,clamp held open,$(call offon_verdict,$(SPOILT)/offon/sim.log))
+
+# Flat timing on spoilt inputs, each in one session of the partition alone (func, SS),
+# and the tile without the top's SPEF
+FLAT_SPOILT := $(SPOILT)/flat
+flat_spoilt_part = $(call flat_timing,$(call flat_env,rt_part,$(1),$(2),func,SS,$(FLAT_SPOILT)/$(4),$(3)),$(FLAT_SPOILT)/$(4).log)
+
+flat-timing-spoilt:
+	@rm -rf $(FLAT_SPOILT) && mkdir -p $(FLAT_SPOILT)
+	@$(call must_fail,top SPEF missing,$(call flat_timing,$(call flat_env,rt_tile,$(FLAT_NETLISTS_rt_tile),. $(FLAT_SPOILT)/none.spef $(wordlist 3,99,$(FLAT_SPEFS_rt_tile)),func,SS,$(FLAT_SPOILT)/no_top_spef),$(FLAT_SPOILT)/no_top_spef.log))
+	awk '/^\*D_NET/ && !done { skip = 1; done = 1 } !skip; skip && /^\*END/ { skip = 0 }' $(FLAT_PART_SPEF) > $(FLAT_SPOILT)/net_left_out.spef
+	@$(call must_fail,one net left out of the SPEF,$(call flat_spoilt_part,$(FLAT_PART_NETLIST),. $(FLAT_SPOILT)/net_left_out.spef,,net_left_out))
+	awk '/^\*RES/ && !done { print "1 *1:1 this line is not SPEF"; done = 1 } 1' $(FLAT_PART_SPEF) > $(FLAT_SPOILT)/bad_line.spef
+	@$(call must_fail,a line that is not SPEF,$(call flat_spoilt_part,$(FLAT_PART_NETLIST),. $(FLAT_SPOILT)/bad_line.spef,,bad_line))
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_Q /' $(FLAT_PART_NETLIST) > $(FLAT_SPOILT)/unknown_cell.v
+	@$(call must_fail,a cell in no Liberty file,$(call flat_spoilt_part,$(FLAT_SPOILT)/unknown_cell.v,. $(FLAT_PART_SPEF),,unknown_cell))
+	sed 's/-period 909/-period 850/' constraints/rt_part/func.sdc > $(FLAT_SPOILT)/fast_clock.sdc
+	@$(call must_fail,clk at 850 ps,$(call flat_spoilt_part,$(FLAT_PART_NETLIST),. $(FLAT_PART_SPEF),$(FLAT_SPOILT)/fast_clock.sdc,fast_clock))
+	grep -v 'idle ev_\*' constraints/rt_part/interface.sdc > $(FLAT_SPOILT)/open_outputs_interface.sdc
+	sed 's|constraints/rt_part/interface.sdc|$(FLAT_SPOILT)/open_outputs_interface.sdc|' constraints/rt_part/func.sdc > $(FLAT_SPOILT)/open_outputs.sdc
+	@$(call must_fail,status outputs without a delay,$(call flat_spoilt_part,$(FLAT_PART_NETLIST),. $(FLAT_PART_SPEF),$(FLAT_SPOILT)/open_outputs.sdc,open_outputs))

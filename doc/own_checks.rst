@@ -5,9 +5,9 @@ The sign-off command judges most of what the tile must meet. A few targets of th
 requirements ("Verification and sign-off") and of the architecture ("Power intent,
 scan and clock gating", "Floorplan", "Budgets") are outside what it measures, and
 these checks cover them: a scan shift through every chain, a run from all-X in which
-no control output stays unknown after reset, and the utilization, channel, pin
-order, SLVT and IR-split targets. Flat timing across the hierarchy is not among them
-yet.
+no control output stays unknown after reset, the off/on run on the final netlists,
+flat timing across both levels, and the utilization, channel, pin order, SLVT and
+IR-split targets.
 
 The two simulations run on the final netlist of each level, in the four-state
 simulator, with the kit's cell models and without their timing. The tile's
@@ -20,11 +20,15 @@ target            what it runs
 ``scan-sim``      chain trace and scan shift, partition and tile
 ``xcheck``        reset from all-X, partition and tile
 ``targets``       ``flow/check_targets.py``
-``own-checks``    all three
+``offon``         the testbench's off/on run on the final netlists
+``flat-timing``   ``flow/flat_timing.tcl`` on the tile, every mode and corner
+``own-checks``    all five
 ``*-spoilt``      each check on a spoilt copy of its input, which must fail
 ================  ============================================================
 
-Each target takes one level too (``scan-sim-rt_part``, ``xcheck-rt_tile``).
+Each simulation target takes one level too (``scan-sim-rt_part``,
+``xcheck-rt_tile``). ``flat-timing-rt_part`` times the partition alone with the same
+script, and ``flat-timing-estimate`` times the unrouted top with stand-in parasitics.
 Output goes to ``build/checks/``.
 
 Cell models
@@ -105,6 +109,159 @@ In the tile run ``rt_pwr_en`` rose 264 ns into the run and STATUS read 0x0000ff0
 (on, every partition idle). No rays were offered, so the run says nothing about
 unknowns that only traffic could show.
 
+Off/on run
+----------
+
+The specification asks for one off/on cycle inside a 5,000-cycle run of the
+workload on the final netlists, with no unknown past a clamp and no ray lost or
+duplicated. ``make -f checks.mk offon`` runs the testbench's own ``offon`` run
+(``tb/``) on the tile's netlist with the partition's final netlist under each
+``u_part_k``, in four states from all-X, with the kit's cell models and the SRAM
+models of ``sim/models``. The run dispatches 600 rays of the workload case, asks
+for tile-off over the bus after 1,500 cycles, waits for power state off, and turns
+the tile on again 300 cycles later. The bench's scoreboard wants exactly one correct
+result for every ray, and its counters and status must agree with the bench at the
+end.
+
+A netlist has no supplies, so we model VDD_RT in ``tests/offon``:
+
+- ``offon_watch.sv`` is bound into ``rt_tile``. It takes VDD_RT as down from time
+  zero, and again from each fall of ``rt_pwr_en`` until power-good has risen. That
+  is the widest window that the regulator allows.
+- ``power_model.py`` writes a module from the partition's netlist that is bound
+  into every ``rt_part``. While VDD_RT is down, every partition output is forced
+  unknown, so each clamp sees X at its input. At power-up, every SRAM word and read
+  register is made unknown, and for the partition's first two clock edges every
+  flop's D is forced unknown and every clock gate's enable high. Every flop
+  therefore starts unknown, and only the partition's reset can make it known again.
+
+We first made the flops unknown through each cell model's notifier, which the kit's
+flop primitive turns into X. The simulator then ran at about two cycles a second
+instead of several hundred, because it slows down once a testbench writes into a
+cell model, so the model works on the cells' pins instead.
+
+The watch checks every falling ``clk`` edge from four cycles after ``rst_n`` rises:
+``ray_ready``, ``res_valid``, ``leaf_valid``, ``upd_ready``, ``nreq_valid``,
+``fill_ready`` and ``rt_pwr_en`` must be known, and ``res_data``, ``leaf_data`` and
+``nreq_data`` too while their valid is high. ``hreadyout`` and ``hresp`` are checked
+on ``hclk`` alike. It also fails a run shorter than 5,000 cycles, a run without a
+power-down and two power-ups, a run in which the clamps never saw an unknown input,
+and one in which fewer than 90% of the flop outputs were unknown after power-up.
+
+Until the top is routed, the newest top netlist stands in for its final one. The
+run below used the clock-tree netlist ``build/tile/4_cts.v`` of 12:28 on 20 December
+and the partition of ``build/part/6_final.v``:
+
+====================================  ============================================
+item                                  as run
+====================================  ============================================
+run length                            6,103 cycles
+VDD_RT up (power-good)                cycle 447
+VDD_RT down (``rt_pwr_en`` falls)     cycle 3,806
+VDD_RT up again                       cycle 4,574
+cycles with X at the clamp inputs     1,215
+flop outputs unknown after power-up   114,080 of 114,080 (7,130 flops, 8
+                                      partitions, two power-ups)
+rays, results                         600 taken, 600 results, none lost
+leaf references, node requests        1,511 and 1,438
+unknown outputs                       none
+verdict                               ``BENCH PASS``, ``OFFON PASS``
+wall time                             8.5 to 11.5 s on three threads
+====================================  ============================================
+
+Flat timing
+-----------
+
+The sign-off command times each level alone, with the partition as a Liberty model
+in the top. ``flow/flat_timing.tcl`` times the tile flat instead, with every
+partition as its netlist and its own parasitics, so that a path across the
+boundary is timed from register to register on both levels' wires and clock trees.
+It runs in the router's timer, one session for each mode (``func``, ``shift``,
+``off``) and corner (SS, FF), since several corners in one session mix their clock
+latencies. Each session reads:
+
+- the ASAP7 Liberty of that corner for RVT, LVT and SLVT cells, and the SRAM views
+  of ``build/flow/lib``, which have one typical corner and are read in both;
+- the partition's final netlist and the top's netlist, linked as ``rt_tile``;
+- the top's SPEF, and the partition's SPEF once for each ``u_part_k`` under that
+  instance (``read_spef -path``);
+- the tile's SDC of the mode, with propagated clocks. The script then sets the
+  partition's 10% derate on the SRAM views each way, which the top's SDC lacks.
+
+It writes the worst setup and hold slack with their totals, the ten worst paths of
+each path group, the ten worst paths through partition pins, and the annotation and
+constraint reports to ``build/checks/flat/rt_tile/MODE_CORNER_*.rpt``. A session
+fails on:
+
+- a missing netlist, SDC or Liberty file (the session stops there);
+- a missing SPEF (the session goes on with those wires unannotated, so the rest
+  can still be read);
+- a driver with a load and without parasitics, or with only part of them. Open
+  outputs (unused SRAM bits, the spare carry of an adder) get no wire from
+  extraction, and tie cells carry no timing, so these two are only counted;
+- a cell that no Liberty file holds, which would otherwise link as an empty box;
+- any warning or error in the session's log, such as a line that the SPEF reader
+  cannot parse or an SDC object that matches nothing;
+- anything that ``check_setup`` reports, such as an unconstrained endpoint, except
+  an input that drives nothing (``htrans[0]``, which an AHB-Lite subordinate may
+  ignore);
+- negative setup or hold slack.
+
+When both SPEFs are read, the timer joins the top's wire and the partition's at the
+partition pin. Without the top's SPEF, it warns that it left the partition's ports
+out and that the loads of the 1,027 port nets are not joined to their drivers, and
+the session fails.
+
+The port budgets count from the registers' mean clock arrival (``at_mean_arrival``).
+In a flat session that mean covers the partitions' registers too, which arrive
+later than the top's, so the ports are timed against a later edge than in the top's
+own sign-off run. A port path that passes here can therefore still fail there, and
+the other way round.
+
+We checked the script on the partition alone (``flat-timing-rt_part``) against the
+sign-off command's run ``rt_part_full`` on the same database. The script reads the
+flow's SPEF and the sign-off command extracts its own, which explains the few
+picoseconds at SS:
+
+============  =================  ==================  =================
+mode, corner  setup (ps)         hold (ps)           sign-off, setup
+                                                     and hold (ps)
+============  =================  ==================  =================
+func, SS      +11.6              +19.5               +16.5, +16.7
+func, FF      +250.1             +7.1                +250.3, +6.6
+shift, SS     +9,102.6           +19.5               +9,107.5, +16.7
+shift, FF     +9,341.1           +7.1                +9,341.3, +6.6
+============  =================  ==================  =================
+
+The ``off`` mode gives the ``func`` figures at both levels. A partition session
+takes about two seconds, and a tile session 15 to 18 seconds and 2 GB.
+
+The top has no SPEF yet, so ``make -f checks.mk flat-timing`` fails in every mode
+and corner on the missing ``build/tile/6_final.spef``, and ``own-checks`` fails with
+it. ``flat-timing-estimate`` writes stand-in parasitics from a global route of the
+top's newest database (``flow/tile/estimated_spef.tcl``, partition clocks on M7 as
+the routing stage routes them) and runs the same sessions with them. These figures
+are estimates and never a pass of the check. On the clock-tree database of 12:28 on
+20 December:
+
+============  ============  ===========  =============================================
+mode, corner  setup (ps)    hold (ps)    worst setup path
+============  ============  ===========  =============================================
+func, SS      -286.5        -0.2         fill column register to ``u_part_5``'s fill
+                                         register, 684 ps on the far-row wire into the
+                                         partition's first hold buffer
+func, FF      +25.6         -19.1
+shift, SS     -1,061.5      -107.5       ``rst_n`` to ``u_ahb_regs`` on ``hclk``
+shift, FF     -378.2        -46.9
+============  ============  ===========  =============================================
+
+The next worst ``func`` path at SS runs from ``u_power_seq.clock_on_q`` to the
+partition clock gates in the strip (-249.6 ps). In ``shift``, ``rst_n`` is timed on
+``clk`` with a 400 ps budget from the mean arrival, but its paths into ``hclk``
+registers fall under the 909 ps bound between the two clocks, which ignores clock
+latency while the port delay carries it. All three want a look once the top is
+routed, on extracted wires.
+
 Targets
 -------
 
@@ -160,6 +317,21 @@ partition, ``idle_q`` fed from its own output  simulation: ``idle`` unknown in
 partition DEF with every RVT cell made SLVT    targets: SLVT 65.3%
 ``tests/cases/ir_over``: reports with          targets: VSS 0.49 + 1.95 =
 0.49% (partition) and 1.95% (top) on VSS       2.44%
+tile, the clamp gate on ``u_part_0``'s         off/on run: ``nreq_valid``
+``nreq_valid`` held open                       unknown from cycle 29, while
+                                               the partitions are still down
+tile without the top's SPEF                    flat timing: SPEF missing,
+                                               42,593 loaded drivers without
+                                               parasitics
+partition SPEF without its first net           flat timing: one loaded driver
+                                               without parasitics
+partition SPEF with a line that is not SPEF    flat timing: the reader stops
+                                               with a syntax error
+partition netlist with one cell renamed to     flat timing: the link fails
+``BUFx2_ASAP7_75t_Q``, which no Liberty holds
+partition SDC with ``clk`` at 850 ps           flat timing: setup -47.4 ps
+partition SDC without the output delays of     flat timing: 10 findings of
+``idle`` and ``ev_*``                          ``check_setup``
 =============================================  ===============================
 
 Since the two shares' limits add up to exactly 2.4%, the sum can only fail when a
@@ -167,13 +339,22 @@ share does. The reports in ``tests/cases/ir_over`` hold only the fields that the
 script reads, in the sign-off command's format. No real report with IR figures has
 been read yet.
 
+The flat timing copies are timed as the partition alone in ``func`` at SS, apart
+from the tile without its SPEF.
+
 Not covered
 -----------
 
-- The tile's netlist is the placed one. Both simulations must be run again on the
-  routed tile, with its repair buffers in the chains.
+- The tile's netlist is the placed one (the clock-tree one in the off/on run).
+  All three simulations must be run again on the routed tile, with its repair
+  buffers in the chains.
 - The simulations have no cell delays, so they show logic and connectivity, not
   shift timing, which the sign-off command times in its shift mode.
-- The reset run is idle. Unknowns that appear only with traffic, or after the
-  power-down sequence, are not covered here.
-- Flat timing across the hierarchy is not part of these checks.
+- The reset run is idle. Unknowns that appear with traffic and across the
+  power-down sequence are covered by the off/on run, which has one off/on cycle.
+  Off requests at other points of the traffic are only in the RTL testbench.
+- The off/on run models the loss of VDD_RT, not the ramp of the supply, and its
+  supply window is set by ``rt_pwr_en`` and power-good, not by the regulator's own
+  timing.
+- Flat timing of the tile has not passed or run to a verdict on real parasitics,
+  since the top has no SPEF. Its stand-in figures come from a global route.
