@@ -47,8 +47,9 @@ module                  function
                         (east)
 ``rt_column_slot``      incoming column register shared by the near and far
                         partition
-``rt_column_control``   a column's copies of ``root_line``, ``cache_inv`` and the
-                        partition reset, and its partitions' event registers
+``rt_column_control``   a column's copies of ``root_line``, ``cache_inv``, the
+                        partition reset and the partition clock enable, and its
+                        partitions' event registers
 ``rt_rr_arbiter``       round-robin arbiter
 ``rt_clamp``            isolation gates on partition outputs
 ======================  ============================================================
@@ -355,8 +356,14 @@ depends on a scanned register.
 Clocks and resets
 -----------------
 
-Each partition has its own ``rt_clock_gate`` on ``clk``. Its enable is the sequencer's
-clock enable ORed with ``test_mode``, and its test enable is ``scan_en``. The wide
+Each partition has its own ``rt_clock_gate`` on ``clk``. Its enable is a copy of the
+sequencer's clock enable in its column's ``rt_column_control``, ORed with ``test_mode``
+after that flop, and its test enable is ``scan_en``. The gates sit early on the clock
+tree, about one partition insertion delay ahead of the top's registers, so an enable
+sent across the strip from the sequencer missed the gates' setup check by 430 ps at
+the clock tree stage. The copy switches the partitions' clocks one cycle after the
+sequencer, together with the column's copy of the partition reset, so the order of
+clock, reset and isolation stays as the sequencer sets it. The wide
 data registers of the ray and fill paths (input and column registers) and the update
 column registers sit behind ``rt_clock_gate`` as well, 22 gates in all.
 

@@ -8,10 +8,12 @@ module rt_column_control (
   input  [25:0] root_line,
   input         cache_inv,
   input         part_rst_n,
+  input         clock_on,
 
   output [25:0] col_root_line,
   output        col_cache_inv,
   output        col_part_rst_n,
+  output        col_clock_enable,
 
   input  [1:0]  ev_node_test,
   input  [1:0]  ev_miss,
@@ -27,6 +29,7 @@ module rt_column_control (
   reg [25:0] root_line_q;
   reg        cache_inv_q;
   reg        part_rst_n_q;
+  reg        clock_on_q;
   reg [1:0]  node_test_q;
   reg [1:0]  miss_q;
   reg [1:0]  fill_drop_q;
@@ -43,12 +46,14 @@ module rt_column_control (
   always @(posedge clk) begin
     if (!rst_n) begin
       part_rst_n_q <= 1'b0;
+      clock_on_q <= 1'b0;
       node_test_q <= 2'd0;
       miss_q <= 2'd0;
       fill_drop_q <= 2'd0;
       upd_drop_q <= 2'd0;
     end else begin
       part_rst_n_q <= part_rst_n;
+      clock_on_q <= clock_on;
       node_test_q <= ev_node_test;
       miss_q <= ev_miss;
       fill_drop_q <= ev_fill_drop;
@@ -60,6 +65,10 @@ module rt_column_control (
   assign col_cache_inv = cache_inv_q;
   // test mode releases the partition reset after the last flop
   assign col_part_rst_n = part_rst_n_q | test_mode;
+  // The partitions' clock gates sit early on the clock tree, one partition insertion
+  // delay ahead of the top's registers, so their enable comes from this copy below the
+  // column rather than from the sequencer across the strip.
+  assign col_clock_enable = clock_on_q | test_mode;
   assign node_test = node_test_q;
   assign miss = miss_q;
   assign fill_drop = fill_drop_q;

@@ -207,10 +207,9 @@ module rt_tile #(
   // Test mode overrides come after the last flop, so scan shift never depends on
   // the sequencer's scanned state.
   wire [7:0] clamp_enable;
-  wire part_clock_enable;
+  wire [3:0] col_clock_enable;
 
   assign clamp_enable = isolate & ~{8{test_mode}};
-  assign part_clock_enable = clock_on | test_mode;
   assign rt_pwr_en = pwr_en | test_mode;
 
   // clocks and clamps per partition
@@ -218,7 +217,7 @@ module rt_tile #(
     for (p = 0; p < 8; p = p + 1) begin : gen_part
       rt_clock_gate u_clock_gate (
         .clk     (clk),
-        .enable  (part_clock_enable),
+        .enable  (col_clock_enable[p % 4]),
         .test_en (scan_en),
         .gclk    (part_clk[p])
       );
@@ -260,9 +259,11 @@ module rt_tile #(
         .root_line      (root_line),
         .cache_inv      (cache_inv),
         .part_rst_n     (part_rst_n),
+        .clock_on       (clock_on),
         .col_root_line  (col_root_line[26*c +: 26]),
         .col_cache_inv  (col_cache_inv[c]),
         .col_part_rst_n (col_part_reset_n[c]),
+        .col_clock_enable (col_clock_enable[c]),
         .ev_node_test   ({ev_node_test[c + 4], ev_node_test[c]}),
         .ev_miss        ({ev_miss[c + 4], ev_miss[c]}),
         .ev_fill_drop   ({ev_fill_drop[c + 4], ev_fill_drop[c]}),
