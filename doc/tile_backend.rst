@@ -36,26 +36,40 @@ Clock tree
 
 A core register in the top talks to a partition register in one cycle each
 way, so the top's registers must be clocked about as late as the partitions'
-registers, that is one partition insertion delay after the partitions' clock
-pins. The tree builder reads the insertion delay from the models and builds the
-``clk`` tree to match. ``hclk`` reaches only the register block.
+registers, that is one partition insertion delay (237 to 289 ps at SS, 135 to
+161 ps at FF, from the models) after the partitions' clock pins. We build the
+``clk`` tree in three parts and balance them by hand:
 
-Each partition's clock gate drives a BUFx16f at the strip's top, right under the
-partition's clock pin, and that buffer drives the pin on M7 at 0.16 um, five
-times the layer's width. For the far row this wire is 160 um long over the near
-partition, where no cell can stand; at the default width it gave the pin a
-348 ps slew, over the partition's limit of 301.6 ps. The tree builder prices
-the wide wire as a narrow one and starts the far branches too early, so the
-stage then adds buffers in front of each early partition's clock buffer until
-the partition's registers lie within 12 ps of the top's register mean at SS.
-The stage stops when any partition lies further than 40 ps from the top's
-registers at either corner.
+- The trunk. A BUFx16f root midway between the west and east columns drives
+  four taps: the west and east partition branches (the clock gates of columns 0
+  and 1, and of columns 2 and 3), the top's own clock gates, and the top's
+  ungated registers. The root stands midway so that both partition branches see
+  the same wire, since a wire's delay does not scale with the corner as a cell's
+  does.
+- The partition branches. Each partition clock gate (an ICGx4, since an ICGx1
+  took 86 ps to drive the next buffer at SS) drives a BUFx16f at the strip's top
+  right under the partition's clock pin, and that buffer drives the pin on M7 at
+  0.16 um, five times the layer's width.
+- The tree builder, told to build only the listed nets: the trunk and its taps,
+  the net behind each of the top's 14 clock gates, and ``hclk``. It sees no
+  partition pin, so it no longer pads the top's registers with chains of single
+  buffers against the partitions' insertion delay, which gave one tree 20 cells
+  deep and a 300 ps spread over the top's registers (run ``tile-cts-a``).
+
+The tree builder balances each net alone, so the groups behind the trunk come
+out at different times: each partition (its pin plus the model's insertion
+delay), the registers behind each of the top's clock gates, and the top's
+ungated registers. The stage then times the trunk on global routes and puts
+BUFx4 cells in front of every group that is early, one at a time, until each
+lies within 12 ps of the latest group at SS. It reports the partitions' distance
+from the top's register mean at both corners, and in a normal run stops when
+that exceeds 40 ps.
 
 After the tree the constraints are read again with the tree built, so that the
-port budgets count from the registers' mean arrival, and setup is repaired at
-SS with a 10 ps margin, then hold at both corners with a 5 ps margin and the HB
-delay cells free. Every tile port that switches gets a BUFx4 at the port first,
-which later repairs keep.
+port budgets count from the registers' mean arrival. Slew and load, setup at SS
+with a 10 ps margin, and hold at both corners with a 5 ps margin and the HB
+delay cells free are then repaired on global routes. Every tile port that
+switches gets a BUFx4 at the port first, which later repairs keep.
 
 Routing and finish
 ------------------

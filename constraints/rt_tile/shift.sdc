@@ -20,3 +20,8 @@ set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 400 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# Through the synchronizers' test bypass each reset also reaches the other clock's
+# registers, where the one-period bound of the clk and hclk crossings would count the
+# port delay's tree latency against 909 ps. In shift both clocks run at 10 ns, so these
+# paths are bounded to one tester period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]

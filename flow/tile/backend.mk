@@ -9,13 +9,16 @@ TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_BACKEND := $(TILE_FLOW) flow/tile/backend.tcl flow/tile/timing.tcl $(TILE_BACKEND_HOOKS) \
 	$(wildcard constraints/rt_tile/*.sdc) $(TILE_PART_VIEWS)/rt_part.lef $(TILE_PART_VIEWS)/rt_part_SS.lib $(TILE_PART_VIEWS)/rt_part_FF.lib
 TILE_ENV := PART_VIEWS=$(TILE_PART_VIEWS)
+# First full pass: the top goes on to GDS past its clock balance and routing floors, so
+# that every open item shows at sign-off. Set to 0 to stop at the floors again.
+FIRST_PASS ?= 1
 
 # Clock trees, setup and hold repair
 $(TILE)/stamps/cts: $(TILE)/2_place.odb FORCE
-	$(call stamp,$@,$(TILE)/2_place.def $(TILE_BACKEND) flow/tile/cts.tcl)
+	$(call stamp,$@,$(TILE)/2_place.def $(TILE_BACKEND) flow/tile/cts.tcl,FIRST_PASS=$(FIRST_PASS))
 $(TILE)/4_cts.odb: $(TILE)/stamps/cts
 	@echo "layout stage: flow/tile/cts.tcl -> $(TILE)"
-	@$(call tile_backend_stage,flow/tile/cts.tcl,$(TILE),$(TILE)/4_cts.log,$(TILE_ENV))
+	@$(call tile_backend_stage,flow/tile/cts.tcl,$(TILE),$(TILE)/4_cts.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
 	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/4_cts_report.log,$(TILE_ENV) STAGE=4_cts PARASITICS=global)
 	@cat $(TILE)/4_cts_summary.rpt
@@ -24,10 +27,10 @@ tile-cts: $(TILE)/4_cts.odb
 
 # Global route (stops on overflow), repair on its wires, detailed route
 $(TILE)/stamps/route: $(TILE)/4_cts.odb FORCE
-	$(call stamp,$@,$(TILE)/4_cts.def $(TILE_BACKEND) flow/tile/route.tcl)
+	$(call stamp,$@,$(TILE)/4_cts.def $(TILE_BACKEND) flow/tile/route.tcl,FIRST_PASS=$(FIRST_PASS))
 $(TILE)/5_route.odb: $(TILE)/stamps/route
 	@echo "layout stage: flow/tile/route.tcl -> $(TILE)"
-	@$(call tile_backend_stage,flow/tile/route.tcl,$(TILE),$(TILE)/5_route.log,$(TILE_ENV))
+	@$(call tile_backend_stage,flow/tile/route.tcl,$(TILE),$(TILE)/5_route.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
 	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_route_report.log,$(TILE_ENV) STAGE=5_route PARASITICS=extracted)
 	@cat $(TILE)/5_route_summary.rpt

@@ -18,6 +18,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set partition_clock_buffer BUFx16f_ASAP7_75t_R
 set partition_clock_width {M7 0.16}
 set partition_clock_spacing {M7 0.064}
+set partition_gate_cell ICGx4_ASAP7_75t_R
 # Branch of an early partition: delay cell and the offset at SS left alone (ps)
 set partition_clock_delay_cell BUFx4_ASAP7_75t_R
 set partition_clock_step 12
@@ -151,6 +152,15 @@ proc layout_options {step} {
 }
 if {[info exists ::env(BACKEND_HOOKS)]} {
     source $::env(BACKEND_HOOKS)
+}
+
+# A closure floor that is missed stops the stage, except in a first pass (FIRST_PASS=1),
+# which goes on to GDS so that sign-off lists every open item
+proc first_pass_or_fail {message} {
+    if {![info exists ::env(FIRST_PASS)] || $::env(FIRST_PASS) ne "1"} {
+        stage_fail $message
+    }
+    puts "FIRST PASS, FLOOR MISSED: $message"
 }
 
 # Written after every stage: the database and its DEF

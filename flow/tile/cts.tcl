@@ -77,12 +77,89 @@ for {set index 0} {$index < 8} {incr index} {
 hold_to_layers [partition_clock_nets] M7-M7
 detailed_placement
 
-# Trees of clk and hclk
-# The partitions' clock pins are sinks with the insertion delay of their model, so the
-# tree reaches them that much before the top's registers.
+# Clock trunk
+# The partitions' clock gates hang on a trunk of our own that reaches them as early as it
+# can, and the top's registers on a tap of their own behind it. Left to the tree
+# builder with the partitions' insertion delay, one tree balanced both with chains of
+# single buffers, 20 cells deep, and the top's registers spread over 300 ps (tile-cts-a).
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]
+}
+set west_gates {}
+set east_gates {}
+set top_gates {}
+set top_registers {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {gen_part\\?\[(\d)\\?\]\.u_clock_gate} [$inst getName] -> index]} {
+        if {$index % 4 < 2} {
+            lappend west_gates $pin
+        } else {
+            lappend east_gates $pin
+        }
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend top_gates $pin
+    } else {
+        lappend top_registers $pin
+    }
+}
+if {[llength $west_gates] != 4 || [llength $east_gates] != 4} {
+    stage_fail "found [llength $west_gates] west and [llength $east_gates] east partition clock gates"
+}
+# The root stands midway between the two partition branches, so that both see the same
+# wire: a wire's delay does not scale with the corner as a cell's does.
+set west_place [centroid $west_gates]
+set east_place [centroid $east_gates]
+set port_x [expr {([lindex $west_place 0] + [lindex $east_place 0]) / 2.0}]
+set port_y [expr {$strip_top / double($dbu) / 2.0}]
+proc trunk_buffer {pins location name} {
+    global cts_root_buffer
+    set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location $location \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    sta::sta_to_db_inst $buffer
+}
+set part_west [trunk_buffer $west_gates $west_place clk_part_west]
+set part_east [trunk_buffer $east_gates $east_place clk_part_east]
+set gate_tap [trunk_buffer $top_gates [list $port_x $port_y] clk_top_gates]
+set register_tap [trunk_buffer $top_registers [list $port_x $port_y] clk_top_registers]
+set root [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts_root_buffer -net clk \
+    -location [list $port_x $port_y] -buffer_name clk_root -net_name clk_trunk]]
+set_dont_touch [sta::db_inst_to_sta $root]
+
+# The partitions' clock gates drive a BUFx16f each, 50 um away and more: a gate of the
+# smallest size took 86 ps to do it at SS.
+foreach pin [concat $west_gates $east_gates] {
+    [sta::sta_to_db_inst [$pin instance]] swapMaster [[ord::get_db] findMaster $partition_gate_cell]
+}
+
+# Trees of the top's taps and of hclk
+# Only the listed nets get a tree. The top's own clock gates drive nets that must be
+# listed too, or their registers hang on the gate alone.
+# ASAP7's wires are slow (M6 at 12 ohm/um), so the trunk to the partitions' gates is
+# left to the tree builder too, which puts repeaters on it.
+set tree_nets [list hclk]
+foreach buffer [list $root $part_west $part_east $gate_tap $register_tap] {
+    lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
+}
+set gated_nets {}
+foreach pin $top_gates {
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    lappend gated_nets [[$gate findITerm GCLK] getNet]
+    lappend tree_nets [[lindex $gated_nets end] getName]
+}
+puts "cts: trees for [llength $tree_nets] nets"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set cells_before [llength [$block getInsts]]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[layout_options cts]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $tree_nets {*}[layout_options cts]
 foreach net [partition_clock_nets] {
     assign_ndr -ndr partition_clock -net $net
 }
@@ -96,64 +173,114 @@ set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 keep_partition_outputs
-estimate_parasitics -placement
 
-# Partition branches evened out by hand
-# The tree builder prices the wide M7 wire into a far partition as if it were narrow, so
-# it starts the far branches some 50 to 90 ps early at SS. Each branch that arrives
-# early gets buffers in front of its partition's clock buffer, one at a time, until it
-# lies within partition_clock_step of the top's registers at SS.
-proc register_mean {corner} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+# Branches are timed on global routes: on placement estimates the two east partitions
+# came out 110 ps later than balanced once routed (tile-cts-b).
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Branches evened out by hand
+# The tree builder balances each tree alone, so the groups of registers behind the
+# trunk come out at different times: each partition, the registers behind each of the
+# top's clock gates, and the top's ungated registers. Every group that is early gets
+# buffers in front of its branch until it lies within a step of the latest group at SS.
+proc sink_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[sink_pins [[$inst findITerm Y] getNet]]
+        } else {
+            lappend pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $pins
+}
+proc group_mean {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
         set arrival [clock_arrival $pin $corner]
         if {$arrival ne ""} {
             set sum [expr {$sum + $arrival}]
             incr count
         }
     }
-    expr {$sum / $count}
+    expr {$count ? $sum / $count : 0.0}
 }
 set delays [partition_insertion slow]
 set insertion [expr {([dict get $delays min] + [dict get $delays max]) / 2.0}]
-set mean [register_mean slow]
-proc partition_offset {index} {
-    global insertion mean
-    expr {[clock_arrival [get_pins u_part_$index/clk] slow] + $insertion - $mean}
+
+# Each group: the pin where its delay goes, and how to find its registers' mean
+set groups {}
+for {set index 0} {$index < 8} {incr index} {
+    set buffer [dict get $partition_buffers $index]
+    dict set groups u_part_$index [list [sta::db_to_sta_pin [$buffer findITerm A]] partition $index]
+}
+foreach net $gated_nets {
+    set gate [[$net getFirstOutput] getInst]
+    dict set groups [$gate getName] [list [sta::db_to_sta_pin [$gate findITerm CLK]] registers [sink_pins $net]]
+}
+dict set groups registers [list [sta::db_to_sta_pin [$register_tap findITerm A]] registers \
+    [sink_pins [[$register_tap findITerm Y] getNet]]]
+
+proc group_arrival {group} {
+    global insertion
+    lassign $group head kind sinks
+    if {$kind eq "partition"} {
+        expr {[clock_arrival [get_pins u_part_$sinks/clk] slow] + $insertion}
+    } else {
+        group_mean $sinks slow
+    }
+}
+proc add_delay {pin name} {
+    global partition_clock_delay_cell dbu
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set place [$inst getLocation]
+    set feed [[sta::sta_to_db_pin $pin] getNet]
+    set held [$inst isDoNotTouch]
+    set feed_held [$feed isDoNotTouch]
+    $inst setDoNotTouch 0
+    $feed setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins [list $pin] \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+        -buffer_name $name -net_name $name]
+    $inst setDoNotTouch $held
+    $feed setDoNotTouch $feed_held
+    set buffer_inst [sta::sta_to_db_inst $buffer]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $buffer_inst
+    }
+    set_dont_touch $buffer
+    estimate_parasitics -global_routing
+    sta::db_to_sta_pin [$buffer_inst findITerm A]
+}
+set latest 0.0
+dict for {name group} $groups {
+    set latest [expr {max($latest, [group_arrival $group])}]
 }
 set balance_buffers 0
-set delay_buffers {}
-for {set index 0} {$index < 8} {incr index} {
-    set offset [partition_offset $index]
-    while {$offset < -$partition_clock_step && $balance_buffers < 64} {
-        set partition_buffer [dict get $partition_buffers $index]
-        set feed [[$partition_buffer findITerm A] getNet]
-        set place [$partition_buffer getLocation]
-        set buffer [insert_buffer -buffer_cell $partition_clock_delay_cell -net [$feed getName] \
-            -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
-            -buffer_name part_clock_delay_$index -net_name part_clock_delay_$index]
-        lappend delay_buffers $buffer
-        set buffer_inst [sta::sta_to_db_inst $buffer]
-        set group [$partition_buffer getGroup]
-        if {$group ne "NULL"} {
-            $group addInst $buffer_inst
-        }
-        incr balance_buffers
-        estimate_parasitics -placement
-        set offset [partition_offset $index]
+dict for {name group} $groups {
+    set head [lindex $group 0]
+    set count 0
+    while {[group_arrival $group] < $latest - $partition_clock_step && $count < 40} {
+        set head [add_delay $head clock_delay]
+        incr count
     }
-    puts [format "cts: u_part_%d %+.1f ps from the top's registers at SS" $index $offset]
+    incr balance_buffers $count
+    puts [format "cts: %s %+.1f ps from the latest group at SS, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
 }
-puts "cts: $balance_buffers buffers added to the partition branches"
-foreach buffer $delay_buffers {
-    set_dont_touch $buffer
-}
+puts "cts: $balance_buffers buffers added to even the groups out"
 detailed_placement
-estimate_parasitics -placement
+
+# The check below and the repairs after it see global routes too, which the timing of
+# this stage (4_cts_summary.rpt) is read on.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Partitions against the top's registers
 # Paths between the strip's column registers and the partitions are one cycle each way,
@@ -161,10 +288,14 @@ estimate_parasitics -placement
 set worst [clock_balance]
 if {$worst > $partition_clock_window} {
     write_stage 4_cts_failed
-    stage_fail [format "partition registers clocked %.1f ps from the top's" $worst]
+    first_pass_or_fail [format "partition registers clocked %.1f ps from the top's" $worst]
 }
 
-# Setup, then hold with the delay cells free
+# Slew and load, setup, then hold with the delay cells free, on the global routes
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_design
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by design repair"
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin {*}[layout_options cts_setup]
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by setup repair"
@@ -177,6 +308,7 @@ puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by h
 detailed_placement
 check_placement -verbose
 global_connect
+global_route -end_incremental
 
 write_stage 4_cts
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $out_dir/4_cts.v

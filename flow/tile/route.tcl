@@ -51,7 +51,8 @@ set hold_wns [sta::worst_slack -min]
 puts [format "route: at global route setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 write_stage 5_2_grt_repair
 if {$setup_wns < $route_setup_floor || $hold_wns < $route_hold_floor} {
-    stage_fail [format "timing too far from closure to route: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+    set message [format "timing too far from closure to route: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+    first_pass_or_fail $message
 }
 
 # Detailed route
@@ -64,6 +65,6 @@ close $report
 puts "route: $violations violations left after detailed routing"
 if {$violations > 0} {
     write_stage 5_route_failed
-    stage_fail "$violations routing violations left"
+    first_pass_or_fail "$violations routing violations left"
 }
 write_stage 5_route

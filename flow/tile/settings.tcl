@@ -51,4 +51,4 @@ set place_density 0.30
 set max_wire_length 100
 # Height of the band at the strip's top, under each column, for its registers, clamps and
 # clock gates (about 450 um2 of cells a column)
-set column_band 16.2
+set column_band 40.0
