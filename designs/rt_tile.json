@@ -59,7 +59,8 @@
       "+test=deep",
       "+test=power",
       "+test=power_faults",
-      "+test=refit"
+      "+test=refit",
+      "+test=special_inputs"
     ],
     "timescale": "1ns/1ps"
   },

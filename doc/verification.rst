@@ -28,6 +28,7 @@ file                          contents
 ``tb/rt_tile_tb.sv``          top: clocks, resets, the tile, register helpers,
                               bench scenes, run selection, watchdog
 ``tb/rt_tb_runs.svh``         the runs
+``tb/rt_tb_cover.svh``        the run of special box tester inputs
 ``tb/rt_tb_pkg.sv``           memory image, rays and their expectations, case
                               file reader, scoreboard
 ``tb/rt_tb_dispatcher.sv``    ray source and result sink
@@ -118,7 +119,9 @@ Ports, in every cycle:
   check that the four-state runs add.
 - ``res_valid`` and ``leaf_valid`` stay high with their data unchanged until taken.
 - Node requests never exceed the 16 credits, and every request names a node line
-  of the image and a miss slot that is not already outstanding.
+  of the image and a miss slot that is not already outstanding. A partition never
+  requests a line again before the fill of its earlier request for that line,
+  because a lookup of a line that is still missing joins its miss entry.
 - ``rt_pwr_en`` is high whenever ``test_mode`` is, and rises again only after
   power-good has been seen low (except in test mode). No ray is taken unless
   power-good has risen since ``rt_pwr_en`` rose.
@@ -206,11 +209,14 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        ``reserved``. Then bench scenes: a chain 14 nodes deep with a second
        internal child at every level, so that the way back up reads every trail
        level from 0 to 13; rays parallel to a slab and outside it, with t_max and
-       the other far bounds at +inf, which must hit none of six boxes; and rays
+       the other far bounds at +inf, which must hit none of six boxes; rays
        400 to 624 planes from a node whose frame lies at 2^20, along each axis,
-       with planes 1/64 and 4 apart and t_max a tenth past the entry.
+       with planes 1/64 and 4 apart and t_max a tenth past the entry; and rays
+       one ulp (2^-3) above or below the same frame along each axis, with planes
+       2^-11 to 2^-13 apart (256 to 1,024 planes out) and the other axes on the
+       leaf's low face. Every such ray must reference its leaf.
      - trail overflow and trail levels, rejected rays, infinite entry, frame
-       transform far from the frame
+       transform far from the frame and one ulp from it
    * - ``power``
      - A stream of rays first measures when an off request stops dispatch at the
        ports, counted from the ``hclk`` edge where the write is posted on an idle
@@ -246,6 +252,18 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        its own counter and leave the later ones as they were, and with the tile
        idle no counter may move for 100 ``hclk`` cycles.
      - P3; register map
+   * - ``special_inputs``
+     - The special inputs of :doc:`box_tester`, in partition 0: origins that are
+       NaN or infinite, reciprocal directions that are NaN, subnormal or 2^-126,
+       t_min and t_max that are NaN or subnormal, and a node whose frame origin
+       is NaN. Every ray meets a root with a single leaf, placed so that the rule
+       for the special value decides whether the leaf is referenced. Most rays
+       come with a partner that differs in one ordinary field and has the other
+       outcome (a y outside the slab, t_min 1 instead of 0, t_max 5 instead of
+       NaN). With planes 1/16 apart a reciprocal of 2^-126 gives plane distances
+       below 2^-126, which must saturate outward. Each ray must reference exactly
+       its expected leaves and finish with end code 0.
+     - special inputs of the box tester
    * - ``box_tester`` case
      - Not run by this bench (a unit test of the box tester).
      - P2 in part
@@ -430,16 +448,17 @@ Mutants
 -------
 
 The sign-off command's mutant check draws 30 changes over every module and 20 more
-in control logic, and a change counts as caught when some run fails or hangs. The
-tile needs 26 of 30 and 14 of 20. The partition's check runs this same bench with
-its changes placed in partition 0 only, so there a test catches a change only if it
-exercises partition 0. A tile change also sits in one partition (the one named
-below), so the tests below run in every partition.
+in control logic, and a change counts as caught when some run fails or hangs. Each
+level needs 26 of 30 and 14 of 20. The partition's check builds this same bench with
+its changed ``rt_part`` in place of the original, so all eight partitions carry the
+change. With the y-axis change below, for example, every y-axis ray of the one-ulp
+passes of ``deep`` lost its leaf, not only those that partition 0 took. A change of
+the tile's draw sits in one partition, named below, so the tests below run in every
+partition.
 
-Each test was checked against its change by rebuilding the check's own mutated
-netlist with the new bench and repeating the run with that change selected. At the
-tile's draw the first check caught 21 of 30 and 18 of 20, and the partition's
-caught 23 of 30 (one more proved equivalent) and 18 of 20.
+Each test was checked against its change by building the check's own mutated
+netlist with the new bench and repeating the run with that change selected
+(``+signoff_mutant=N``, as in the command file beside each run's log).
 
 =====  ======================================  ==================================
 draw   change                                  test, and result against it
@@ -470,56 +489,156 @@ tile   partition 0, trail store: levels 8      ``deep``, the 14-level chain:
 19     and 9 not written                       caught (side leaves missing)
 tile   CLEAR bit 2 never reaches the core      ``refit``, CLEAR one bit at a time:
 30                                             caught (NODE_TESTS not emptied)
-part   miss queue: bit 20 of an entry's line   ``misses``, same-set pass with lines
-4      inverted in the join compare            2^20 apart: not caught
+part   miss queue: bit 20 of an entry's line   the port check on repeated node
+4      inverted in the join compare            requests: caught in ``core_reset``
+                                               (also in ``workload`` and
+                                               ``misses``)
 part   scheduler: a credit returned at issue   none. It only delays a pick by one
-8      no longer serves that pick              cycle, and the bench measures
-                                               throughput for the whole tile
-part   y axis: bit 3 of the leading-zero       ``deep``, rays from a frame with
-11     count stuck at 0                        planes 4 apart: not caught
-part   waiter table: one slot's entry read     none; ``misses`` and the idle check
-13     from the slot 32 away                   at every counter check did not
-                                               catch it
+8      no longer serves that pick              cycle, and the issue spacing hides
+                                               that from the ports
+part   y axis: bit 3 of the leading-zero       ``deep``, rays one ulp from a frame
+11     count stuck at 0                        at 2^20: caught (every y-axis ray
+                                               loses its leaf)
+part   waiter table: slot 60 owes entry 3      none. It can free entry 3 before
+13     by the entry number of slot 28          slot 60 replays, so a woken ray may
+                                               miss once more, which no port rule
+                                               forbids
 part   node test event inverted                ``refit``, counters still for 100
 16                                             ``hclk`` cycles with the tile idle:
                                                caught
-part   fill register not cleared by the        none. It needs a partition stopped
-18     partition reset                         with a fill in that register
-part   tag SRAM always enabled                 none. No port-visible effect was
-24                                             found
+part   fill register not cleared by the        caught with no test aimed at it,
+18     partition reset                         by ``refit`` on the bench of commit
+                                               d977a4d and by ``special_inputs``
+                                               on this bench
+part   tag SRAM always enabled                 none. The extra reads come in
+24                                             cycles whose tag word is never
+                                               compared
 =====  ======================================  ==================================
 
-The tile's control draw also left two changes of the slot table (the first end code
-and the leaf count of partitions 6 and 7). The control draw passes without them and
-no test was added for them.
+The miss queue change (4) stops every join, not only joins across bit 20. A ray on
+a line that is still missing then allocates the set's other way, and the partition
+requests the line a second time. The same-set pass of ``misses`` with lines 2^20
+apart only let a ray join the wrong line, which costs a replay and nothing that the
+ports show. The L1 model now fails a partition that requests a line again before
+the fill of its earlier request.
 
-After the new tests the checks gave the following.
+The leading-zero change (11) sits in the step of the count for bit 7 of the
+difference, so it shows only when the leading one is at bit 3 or lower (counts of
+24 to 27). The rays 400 to 624 planes out had their leading one at bits 8 to 17 and
+never reached it. A ray one ulp from a frame at 2^20 with planes 2^-11 apart has
+the leading one at bit 3, and the change then moves its planes 256 times too far.
 
-=========  ============  ============  ============  ============
-draw       tile before   tile after    part before   part after
-=========  ============  ============  ============  ============
-all        21 of 30      28 of 30      23 of 30      24 of 30
-control    18 of 20      16 of 20      18 of 20      18 of 20
-=========  ============  ============  ============  ============
+The tile's control draw leaves a retry on every miss in partition 3 (``retry_q``,
+see below) and the leaf count of partition 7 (``~leaf_down`` inverted). The
+partition's control draw leaves two changes of the node cache: the request register
+loading a line while no entry wants a request (``nreq_data`` changes only while
+``nreq_valid`` is low), and way 1 not marked pending at allocation (its miss entry
+still keeps it from victim choice, and lookups join that entry). Both control draws
+pass without them.
 
-The RTL of the top changed between the two tile checks, so some changes were
+==========================================  ============  ============
+check and bench                             all           control
+==========================================  ============  ============
+tile, first bench                           21 of 30      18 of 20
+tile, bench with the first new tests        28 of 30      16 of 20
+tile, this bench                            28 of 30      18 of 20
+partition, first bench                      23 of 30      18 of 20
+partition, bench with the first new tests   24 of 30      18 of 20
+partition, bench of commit d977a4d          25 of 30      18 of 20
+partition, this bench                       27 of 30      18 of 20
+==========================================  ============  ============
+
+No partition check counts the update input's ``advance`` (tile change 1), which
+they proved equivalent or set aside. The last tile row and the last two partition
+rows were made in this round with the default draw, and the bench of the last rows
+also holds ``special_inputs``. Both levels now pass their bars. With no change selected every
+run of those checks passed, and the sign-off bench check of the partition passed
+all twelve runs in 20.0 s of simulation together. ``deep`` now takes 7,466 cycles.
+The eleven runs other than ``special_inputs`` also pass in the four-state simulator
+with the new checks (``deep`` in 7,463 cycles there).
+
+The RTL of the top changed between the first two tile checks, so some changes were
 drawn under other numbers. At the tile the z-axis change above (now 6) and the
 update input change (1) survive, and the cache's reset of ``park_q`` was proved
-equivalent. The control draw lost
-two catches. A retry on every miss in partition 3 (``retry_q``) had only been
-caught by a hang of ``refit`` in its register-map part, which the new bench's
-timing no longer meets. A time-out error of the power sequencer set out of reset
-passed ``power_faults``, because that run only waited for the error to appear.
-The run now also requires STATUS to show no error before power-up and the error no
-sooner than 4,096 cycles after ``rt_pwr_en`` rises. That check was added after the
-mutant checks above and was not run against the change.
+equivalent. The control draw lost two catches there. A retry on every miss in
+partition 3 (``retry_q``) had only been caught by a hang of ``refit`` in its
+register-map part, which the new bench's timing no longer meets. A time-out error of
+the power sequencer set out of reset passed ``power_faults``, because that run only
+waited for the error to appear. The run now also requires STATUS to show no error
+before power-up and the error no sooner than 4,096 cycles after ``rt_pwr_en``
+rises. The tile's check on this bench catches that change in ``power_faults``.
 
-The tile's check now passes. The partition's check still fails at 24 of 30 against
-the 26 it needs. Only the node test event (16) was newly caught. The survivors
-marked "not caught" have a test aimed at them that passes with the change in
-place, and we have not found why these changes leave the ports as they are. The
-partition's second check set aside the update input change that the first one
-proved equivalent.
+Coverage
+--------
+
+The sign-off command's coverage check runs every run of this bench with line and
+branch coverage and counts each module once, however many instances it has. Each
+level needs 90% of its lines and 90% of its branches. The partition's check
+counts the partition's modules in ``dut.u_part_0``, and the tile's check every
+module of the tile. We first measured the bench as it stood, before
+``special_inputs`` and the exclusions below, and then again with both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - level
+     - run (``--out``)
+     - lines
+     - branches
+   * - partition
+     - ``build/h_cov/part``, before
+     - 99.45% (725 of 729)
+     - 97.13% (406 of 418)
+   * - tile
+     - ``build/h_cov/tile``, before
+     - 99.36% (1,246 of 1,254)
+     - 97.65% (624 of 639)
+   * - partition
+     - ``build/h_cov/part3``, after
+     - 100% (727 of 727)
+     - 100% (416 of 416)
+   * - tile
+     - ``build/h_cov/tile3``, after
+     - 99.84% (1,245 of 1,247)
+     - 99.84% (633 of 634)
+
+Both levels were above 90% before. What the bench missed then was the box
+tester's handling of special inputs (a free axis, subnormal reciprocals, plane
+distances below 2^-126, NaN and subnormal t_min and t_max), which
+``special_inputs`` now covers, and the three places below that no input can
+reach. We excluded those in the sign-off configurations, where each exclusion
+states its reason.
+
+=====================  ==========================  ====================================
+module                 code                        why no input reaches it
+=====================  ==========================  ====================================
+``rt_nc_hit_queue``    issue spacing count down    At three lanes the spacing count
+                                                   is loaded with 0, so it never
+                                                   counts. It serves two lanes only.
+``rt_power_seq``       ``default`` state           No transition leads to state
+                                                   code 7.
+``rt_dispatch_start``  ``IDLE`` without ``rise``   IDLE is entered only by reset or
+                                                   a low enable, and both clear the
+                                                   enable's registered copy, so an
+                                                   enable seen high in IDLE always
+                                                   rises.
+=====================  ==========================  ====================================
+
+The carry of an event counter into its upper half (``rt_counters``) is still
+uncovered. It needs 65,536 events on one counter since the last reset or clear,
+which takes more than 16,000 cycles at four node tests a cycle, twice the
+workload run. That would add about 5 s to the bench, which the gate-level and
+mutant checks repeat many times, so we left it out. The top's unit bench does
+not reach it either.
+
+``special_inputs`` passes in Verilator and in the four-state simulator (seed 1,
+30 rays, 20 of which reference their leaf). In the sign-off command's bench check
+(``build/h_cov/bench``) it took 1,257 cycles and 0.2 s, and all twelve runs
+21.1 s of their 40. It is the twelfth run, the most that the command allows a
+bench, so a further test has to join an existing run. We checked that its
+expectations can fail: with the ray whose t_max is NaN expected to miss, the run
+reports a leaf outside that ray's upper set and ends with ``BENCH FAIL``.
 
 Unit benches
 ------------

@@ -66,3 +66,9 @@ mode = "func"
 workload = "+test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Coverage: code that no input reaches in this build
+[[coverage.exclude]]
+module = "rt_nc_hit_queue"
+text = ["else if (cooldown != 3'd0) begin"]
+reason = "at three lanes GAP is 2 and COOLDOWN is 0, so the issue spacing count is never above 0; it counts only in a two-lane build"

@@ -124,3 +124,19 @@ to_ns = "window_end_ns"
 sources.VDD = [["M9", 14.768, 35.000], ["M9", 14.768, 40.000], ["M9", 14.768, 45.000], ["M9", 119.768, 35.000], ["M9", 119.768, 40.000], ["M9", 119.768, 45.000], ["M9", 224.768, 35.000], ["M9", 224.768, 40.000], ["M9", 224.768, 45.000], ["M9", 314.768, 35.000], ["M9", 314.768, 40.000], ["M9", 314.768, 45.000], ["M9", 419.768, 35.000], ["M9", 419.768, 40.000], ["M9", 419.768, 45.000], ["M9", 524.768, 35.000], ["M9", 524.768, 40.000], ["M9", 524.768, 45.000], ["M9", 614.768, 35.000], ["M9", 614.768, 40.000], ["M9", 614.768, 45.000], ["M9", 719.768, 35.000], ["M9", 719.768, 40.000], ["M9", 719.768, 45.000]]
 sources.VDD_RT = [["M9", 24.768, 85.000], ["M9", 24.768, 90.000], ["M9", 24.768, 95.000], ["M9", 24.768, 185.000], ["M9", 24.768, 190.000], ["M9", 24.768, 195.000], ["M9", 24.768, 285.000], ["M9", 24.768, 290.000], ["M9", 24.768, 295.000], ["M9", 69.768, 135.000], ["M9", 69.768, 140.000], ["M9", 69.768, 145.000], ["M9", 69.768, 235.000], ["M9", 69.768, 240.000], ["M9", 69.768, 245.000], ["M9", 69.768, 335.000], ["M9", 69.768, 340.000], ["M9", 69.768, 345.000], ["M9", 114.768, 85.000], ["M9", 114.768, 90.000], ["M9", 114.768, 95.000], ["M9", 114.768, 185.000], ["M9", 114.768, 190.000], ["M9", 114.768, 195.000], ["M9", 114.768, 285.000], ["M9", 114.768, 290.000], ["M9", 114.768, 295.000], ["M9", 174.768, 135.000], ["M9", 174.768, 140.000], ["M9", 174.768, 145.000], ["M9", 174.768, 235.000], ["M9", 174.768, 240.000], ["M9", 174.768, 245.000], ["M9", 174.768, 335.000], ["M9", 174.768, 340.000], ["M9", 174.768, 345.000], ["M9", 219.768, 85.000], ["M9", 219.768, 90.000], ["M9", 219.768, 95.000], ["M9", 219.768, 185.000], ["M9", 219.768, 190.000], ["M9", 219.768, 195.000], ["M9", 219.768, 285.000], ["M9", 219.768, 290.000], ["M9", 219.768, 295.000], ["M9", 264.768, 135.000], ["M9", 264.768, 140.000], ["M9", 264.768, 145.000], ["M9", 264.768, 235.000], ["M9", 264.768, 240.000], ["M9", 264.768, 245.000], ["M9", 264.768, 335.000], ["M9", 264.768, 340.000], ["M9", 264.768, 345.000], ["M9", 324.768, 85.000], ["M9", 324.768, 90.000], ["M9", 324.768, 95.000], ["M9", 324.768, 185.000], ["M9", 324.768, 190.000], ["M9", 324.768, 195.000], ["M9", 324.768, 285.000], ["M9", 324.768, 290.000], ["M9", 324.768, 295.000], ["M9", 369.768, 135.000], ["M9", 369.768, 140.000], ["M9", 369.768, 145.000], ["M9", 369.768, 235.000], ["M9", 369.768, 240.000], ["M9", 369.768, 245.000], ["M9", 369.768, 335.000], ["M9", 369.768, 340.000], ["M9", 369.768, 345.000], ["M9", 414.768, 85.000], ["M9", 414.768, 90.000], ["M9", 414.768, 95.000], ["M9", 414.768, 185.000], ["M9", 414.768, 190.000], ["M9", 414.768, 195.000], ["M9", 414.768, 285.000], ["M9", 414.768, 290.000], ["M9", 414.768, 295.000], ["M9", 474.768, 135.000], ["M9", 474.768, 140.000], ["M9", 474.768, 145.000], ["M9", 474.768, 235.000], ["M9", 474.768, 240.000], ["M9", 474.768, 245.000], ["M9", 474.768, 335.000], ["M9", 474.768, 340.000], ["M9", 474.768, 345.000], ["M9", 519.768, 85.000], ["M9", 519.768, 90.000], ["M9", 519.768, 95.000], ["M9", 519.768, 185.000], ["M9", 519.768, 190.000], ["M9", 519.768, 195.000], ["M9", 519.768, 285.000], ["M9", 519.768, 290.000], ["M9", 519.768, 295.000], ["M9", 564.768, 135.000], ["M9", 564.768, 140.000], ["M9", 564.768, 145.000], ["M9", 564.768, 235.000], ["M9", 564.768, 240.000], ["M9", 564.768, 245.000], ["M9", 564.768, 335.000], ["M9", 564.768, 340.000], ["M9", 564.768, 345.000], ["M9", 624.768, 85.000], ["M9", 624.768, 90.000], ["M9", 624.768, 95.000], ["M9", 624.768, 185.000], ["M9", 624.768, 190.000], ["M9", 624.768, 195.000], ["M9", 624.768, 285.000], ["M9", 624.768, 290.000], ["M9", 624.768, 295.000], ["M9", 669.768, 135.000], ["M9", 669.768, 140.000], ["M9", 669.768, 145.000], ["M9", 669.768, 235.000], ["M9", 669.768, 240.000], ["M9", 669.768, 245.000], ["M9", 669.768, 335.000], ["M9", 669.768, 340.000], ["M9", 669.768, 345.000], ["M9", 714.768, 85.000], ["M9", 714.768, 90.000], ["M9", 714.768, 95.000], ["M9", 714.768, 185.000], ["M9", 714.768, 190.000], ["M9", 714.768, 195.000], ["M9", 714.768, 285.000], ["M9", 714.768, 290.000], ["M9", 714.768, 295.000], ["M9", 774.768, 135.000], ["M9", 774.768, 140.000], ["M9", 774.768, 145.000], ["M9", 774.768, 235.000], ["M9", 774.768, 240.000], ["M9", 774.768, 245.000], ["M9", 774.768, 335.000], ["M9", 774.768, 340.000], ["M9", 774.768, 345.000]]
 sources.VSS = [["M9", 19.768, 135.000], ["M9", 19.768, 140.000], ["M9", 19.768, 145.000], ["M9", 19.768, 235.000], ["M9", 19.768, 240.000], ["M9", 19.768, 245.000], ["M9", 19.768, 335.000], ["M9", 19.768, 340.000], ["M9", 19.768, 345.000], ["M9", 64.768, 35.000], ["M9", 64.768, 40.000], ["M9", 64.768, 45.000], ["M9", 64.768, 85.000], ["M9", 64.768, 90.000], ["M9", 64.768, 95.000], ["M9", 64.768, 185.000], ["M9", 64.768, 190.000], ["M9", 64.768, 195.000], ["M9", 64.768, 285.000], ["M9", 64.768, 290.000], ["M9", 64.768, 295.000], ["M9", 124.768, 135.000], ["M9", 124.768, 140.000], ["M9", 124.768, 145.000], ["M9", 124.768, 235.000], ["M9", 124.768, 240.000], ["M9", 124.768, 245.000], ["M9", 124.768, 335.000], ["M9", 124.768, 340.000], ["M9", 124.768, 345.000], ["M9", 169.768, 35.000], ["M9", 169.768, 40.000], ["M9", 169.768, 45.000], ["M9", 169.768, 85.000], ["M9", 169.768, 90.000], ["M9", 169.768, 95.000], ["M9", 169.768, 185.000], ["M9", 169.768, 190.000], ["M9", 169.768, 195.000], ["M9", 169.768, 285.000], ["M9", 169.768, 290.000], ["M9", 169.768, 295.000], ["M9", 214.768, 135.000], ["M9", 214.768, 140.000], ["M9", 214.768, 145.000], ["M9", 214.768, 235.000], ["M9", 214.768, 240.000], ["M9", 214.768, 245.000], ["M9", 214.768, 335.000], ["M9", 214.768, 340.000], ["M9", 214.768, 345.000], ["M9", 274.768, 35.000], ["M9", 274.768, 40.000], ["M9", 274.768, 45.000], ["M9", 274.768, 85.000], ["M9", 274.768, 90.000], ["M9", 274.768, 95.000], ["M9", 274.768, 185.000], ["M9", 274.768, 190.000], ["M9", 274.768, 195.000], ["M9", 274.768, 285.000], ["M9", 274.768, 290.000], ["M9", 274.768, 295.000], ["M9", 319.768, 135.000], ["M9", 319.768, 140.000], ["M9", 319.768, 145.000], ["M9", 319.768, 235.000], ["M9", 319.768, 240.000], ["M9", 319.768, 245.000], ["M9", 319.768, 335.000], ["M9", 319.768, 340.000], ["M9", 319.768, 345.000], ["M9", 364.768, 35.000], ["M9", 364.768, 40.000], ["M9", 364.768, 45.000], ["M9", 364.768, 85.000], ["M9", 364.768, 90.000], ["M9", 364.768, 95.000], ["M9", 364.768, 185.000], ["M9", 364.768, 190.000], ["M9", 364.768, 195.000], ["M9", 364.768, 285.000], ["M9", 364.768, 290.000], ["M9", 364.768, 295.000], ["M9", 424.768, 135.000], ["M9", 424.768, 140.000], ["M9", 424.768, 145.000], ["M9", 424.768, 235.000], ["M9", 424.768, 240.000], ["M9", 424.768, 245.000], ["M9", 424.768, 335.000], ["M9", 424.768, 340.000], ["M9", 424.768, 345.000], ["M9", 469.768, 35.000], ["M9", 469.768, 40.000], ["M9", 469.768, 45.000], ["M9", 469.768, 85.000], ["M9", 469.768, 90.000], ["M9", 469.768, 95.000], ["M9", 469.768, 185.000], ["M9", 469.768, 190.000], ["M9", 469.768, 195.000], ["M9", 469.768, 285.000], ["M9", 469.768, 290.000], ["M9", 469.768, 295.000], ["M9", 514.768, 135.000], ["M9", 514.768, 140.000], ["M9", 514.768, 145.000], ["M9", 514.768, 235.000], ["M9", 514.768, 240.000], ["M9", 514.768, 245.000], ["M9", 514.768, 335.000], ["M9", 514.768, 340.000], ["M9", 514.768, 345.000], ["M9", 574.768, 35.000], ["M9", 574.768, 40.000], ["M9", 574.768, 45.000], ["M9", 574.768, 85.000], ["M9", 574.768, 90.000], ["M9", 574.768, 95.000], ["M9", 574.768, 185.000], ["M9", 574.768, 190.000], ["M9", 574.768, 195.000], ["M9", 574.768, 285.000], ["M9", 574.768, 290.000], ["M9", 574.768, 295.000], ["M9", 619.768, 135.000], ["M9", 619.768, 140.000], ["M9", 619.768, 145.000], ["M9", 619.768, 235.000], ["M9", 619.768, 240.000], ["M9", 619.768, 245.000], ["M9", 619.768, 335.000], ["M9", 619.768, 340.000], ["M9", 619.768, 345.000], ["M9", 664.768, 35.000], ["M9", 664.768, 40.000], ["M9", 664.768, 45.000], ["M9", 664.768, 85.000], ["M9", 664.768, 90.000], ["M9", 664.768, 95.000], ["M9", 664.768, 185.000], ["M9", 664.768, 190.000], ["M9", 664.768, 195.000], ["M9", 664.768, 285.000], ["M9", 664.768, 290.000], ["M9", 664.768, 295.000], ["M9", 724.768, 135.000], ["M9", 724.768, 140.000], ["M9", 724.768, 145.000], ["M9", 724.768, 235.000], ["M9", 724.768, 240.000], ["M9", 724.768, 245.000], ["M9", 724.768, 335.000], ["M9", 724.768, 340.000], ["M9", 724.768, 345.000], ["M9", 769.768, 35.000], ["M9", 769.768, 40.000], ["M9", 769.768, 45.000], ["M9", 769.768, 85.000], ["M9", 769.768, 90.000], ["M9", 769.768, 95.000], ["M9", 769.768, 185.000], ["M9", 769.768, 190.000], ["M9", 769.768, 195.000], ["M9", 769.768, 285.000], ["M9", 769.768, 290.000], ["M9", 769.768, 295.000]]
+
+# Coverage: code that no input reaches in this build
+[[coverage.exclude]]
+module = "rt_nc_hit_queue"
+text = ["else if (cooldown != 3'd0) begin"]
+reason = "at three lanes GAP is 2 and COOLDOWN is 0, so the issue spacing count is never above 0; it counts only in a two-lane build"
+
+[[coverage.exclude]]
+module = "rt_power_seq"
+text = ["default: begin"]
+reason = "the sequencer has seven states in a three-bit register and no transition leads to code 7"
+
+[[coverage.exclude]]
+module = "rt_dispatch_start"
+text = ["if (rise) begin"]
+reason = "IDLE is entered only by reset or a low enable, and both clear enable_q, so an enable that is high in IDLE is always a rising one and the branch without rise is never taken"

@@ -40,6 +40,7 @@ module rt_tb_l1 #(
   int  max_outstanding = 0;
   bit  live [int];
   int  live_in_part [8];
+  bit  line_live [longint];
   int  requests_total = 0;
   int  fills_total = 0;
   int  error_fills = 0;
@@ -78,6 +79,7 @@ module rt_tb_l1 #(
     f_resp.delete();
     f_stale.delete();
     live.delete();
+    line_live.delete();
     foreach (live_in_part[p]) live_in_part[p] = 0;
     outstanding = 0;
   endfunction
@@ -114,7 +116,12 @@ module rt_tb_l1 #(
         fail($sformatf("node request for line %0h, which is not a node of the image", line));
       end
       if (live.exists(key)) fail($sformatf("node request reuses miss slot %0d of partition %0d before its fill", key % 8, key / 8));
+      // a lookup of a line that is still missing joins its miss entry
+      if (line_live.exists({32'(key / 8), 32'(line)})) begin
+        fail($sformatf("partition %0d requests line %0h again before its fill", key / 8, line));
+      end
       live[key] = 1'b1;
+      line_live[{32'(key / 8), 32'(line)}] = 1'b1;
       live_in_part[key / 8]++;
       r_cycle.push_back(cycle);
       r_data.push_back(nreq_data);
@@ -145,6 +152,7 @@ module rt_tb_l1 #(
       if (core_reset_active) fail("fill taken while rst_n is low");
       if (!current_stale) begin
         live.delete(key);
+        line_live.delete({32'(key / 8), 32'(current_req[25:0])});
         live_in_part[key / 8]--;
         fill_cycle_of[int'(current_req[25:0])] = cycle;
       end

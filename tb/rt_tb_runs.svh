@@ -734,6 +734,38 @@
       wait_links_quiet(1000);
       if (count_leaves - leaves != 192) fail($sformatf("rays far from the frame made %0d leaf references, expected 192", count_leaves - leaves));
     end
+
+    // Origins one ulp (2^-3) above or below a frame at 2^20, with planes 2^-11 to 2^-13
+    // apart. The difference to the frame is then a single bit at the bottom of the
+    // aligned sum, 256 to 1,024 planes out, so the leading-zero count takes its largest
+    // values. The other axes start on the leaf's low face and run parallel to it.
+    for (int exponent = -13; exponent <= -11; exponent++) begin
+      int leaves = count_leaves;
+      root = scene_frame_face(exponent);
+      disp.enable = 1'b0;
+      dispatch_off();
+      dispatch_on(root);
+      for (int r = 0; r < 48; r++) begin
+        int id = next_bench_id();
+        int axis = r % 3;
+        bit below = r >= 24;
+        real entry = below ? 0.125 : 0.125 - 192.0 * pow2(exponent);
+        real o [3];
+        bit [31:0] recip [3];
+        for (int a = 0; a < 3; a++) begin
+          o[a] = FAR_FRAME;
+          recip[a] = RECIP_INF;
+        end
+        o[axis] = below ? FAR_FRAME - 0.125 : FAR_FRAME + 0.125;
+        recip[axis] = below ? f32(1.0) : f32(-1.0);
+        void'(bench_ray(id, ray_raw(o[0], o[1], o[2], recip[0], recip[1], recip[2], f32(1.1 * entry)), root));
+        queue_ray(id);
+      end
+      disp.enable = 1'b1;
+      wait_rays_done(5000);
+      wait_links_quiet(1000);
+      if (count_leaves - leaves != 48) fail($sformatf("rays one ulp from the frame made %0d leaf references, expected 48", count_leaves - leaves));
+    end
     check_counters();
   endtask
 

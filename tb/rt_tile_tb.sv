@@ -494,6 +494,16 @@ module rt_tile_tb;
     return root;
   endfunction
 
+  // The same frame with one leaf from plane 0 to plane 192 on every axis.
+  function automatic int scene_frame_face(int exponent);
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    real high = FAR_FRAME + 192.0 * pow2(exponent);
+    make_node(root, FAR_FRAME, FAR_FRAME, FAR_FRAME, exponent, exponent, exponent, base, 0);
+    make_child(root, 0, 2, 1, FAR_FRAME, high, FAR_FRAME, high, FAR_FRAME, high);
+    return root;
+  endfunction
+
   // Three nodes in one cache set. -x rays visit scene_stale_a and scene_stale_b, so both
   // ways of the set hold them. +x rays pass scene_stale_gate and then miss on
   // scene_stale_x, whose way still holds the data of one of the other two.
@@ -561,6 +571,7 @@ module rt_tile_tb;
   // runs
 
   `include "rt_tb_runs.svh"
+  `include "rt_tb_cover.svh"
 
   // -------------------------------------------------------------------------
   // sequence of a run
@@ -601,6 +612,7 @@ module rt_tile_tb;
       "power":        run_power();
       "power_faults": run_power_faults();
       "refit":        run_refit();
+      "special_inputs": run_special_inputs();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
