@@ -32,14 +32,25 @@ $(TILE)/5_route.odb: $(TILE)/stamps/route
 	@echo "layout stage: flow/tile/route.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/route.tcl,$(TILE),$(TILE)/5_route.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
 	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
-	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_route_report.log,$(TILE_ENV) STAGE=5_route PARASITICS=extracted)
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_route_report.log,$(TILE_ENV) STAGE=5_route PARASITICS=global)
 	@cat $(TILE)/5_route_summary.rpt
 	flow/common/check_log.sh $(TILE)/5_route.log $(TILE)/5_route_check_setup.rpt || { rm -f $@; exit 1; }
 tile-route: $(TILE)/5_route.odb
 
+# Routing ECO on the nets left in violation; extraction needs a route without shorts
+$(TILE)/stamps/eco: $(TILE)/5_route.odb FORCE
+	$(call stamp,$@,$(TILE)/5_route.def $(TILE)/5_route_drc.rpt $(TILE_BACKEND) flow/tile/eco.tcl,FIRST_PASS=$(FIRST_PASS))
+$(TILE)/5_eco.odb: $(TILE)/stamps/eco
+	@echo "layout stage: flow/tile/eco.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/eco.tcl,$(TILE),$(TILE)/5_eco.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
+	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_eco_report.log,$(TILE_ENV) STAGE=5_eco PARASITICS=extracted)
+	@cat $(TILE)/5_eco_summary.rpt
+tile-eco: $(TILE)/5_eco.odb
+
 # Fillers, netlist, extraction and timing at both corners, the merged GDS and a picture
-$(TILE)/stamps/finish: $(TILE)/5_route.odb FORCE
-	$(call stamp,$@,$(TILE)/5_route.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
+$(TILE)/stamps/finish: $(TILE)/5_eco.odb FORCE
+	$(call stamp,$@,$(TILE)/5_eco.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
 $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	@echo "layout stage: flow/tile/finish.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/finish.tcl,$(TILE),$(TILE)/6_final.log,$(TILE_ENV))
@@ -54,4 +65,4 @@ $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/6_final_picture.log 2>&1 || { rm -f $@; exit 1; }
 tile-finish: $(TILE)/6_final.odb
 
-.PHONY: tile-cts tile-route tile-finish
+.PHONY: tile-cts tile-route tile-eco tile-finish

@@ -7,7 +7,7 @@ source flow/tile/backend.tcl
 
 set out_dir $::env(OUT_DIR)
 read_corners
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 set_asap7_rc $platform_dir
 
 # Fillers
