@@ -57,6 +57,30 @@ port              dir    width   use
 ``scan_out``      out    35      scan chain outputs
 ================  =====  ======  =============================================
 
+Pin order
+~~~~~~~~~
+
+Every signal pin is on the south edge, in this order from west to east, each bus
+from bit 0 upward. The order is fixed from the RTL freeze on: the floorplan places
+the pins from ``flow/tile/pin_order.txt`` and ``make tile-check`` compares the
+placed pins against it. The positions are in "Pins" of the floorplan notes.
+
+=====  ====================================================================
+group  ports, west to east
+=====  ====================================================================
+1      ``ray_valid``, ``ray_ready``, ``ray_data``
+2      ``res_valid``, ``res_ready``, ``res_data``
+3      ``leaf_valid``, ``leaf_ready``, ``leaf_data``
+4      ``upd_valid``, ``upd_ready``, ``upd_data``
+5      ``clk``, ``rst_n``
+6      ``fill_valid``, ``fill_ready``, ``fill_data``
+7      ``nreq_valid``, ``nreq_credit``, ``nreq_data``
+8      ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hready``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``
+9      ``rt_pwr_en``, ``rt_pwr_good``
+10     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  ====================================================================
+
 Bits are numbered from the least significant. Floating-point fields are IEEE 754
 binary32. Pointers are byte addresses, and a line address is a byte address
 shifted right by six.

@@ -15,13 +15,7 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/rt_tile/interface.sdc
 
 # Resets
-# In test mode each reset passes its synchronizer, so the tester drives it as data on its clock.
-set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric -max 400 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-# Through the synchronizers' test bypass each reset also reaches the other clock's
-# registers, where the one-period bound of the clk and hclk crossings would count the
-# port delay's tree latency against 909 ps. In shift both clocks run at 10 ns, so these
-# paths are bounded to one tester period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# Both resets are held released for the whole shift, as the tester must do, so no reset
+# path is timed in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
