@@ -37,9 +37,9 @@ def check(ok, what):
         failures.append(what)
 
 
-def newest(*paths):
+def final_first(*paths):
     found = [path for path in paths if path and os.path.exists(path)]
-    return max(found, key=os.path.getmtime) if found else None
+    return found[0] if found else None
 
 
 # SLVT share
@@ -164,8 +164,8 @@ def ir_split(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--part-def", help="partition DEF for the SLVT count (default: the newest of 6_final and 3_place)")
-    parser.add_argument("--tile-def", help="tile DEF (default: the newest of 6_final and 2_place)")
+    parser.add_argument("--part-def", help="partition DEF for the SLVT count (default: 6_final, else 3_place)")
+    parser.add_argument("--tile-def", help="tile DEF (default: 6_final, else 2_place)")
     parser.add_argument("--part-settings", default="flow/part/settings.tcl")
     parser.add_argument("--part-floorplan-def", default="build/part/2_scan.def")
     parser.add_argument("--part-placed-def", default="build/part/3_place.def")
@@ -175,8 +175,8 @@ def main():
     parser.add_argument("--bumps", default="flow/tile/bumps.csv")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     args = parser.parse_args()
-    args.part_def = args.part_def or newest("build/part/6_final.def", "build/part/3_place.def")
-    args.tile_def = args.tile_def or newest("build/tile/6_final.def", "build/tile/2_place.def")
+    args.part_def = args.part_def or final_first("build/part/6_final.def", "build/part/3_place.def")
+    args.tile_def = args.tile_def or final_first("build/tile/6_final.def", "build/tile/2_place.def")
 
     try:
         slvt_share("rt_part", args.part_def)

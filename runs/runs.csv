@@ -46,3 +46,8 @@ signoff-part-1,rt_part,3,sign-off (part-finish-1),51844,31.9,0.0,6.9,0,0,14951,s
 part-route-2,rt_part,3,detailed route,51851,17.6,0.0,7.0,0,0,14952,part-route.rst
 part-finish-2,rt_part,3,final (fillers out),51851,17.6,0.0,7.0,0,0,14952,part-route.rst
 signoff-part-2,rt_part,3,sign-off slack and electrical (part-finish-2),51851,15.1,0.0,7.5,0,0,14952,signoff-part-1.rst
+tile-cts-8,rt_tile,3,clock tree (stock tree),45930,-601.1,,-116.0,,,225506,tile-route.rst
+tile-cts-10,rt_tile,3,clock tree (own trunk),47074,-636.0,-267796.6,-134.2,,,225576,tile-route.rst
+tile-route-2,rt_tile,3,detailed route (first pass),54146,-399.2,,-130.9,0,268129,226352,tile-route.rst
+tile-route-3,rt_tile,3,detailed route (40 um band),52690,-162.7,,2.9,0,203,226420,tile-route.rst
+tile-route-4,rt_tile,3,routing ECO (enable copies),58228,-89.1,-3047.2,9.9,0,0,226749,tile-route.rst

@@ -110,3 +110,75 @@ Not run: detailed routing, fill, the merged GDS and the picture of the routed
 tile, extraction, and the sign-off run of the top. Every figure above rests on
 the partition's timing models and the SRAMs' single typical view, and on the
 layout tool's estimates.
+
+Second pass: own trunk, wider column band, routing to GDS
+=========================================================
+
+These runs start from the routed partition with every output behind a BUFx12f
+(its views in ``build/part/views``) and take the top from placement to GDS with
+``make tile-finish`` at eight threads. Slacks are the stage's own, SS setup and
+FF hold, on global routes up to the route stage and extracted after the ECO.
+
+tile-cts-8. The asynchronous bounds now take the clock without the registers'
+mean arrival (``rst_n``, ``hresetn``, ``rt_pwr_good``, ``rt_pwr_en``), and
+every one of them passes by 800 ps. With the stock tree the top's registers still
+spread over 300 ps (latency 456 to 756 ps) and the worst path, a gated input
+register into a column register, missed by 601 ps.
+
+tile-cts-9 and tile-cts-10. Our own trunk: a root midway between the columns,
+taps for the two partition branches, the top's clock gates and its ungated
+registers, and trees only on the listed nets. The groups are evened out by
+delay buffers. Balanced on placement estimates, the east partitions came out
+110 ps late once routed globally, because the trunk's branches detour on global
+routes, so balancing and the check moved to global routes. The partition clock
+gates became ICGx4 (an ICGx1 took 86 ps to drive the next buffer).
+
+tile-route-2. The first detailed route of the top ended with 268,129
+violations, almost all shorts and end-of-line spacing between signal nets in
+the top 40 um of the strip. The global router had warned that 10% of the die
+asked for more than detailed routing could fill, up to 159% at the partitions'
+south edge::
+
+    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 159% near (228.0, 79.8) um.
+
+The cause was the column fence, 16.2 um tall, which packed every column
+register and clamp, and the via stacks of some 2,000 pins a column, under the
+partitions' edge.
+
+tile-route-3. With a 40 um band the same route ended with 203 violations, and
+timing at global route improved from -399 to -163 ps.
+
+tile-route-4. The top RTL now copies the partition clock enable into each
+column (the gating check from the sequencer had missed by 430 ps). Detailed
+routing left 112 violations, and the new ECO stage (``flow/tile/eco.tcl``)
+took the wires off the 90 nets involved and routed them again: no violation was
+left after one round, in 23 s. This is the database of the first whole sign-off
+of the top.
+
+==========================================  ===========  ===========  ===========  ===========
+figure                                      tile-cts-8   tile-route-2 tile-route-3 tile-route-4
+==========================================  ===========  ===========  ===========  ===========
+setup WNS, SS, after the tree, ps           -601.1       -658.4       -289.4       -220.1
+hold WNS, FF, after the tree, ps            -116.0       -46.4        -28.5        -57.1
+partition registers from the top's, ps      123.6        70.4         44.7         39.8
+setup WNS, SS, at global route, ps                       -399.2       -162.7       -117.6
+hold WNS, at global route, ps                            -130.9       +2.9         +5.6
+detailed route violations                                268,129      203          112
+violations after the ECO                                                           0
+setup WNS, SS, extracted, ps                                                       -89.1
+setup TNS, SS, extracted, ps                                                       -3,047
+hold WNS, FF, extracted, ps                                                        +9.9
+cells, taps in                              45,930       54,146       52,690       58,228
+==========================================  ===========  ===========  ===========  ===========
+
+Flat timing of both final netlists (``make -f checks.mk flat-timing``) agrees:
+func and off at SS miss setup by 93.7 ps (TNS -8,273 ps) and pass hold; FF
+passes. Its first run also showed the reset synchronizers' removal checks in
+shift missing by 95 ps, since the flow never times that mode; shift now holds
+both resets released by case analysis and passes.
+
+The worst setup paths left run from the column registers into the far row
+(ray and fill data over 160 um of M7) and from the tile's input pins
+(``leaf_ready``, ``res_ready``, ``upd_valid``, ``fill_valid``) into wide output
+and input registers across the strip. No timing ECO has been made on the routed
+database yet.
