@@ -131,8 +131,9 @@ part-early: $(PART)/3_place.odb sram-libs
 	signoff run signoff/rt_part.toml --early $(PART)/3_place.def --out $(SIGNOFF_OUT)/rt_part.early
 tile-early: $(TILE)/synth/rt_tile.v $(TILE)/part_views/rt_part.lef sram-libs
 	signoff run signoff/rt_tile.toml --early $(TILE)/synth/rt_tile.v --out $(SIGNOFF_OUT)/rt_tile.early
-# Both levels side by side, six cores each; the mutant runs are most of the time.
-DESIGN_CHECKS := lock,design,bench,mutants
+# Both levels side by side, six cores each; the mutant runs are most of the time. Coverage
+# joined at the RTL freeze.
+DESIGN_CHECKS := lock,design,bench,mutants,coverage
 design: sram-libs
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	signoff run signoff/rt_part.toml --only $(DESIGN_CHECKS) -j 6 --out $(SIGNOFF_OUT)/rt_part.design > $(SIGNOFF_OUT)/rt_part.design.log 2>&1 & part=$$!; \
@@ -177,7 +178,8 @@ model:
 	model/murphi/run.sh all
 .PHONY: model
 
-# README picture: the routed partition's picture, scaled down and reduced to 32 colours
-readme-image: build/part/6_final.png
-	convert $< -resize 360x -colors 32 PNG8:doc/images/rt_part_routed.png
+# README pictures: the routed partition and tile, scaled down and reduced to 32 colours
+readme-image: build/part/6_final.png build/tile/6_final.png
+	convert build/part/6_final.png -resize 360x -colors 32 PNG8:doc/images/rt_part_routed.png
+	convert build/tile/6_final.png -resize 520x -colors 32 PNG8:doc/images/rt_tile_routed.png
 .PHONY: readme-image

@@ -60,8 +60,8 @@ into every chain at once. Each scan output must stay unknown for exactly the cha
 length minus one edges, because the chain starts from X, and then give the stream
 back, inverted when the chain's inversion count is odd, for 128 bits.
 
-Results, as run on the partition's final database of part-finish-1 and the placed
-tile of the repeated run tile-place-13 (its chains are stitched at placement):
+Results, as run on the routed partition and the routed tile of run
+``tile-route-4``:
 
 =====================  ======  =====================  ==========  ============
 level                  chains  flops a chain          inverting   result
@@ -69,11 +69,11 @@ level                  chains  flops a chain          inverting   result
 ``rt_part``            4       1782, 1783, 1782,      1 and 3     pass
                                1783
 ``rt_tile``            35      0 to 31 as above,      odd         pass
-                               32: 3181, 33: 3182,    lengths
+                               32: 3183, 33: 3184,    lengths
                                34 (``hclk``): 355
 =====================  ======  =====================  ==========  ============
 
-All 63,758 scan flops of the tile are on a chain. The tile run takes about five
+All 63,762 scan flops of the tile are on a chain. The tile run takes about five
 seconds of simulation.
 
 Reset from all-X
@@ -148,15 +148,13 @@ on ``hclk`` alike. It also fails a run shorter than 5,000 cycles, a run without 
 power-down and two power-ups, a run in which the clamps never saw an unknown input,
 and one in which fewer than 90% of the flop outputs were unknown after power-up.
 
-Until the top is routed, the newest top netlist stands in for its final one. The
-run below used the clock-tree netlist ``build/tile/4_cts.v`` of 12:28 on 20 December
-and the partition of ``build/part/6_final.v``:
+The run below used the routed top's netlist ``build/tile/6_final.v`` (run
+``tile-route-4``) and the partition's ``build/part/6_final.v``:
 
 ====================================  ============================================
 item                                  as run
 ====================================  ============================================
 run length                            6,103 cycles
-VDD_RT up (power-good)                cycle 447
 VDD_RT down (``rt_pwr_en`` falls)     cycle 3,806
 VDD_RT up again                       cycle 4,574
 cycles with X at the clamp inputs     1,215
@@ -166,7 +164,7 @@ rays, results                         600 taken, 600 results, none lost
 leaf references, node requests        1,511 and 1,438
 unknown outputs                       none
 verdict                               ``BENCH PASS``, ``OFFON PASS``
-wall time                             8.5 to 11.5 s on three threads
+wall time                             8.8 s on three threads
 ====================================  ============================================
 
 Flat timing
@@ -236,31 +234,29 @@ shift, FF     +9,341.1           +7.1                +9,341.3, +6.6
 The ``off`` mode gives the ``func`` figures at both levels. A partition session
 takes about two seconds, and a tile session 15 to 18 seconds and 2 GB.
 
-The top has no SPEF yet, so ``make -f checks.mk flat-timing`` fails in every mode
-and corner on the missing ``build/tile/6_final.spef``, and ``own-checks`` fails with
-it. ``flat-timing-estimate`` writes stand-in parasitics from a global route of the
-top's newest database (``flow/tile/estimated_spef.tcl``, partition clocks on M7 as
-the routing stage routes them) and runs the same sessions with them. These figures
-are estimates and never a pass of the check. On the clock-tree database of 12:28 on
-20 December:
+On the routed top (run ``tile-route-4``) and the routed partition,
+``make -f checks.mk flat-timing`` gives:
 
 ============  ============  ===========  =============================================
-mode, corner  setup (ps)    hold (ps)    worst setup path
+mode, corner  setup (ps)    hold (ps)    verdict
 ============  ============  ===========  =============================================
-func, SS      -286.5        -0.2         fill column register to ``u_part_5``'s fill
-                                         register, 684 ps on the far-row wire into the
-                                         partition's first hold buffer
-func, FF      +25.6         -19.1
-shift, SS     -1,061.5      -107.5       ``rst_n`` to ``u_ahb_regs`` on ``hclk``
-shift, FF     -378.2        -46.9
+func, SS      -93.7         +19.5        fail, setup TNS -8,273 ps
+func, FF      +133.6        +7.1         pass
+shift, SS     +582.8        +19.5        pass
+shift, FF     +760.3        +7.1         pass
+off, SS       -93.7         +19.5        fail, as func
+off, FF       +133.6        +7.1         pass
 ============  ============  ===========  =============================================
 
-The next worst ``func`` path at SS runs from ``u_power_seq.clock_on_q`` to the
-partition clock gates in the strip (-249.6 ps). In ``shift``, ``rst_n`` is timed on
-``clk`` with a 400 ps budget from the mean arrival, but its paths into ``hclk``
-registers fall under the 909 ps bound between the two clocks, which ignores clock
-latency while the port delay carries it. All three want a look once the top is
-routed, on extracted wires.
+The setup misses at SS are the top's own, which its sign-off run shows too.
+Hold inside the partitions is within a picosecond of the partition's own run.
+The first run of the script on this database found the reset synchronizers'
+removal checks in ``shift`` failing by 95 ps, a mode that the flow never times;
+``shift`` now holds both resets released by case analysis.
+
+``flat-timing-estimate`` writes stand-in parasitics from a global route of the
+top's newest database (``flow/tile/estimated_spef.tcl``) for a top that is not yet
+routed. Its figures are estimates and never a pass of the check.
 
 Targets
 -------
@@ -345,9 +341,9 @@ from the tile without its SPEF.
 Not covered
 -----------
 
-- The tile's netlist is the placed one (the clock-tree one in the off/on run).
-  All three simulations must be run again on the routed tile, with its repair
-  buffers in the chains.
+- The scan shift, the reset from all-X and the off/on run were run on the routed
+  tile (run ``tile-route-4``) and the routed partition; all three pass. The tile's
+  chains 32 and 33 hold 3,183 and 3,184 flops there, with the column enable copies.
 - The simulations have no cell delays, so they show logic and connectivity, not
   shift timing, which the sign-off command times in its shift mode.
 - The reset run is idle. Unknowns that appear with traffic and across the
@@ -356,5 +352,5 @@ Not covered
 - The off/on run models the loss of VDD_RT, not the ramp of the supply, and its
   supply window is set by ``rt_pwr_en`` and power-good, not by the regulator's own
   timing.
-- Flat timing of the tile has not passed or run to a verdict on real parasitics,
-  since the top has no SPEF. Its stand-in figures come from a global route.
+- Flat timing fails at SS in ``func`` and ``off`` by 93.7 ps, on the top's own
+  paths.

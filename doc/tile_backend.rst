@@ -76,11 +76,20 @@ Routing and finish
 
 Signals route on M2 to M7 and clocks on M5 to M7; M8 and M9 carry the supplies
 alone. Global routing stops the stage on overflow. Repair on the global routes
-follows, and the detailed route starts only with the worst setup slack above
--20 ps and the worst hold slack above -5 ps at both corners. Finish fills the
-rows with RVT and LVT fillers, checks that every supply pin is on a net and
-that VDD, VDD_RT and VSS are each in one piece, and writes the final database
-before the timing session extracts it.
+follows, and in a normal run the detailed route starts only with the worst
+setup slack above -20 ps and the worst hold slack above -5 ps at both corners.
+The first full pass (``FIRST_PASS=1``, the default in ``flow/tile/backend.mk``)
+goes on past a missed floor and past routing violations, and says so in the log
+(``FIRST PASS, FLOOR MISSED``), so that the top reaches GDS and sign-off lists
+every open item.
+
+The detailed router leaves a few violations on a crowded strip. The ECO stage
+(``make tile-eco``, ``flow/tile/eco.tcl``) takes the wires off every signal net
+named in the violation report, routes those nets again from incremental global
+routes, and repeats for up to three rounds. Finish fills the rows with RVT and
+LVT fillers, checks that every supply pin is on a net and that VDD, VDD_RT and
+VSS are each in one piece, and writes the final database before the timing
+session extracts it.
 
 The GDS is streamed from the final DEF by KLayout (``flow/tile/stream.py``) with
 the kit's cell layouts, and the partition's GDS (``build/part/6_final.gds``) is
@@ -92,34 +101,25 @@ which sign-off takes as black boxes.
 Results
 -------
 
-The runs are recorded in ``runs/tile-route.rst``. The detailed route has not
-been run: at global route (run ``tile-route-1``) timing stays far from the
-floors. Slacks are in ps, on the layout tool's estimates.
+The runs are recorded in ``runs/tile-route.rst``; the figures below are from
+run ``tile-route-4``, the database of the top's first whole sign-off run. Slacks
+are in ps, extracted by the layout tool after the ECO.
 
-====================================  =============  ==============================
-figure                                target         measured (run)
-====================================  =============  ==============================
-far partition clock pin slew, SS      301.6 at most  348 (tile-cts-1), 90 to 136
-                                                     on global routes with the
-                                                     wide M7 wire
-partition registers from the top's    40 at most     -9 to +19 on the stage's own
-                                                     estimate (tile-cts-4), -128
-                                                     to +61 on global routes
-                                                     (tile-cts-7)
-top register clock mean, SS                          777 (placement), 933 (global)
-global route overflow                 0              0 (tile-route-1)
-setup WNS, SS, at global route        -20            -898.6 (tile-route-1)
-hold WNS at global route              -5             -190.5 (tile-route-1)
-cells after repair, taps in           30,000 (top's  63,215 (tile-route-1)
-                                      own logic)
-====================================  =============  ==============================
+========================================  ============  =====================
+figure                                    target        measured
+========================================  ============  =====================
+partition registers from the top's        40 at most    39.8 (after the tree)
+global route overflow                     0             0
+violations after detailed routing         0             112
+violations after the ECO                  0             0
+setup WNS, SS                             0             -89.1 (TNS -3,047)
+hold WNS, FF                              0             +9.9
+setup WNS, FF                             0             +162.0
+cells, taps in                            30,000 (top)  58,228
+========================================  ============  =====================
 
-Most failing endpoints are bounds whose input delays follow the tree's latency
-(the resets, ``rt_pwr_good``, ``scan_en`` and the ``clk`` and ``hclk``
-crossings), then the clock gating checks of the partition and column clock
-gates, whose enables come from registers clocked 550 ps later than the gates.
-The run record gives the paths and the changes that come next.
-
-Not run: detailed routing, fill, the merged GDS, the picture of the routed
-tile, extraction and the sign-off run of the top. The figures rest on the
-partition's models and the SRAMs' single typical view, and are estimates.
+The worst setup paths run from the column registers into the far row's ray and
+fill inputs, over 160 um of M7, and from the tile's input pins (``leaf_ready``,
+``res_ready``, ``upd_valid``, ``fill_valid``) into wide registers across the
+strip. No timing ECO has been made on the routed database. The top is more
+than its planned cell count, mostly hold and repair buffers on the column data.
