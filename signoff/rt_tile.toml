@@ -70,6 +70,13 @@ name = "fakeregfile_64x64"
 lib = "build/flow/lib/fakeregfile_64x64.lib"
 model = ["sim/models/fakeregfile_64x64.v"]
 
+# AHB-Lite: the register block tells a transfer by htrans[1] alone, which NONSEQ and
+# SEQ set and IDLE and BUSY clear
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite subordinate that inserts no wait states after BUSY needs only htrans[1] to tell a transfer"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
