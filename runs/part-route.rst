@@ -56,6 +56,17 @@ seven, and the detailed route routes them with the rest. Setup fell from +24.7
 to +17.6 ps, on the path from ``nreq_ready`` through its new buffer; hold at FF
 went from +6.3 to +7.0 ps, DRC stayed at 0, and the partition has 51,851 cells.
 
+Output drivers (part-route-3, part-finish-3). The top's first global routes
+showed the far row's outputs reaching their clamps with up to 948 ps of slew
+behind a BUFx4, and no top cell may buffer a partition output ahead of its
+clamp. The routing stage now makes every output leave through a BUFx12f: a
+buffer that drives the port alone is resized, anything else gets one in front
+(136 inserted, 4 resized). Setup fell from +17.6 to +11.6 ps at SS, hold at FF
+from +7.0 to +5.9 ps, DRC stayed at 0, and the partition has 51,980 cells, 20
+under the ceiling. The sign-off command's run ``rt_part`` on this database
+passed every check but its own record row (+16.5 ps setup at SS, +6.6 ps hold
+at FF, drop 0.408% on VDD_RT and 0.486% on VSS, 32.9 mW).
+
 Not run here: the sign-off command's own extraction, DRC and LVS (see
 ``signoff-part-1.rst``); equivalence of the routed netlist with the equivalence
 checker; the scan and off modes, which only sign-off times.

@@ -51,3 +51,6 @@ tile-cts-10,rt_tile,3,clock tree (own trunk),47074,-636.0,-267796.6,-134.2,,,225
 tile-route-2,rt_tile,3,detailed route (first pass),54146,-399.2,,-130.9,0,268129,226352,tile-route.rst
 tile-route-3,rt_tile,3,detailed route (40 um band),52690,-162.7,,2.9,0,203,226420,tile-route.rst
 tile-route-4,rt_tile,3,routing ECO (enable copies),58228,-89.1,-3047.2,9.9,0,0,226749,tile-route.rst
+part-route-3,rt_part,3,detailed route (BUFx12f outputs),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
+part-finish-3,rt_part,3,final (fillers out),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
+signoff-part-3,rt_part,3,sign-off (part-finish-3),51980,16.5,0.0,6.6,0,0,14987,part-route.rst

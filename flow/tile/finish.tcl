@@ -9,6 +9,22 @@ set out_dir $::env(OUT_DIR)
 read_corners
 read_db $out_dir/5_eco.odb
 set_asap7_rc $platform_dir
+set block [ord::get_db_block]
+
+# Names
+# The port buffers and their nets were named after their ports, brackets and all. The
+# DEF writes such a name unescaped, and a reader of the parasitics then takes it for a
+# bus bit and misses the instance, so they get plain names here.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set plain [regsub -all {(port_[A-Za-z_]*)\[([0-9]+)\]} $name {\1_\2_}]
+    if {$plain ne $name} {
+        $object rename $plain
+        incr renamed
+    }
+}
+puts "finish: $renamed port buffers and nets renamed"
 
 # Fillers
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
