@@ -47,8 +47,8 @@ Port order
 
 Every pin is on the south edge. West to east, the interfaces are: rays and
 results, leaf references and updates, ``clk`` and ``rst_n``, fills and node
-requests, AHB and ``hclk``, the regulator, and test. The order is recorded with
-the pin placement at RTL freeze.
+requests, AHB and ``hclk``, the regulator, and test. The full order, fixed at
+the RTL freeze (commit 2dbd5bb), is in "Pin order" of the interface notes.
 
 Hand-off
 --------
