@@ -22,4 +22,5 @@ record                      runs
 ``part-cts.rst``            the partition's clock tree and the SRAM clocks
 ``part-route.rst``          the partition's routing, finish and views
 ``signoff-part-1.rst``      the first whole sign-off run of the partition
+``signoff-tile-1.rst``      the sign-off runs of the first full pass, both levels
 ==========================  ===============================================
