@@ -41,7 +41,12 @@ crossings      fail     reset check traces ``hresetn`` through the test bypass
 electrical     fail     182 pins over 320 ps of slew at SS, far-row clamps
 slack          fail     setup -86.3 ps at SS in func and off, 156 endpoints
 ir             fail     2.840% on VDD_RT, 2.961% on VSS (limit 1.9%)
+drc            fail     60 markers of M4.S.2 near (767.4, 220.8) um, inside
+                        ``u_part_3``, in 617 of 3,081 windows
 =============  =======  ===================================================
+
+The checks exceptions, constrained, clocks, sdc and levels had not reported
+when the pass closed, and the run wrote no verdict or record.
 
 The partition's share of the drop (0.408% and 0.486%) brings the sums to
 3.248% and 3.447%, over the 2.4% that the two levels share.
