@@ -45,8 +45,14 @@ drc            fail     60 markers of M4.S.2 near (767.4, 220.8) um, inside
                         ``u_part_3``, in 617 of 3,081 windows
 =============  =======  ===================================================
 
-The checks exceptions, constrained, clocks, sdc and levels had not reported
-when the pass closed, and the run wrote no verdict or record.
+Exceptions, constrained, clocks (24 of 24), sdc and routing passed. Levels
+failed because it read the partition's older run ``rt_part_full`` rather than
+``rt_part``; the configuration now names the partition's report. The run ended
+in::
+
+    SIGNOFF FAIL rt_tile (not signed off): 22 passed; failed: gatesim, crossings, ir, drc, slack, electrical, levels
+
+Its figures, the tile's power of 275.2 mW among them, are in ``runs/signoff.csv``.
 
 The partition's share of the drop (0.408% and 0.486%) brings the sums to
 3.248% and 3.447%, over the 2.4% that the two levels share.

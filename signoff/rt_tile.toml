@@ -49,6 +49,7 @@ name = "rt_part"
 lef = "$part_views/rt_part.lef"
 gds = "build/part/6_final.gds"
 lib = { slow = "$part_views/rt_part_SS.lib", typical = "$part_views/rt_part_TT.lib", fast = "$part_views/rt_part_FF.lib" }
+report = "build/signoff/rt_part/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
