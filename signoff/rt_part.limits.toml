@@ -33,3 +33,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the 53% starting utilization of the frozen RTL: 9 SRAMs (8,237 um2) and
+# about 6,250 um2 of synthesized cells over 0.53, with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 28100

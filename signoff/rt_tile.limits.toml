@@ -85,3 +85,9 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_node_tests_per_cycle"
 min = 3.95
+
+# Outline from the partitions' 53% outlines: two rows of four with 12 um channels and the
+# always-on strip along the south edge (about 797 x 391 um)
+[[goal]]
+figure = "die_area_um2"
+max = 312000
