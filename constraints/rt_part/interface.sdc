@@ -46,6 +46,16 @@ set_output_delay {*}$outside -min 0 [get_ports {fill_ready nreq_valid nreq_data[
 # Control, status and events
 set_input_delay {*}$outside -max $input_budget [get_ports {rst_n root_line[*] cache_inv}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n root_line[*] cache_inv}]
+
+# rst_n reaches the units through reset_n_q and, directly, through u_reset_gate, whose
+# path from the pin has two cycles. A fall of rst_n is taken into reset_n_q at the first
+# edge, so every unit is in reset from the second edge whether or not the direct path
+# made the first, and rst_n stays low for at least two edges (the top drives it from a
+# register that the core reset and the power sequencer hold low for longer, which the
+# bench asserts). A rise cannot pass the gate: rst_n was low at the edge before, so
+# reset_n_q is still low, and the release reaches the units through reset_n_q alone.
+set_multicycle_path 2 -setup -from [get_ports rst_n] -through [get_pins u_reset_gate/Y]
+set_multicycle_path 1 -hold -from [get_ports rst_n] -through [get_pins u_reset_gate/Y]
 set_output_delay {*}$outside -max $output_budget [get_ports {idle ev_*}]
 set_output_delay {*}$outside -min 0 [get_ports {idle ev_*}]
 

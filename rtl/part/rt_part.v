@@ -53,15 +53,27 @@ module rt_part #(
   assign scan_out = 4'd0;
 
   // Register rst_n once and reset every unit from this flop, so the top's reset
-  // register drives a single load. The units enter and leave reset one cycle late.
+  // register drives a single load. The incoming rst_n also gates the units' reset
+  // through a cell of its own, so the units are in reset from the moment rst_n is low,
+  // whatever state the flop starts in, and leave it one edge after rst_n rises. Without
+  // the gate the units ran their first edge out of reset from a random start (the
+  // gate-level runs from random start states of the top's sign-off run rt_tile). The
+  // constraints give the gate's path from rst_n two cycles, with the reason there.
   reg reset_n_q;
+  wire reset_n;
 
   always @(posedge clk) begin
     reset_n_q <= rst_n;
   end
 
+  AND2x2_ASAP7_75t_R u_reset_gate (
+    .A (reset_n_q),
+    .B (rst_n),
+    .Y (reset_n)
+  );
+
   // The handshakes are ANDed with reset_n_q, so they are low from the first edge of
-  // a reset on, although the units are reset one edge later.
+  // a reset on, as the units are by the second edge at the latest.
   wire unit_ray_ready;
   wire unit_res_valid;
   wire unit_leaf_valid;
@@ -109,7 +121,7 @@ module rt_part #(
     .LANES (LANES)
   ) u_scheduler (
     .clk          (clk),
-    .rst_n        (reset_n_q),
+    .rst_n        (reset_n),
     .ready_set    (ready_set),
     .ready_kill   (ready_kill),
     .hold_pick    (hold_pick),
@@ -125,7 +137,7 @@ module rt_part #(
   reg [5:0]  lookup_slot_q;
 
   always @(posedge clk) begin
-    if (!reset_n_q) begin
+    if (!reset_n) begin
       lookup_valid_q <= 1'b0;
     end else begin
       lookup_valid_q <= pick_valid;
@@ -188,7 +200,7 @@ module rt_part #(
     .LANES (LANES)
   ) u_node_cache (
     .clk           (clk),
-    .rst_n         (reset_n_q),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .cache_inv     (cache_inv),
     .lookup_valid  (lookup_valid_q),
@@ -247,7 +259,7 @@ module rt_part #(
   reg node_test_q;
 
   always @(posedge clk) begin
-    if (!reset_n_q) begin
+    if (!reset_n) begin
       test_valid_q <= 1'b0;
       node_test_q <= 1'b0;
     end else begin
@@ -299,7 +311,7 @@ module rt_part #(
     .SIDE_W (SIDE_W)
   ) u_box_tester (
     .clk       (clk),
-    .rst_n     (reset_n_q),
+    .rst_n     (reset_n),
     .scan_en   (scan_en),
     .in_valid  (test_valid_q),
     .in_node   (node_data),
@@ -338,7 +350,7 @@ module rt_part #(
 
   rt_child_select u_child_select (
     .clk              (clk),
-    .rst_n            (reset_n_q),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .test_valid       (test_out_valid),
     .test_hit         (test_hit),
@@ -380,7 +392,7 @@ module rt_part #(
 
   rt_ray_input u_ray_input (
     .clk             (clk),
-    .rst_n           (reset_n_q),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .ray_valid       (ray_valid),
     .ray_ready       (unit_ray_ready),
@@ -416,7 +428,7 @@ module rt_part #(
 
   rt_update_input u_update_input (
     .clk             (clk),
-    .rst_n           (reset_n_q),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .upd_valid       (upd_valid),
     .upd_ready       (unit_upd_ready),
@@ -446,7 +458,7 @@ module rt_part #(
 
   rt_slot_table u_slot_table (
     .clk              (clk),
-    .rst_n            (reset_n_q),
+    .rst_n            (reset_n),
     .alloc_valid      (alloc_valid),
     .alloc_slot       (alloc_slot),
     .alloc_first_hit  (alloc_first_hit),
@@ -493,7 +505,7 @@ module rt_part #(
   // results
   rt_result_stage u_result_stage (
     .clk           (clk),
-    .rst_n         (reset_n_q),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .candidate     (result_candidate),
     .read_request  (result_request),
@@ -511,7 +523,7 @@ module rt_part #(
 
   rt_step_check u_step_check (
     .clk         (clk),
-    .rst_n       (reset_n_q),
+    .rst_n       (reset_n),
     .pick_grant  (pick_grant),
     .step_valid  (step_valid),
     .step_slot   (step_slot),
@@ -527,7 +539,7 @@ module rt_part #(
   reg idle_q;
 
   always @(posedge clk) begin
-    if (!reset_n_q) begin
+    if (!reset_n) begin
       idle_q <= 1'b0;
     end else begin
       idle_q <= ~|busy & cache_idle & ~ray_full & ~update_full;
@@ -535,5 +547,9 @@ module rt_part #(
   end
 
   assign idle = idle_q;
+
+  // rst_n stays low for at least two edges, as the two-cycle path through u_reset_gate
+  // needs
+  assert property (@(posedge clk) $fell(rst_n) |=> !rst_n);
 
 endmodule

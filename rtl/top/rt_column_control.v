@@ -63,12 +63,28 @@ module rt_column_control (
 
   assign col_root_line = root_line_q;
   assign col_cache_inv = cache_inv_q;
-  // test mode releases the partition reset after the last flop
-  assign col_part_rst_n = part_rst_n_q | test_mode;
+  // The core reset also gates the copy through a cell of its own, so the partitions
+  // see reset from the moment the core reset is asserted (time 0 at power-up), whatever
+  // state this flop starts in. The constraints give the gate's path from the core reset
+  // two cycles, with the reason there. Test mode releases the partition reset after the
+  // gate.
+  wire part_rst_n_gated;
+
+  AND2x2_ASAP7_75t_R u_reset_gate (
+    .A (part_rst_n_q),
+    .B (rst_n),
+    .Y (part_rst_n_gated)
+  );
+
+  assign col_part_rst_n = part_rst_n_gated | test_mode;
   // The partitions' clock gates sit early on the clock tree, one partition insertion
   // delay ahead of the top's registers, so their enable comes from this copy below the
   // column rather than from the sequencer across the strip.
   assign col_clock_enable = clock_on_q | test_mode;
+  // The core reset stays low for at least two edges, as the two-cycle path through
+  // u_reset_gate needs; in test mode it is the raw pin.
+  assert property (@(posedge clk) disable iff (test_mode) $fell(rst_n) |=> !rst_n);
+
   assign node_test = node_test_q;
   assign miss = miss_q;
   assign fill_drop = fill_drop_q;
