@@ -3,14 +3,16 @@ include = "signoff/rt_tile.limits.toml"
 design = "designs/rt_tile.json"
 
 [files]
-synth = "build/tile/synth/rt_tile.v"
-def = "build/tile/6_final.def"
-gds = "build/tile/6_final.gds"
+synth = "$tile_build/synth/rt_tile.v"
+def = "$tile_build/6_final.def"
+gds = "$tile_build/6_final.gds"
 
 # The partition's abstract and timing views, written from the routed partition with its
 # own clock tree; -D part_views=FOLDER points at others
 [vars]
 part_views = "build/part/views"
+# The top's own build; -D tile_build=FOLDER points at another copy of it
+tile_build = "build/tile"
 
 # Modes
 [[mode]]
@@ -91,6 +93,12 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func", "off"]
 reason = "both resets are asserted asynchronously and released through rt_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in test mode the synchronizers' bypass passes both resets straight to the registers, for scan capture"
 
 [[crossing]]
 scheme = "synchroniser"

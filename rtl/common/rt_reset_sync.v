@@ -20,6 +20,23 @@ module rt_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The test bypass is built from cells of its own. Synthesis had merged the mux into
+  // one gate with a consensus term (rst_n_in OR stage2), through which the raw reset
+  // still reached the registers with test_mode held low, and the crossing check took
+  // the first register behind it for a synchronizer stage.
+  wire test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
