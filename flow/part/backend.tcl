@@ -17,7 +17,7 @@ set sram_clock_window 30
 
 # Repair after the tree (ps)
 set setup_margin 10
-set hold_margin 5
+set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing

@@ -176,6 +176,53 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
+# Supply vias at SRAM pin edges
+# A strap that crosses an SRAM's pin edge puts its vias on the M4 supply bars 37 nm from
+# the signal pins and 12 nm off the M4 tracks, so the router's wire ends on those pins
+# miss the 40 nm tip-to-tip spacing of M4 (M4.S.2). The partition's DRC takes these as
+# the SRAM's own, but the tile's sees them without the SRAM's pins, so the vias go. The
+# other straps over the SRAM still feed its bars.
+set m4 [[$db getTech] findLayer M4]
+set tip_spacing [expr {round(0.040 * $dbu)}]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {[$box xMin] - $tip_spacing}] [$box yMin] [expr {[$box xMax] + $tip_spacing}] [$box yMax]]
+        }
+    }
+}
+set removed 0
+foreach net [list [$block findNet VDD_RT] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            if {[$via getBottomLayer] ne $m4} {
+                continue
+            }
+            foreach pin $pin_boxes {
+                lassign $pin x_min y_min x_max y_max
+                if {[$sbox xMin] < $x_max && [$sbox xMax] > $x_min && [$sbox yMin] < $y_max && [$sbox yMax] > $y_min} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "grid: $removed M4 vias taken off SRAM pin edges"
+
 # Pins
 # All on the south edge, by interface from west to east as the top's strip has them.
 set groups {
