@@ -114,7 +114,7 @@ part-check: $(PART)/3_place.odb
 
 # Top synthesis, the partition a black box
 $(TILE)/stamps/synth: FORCE
-	$(call stamp,$@,$(TILE_RTL) $(wildcard constraints/rt_tile/*.sdc) tools/synth.tcl)
+	$(call stamp,$@,$(TILE_RTL) $(TILE_LAYOUT_SDC) tools/synth.tcl)
 $(TILE)/synth/rt_tile.v: $(TILE)/stamps/synth
 	@echo "synthesize: rt_tile -> $(TILE)/synth"
 	@rm -rf $(TILE)/synth/rtl && mkdir -p $(TILE)/synth/rtl && cp --parents $(TILE_RTL) $(TILE)/synth/rtl/
@@ -125,6 +125,7 @@ include flow/part/backend.mk
 include flow/tile/tile.mk
 include flow/tile/backend.mk
 include checks.mk
+include flow/handoff/handoff.mk
 
 # Sign-off runs
 part-early: $(PART)/3_place.odb sram-libs

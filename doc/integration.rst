@@ -55,3 +55,204 @@ Hand-off
 
 The tile's GDS, LEF and Liberty abstracts, the UPF, the bump map and the pin
 order, built by ``make handoff`` from a clean checkout.
+
+Hand-off package
+----------------
+
+``make handoff`` writes the package to ``build/handoff/`` from the final
+databases of both levels (``build/tile``, ``build/part`` and the partition's
+views). It starts no layout stage, so the tile must have been finished first.
+``HANDOFF_TILE`` and ``HANDOFF_PART`` point it at another run's folders.
+``manifest.tsv`` lists every file with its sha256 and a note, and the commit it
+was built from, with a note when the tree differed from that commit.
+
+=====================================  ===============================================
+file                                   content
+=====================================  ===============================================
+``rt_tile.gds``                        the tile with the eight partitions merged in.
+                                       The SRAMs stay empty cells, since the kit ships
+                                       no SRAM layout.
+``rt_tile.lef``                        abstract: outline, signal pins on the south
+                                       edge in the recorded order, VDD, VDD_RT and VSS
+                                       on M9, and every layer from M1 to M9 blocked
+                                       over the whole outline
+``rt_tile_SS.lib`` (TT, FF)            timing model of the functional mode, one
+                                       corner each, marked as an estimate in its
+                                       header
+``rt_tile_func_SS.sdc`` (shift, off;   each mode's constraints at each corner, naming
+TT, FF)                                tile ports only
+``clock_arrivals.tsv``                 the register each port budget counts from, and
+                                       its clock arrival at each corner
+``rt_tile.v``, ``rt_part.v``           final netlists of the top and the partition
+``rt_tile.spef``, ``rt_part.spef``     their extracted parasitics. The kit has one
+                                       extraction corner, which serves every Liberty
+                                       corner.
+``rt_tile.upf``                        power intent
+``bumps.csv``                          bump map (net and pad centre in um)
+``pin_order.txt``                      the south-edge order, one interface a line
+=====================================  ===============================================
+
+The netlists, parasitics and GDS are build products and are never committed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own from the routed, extracted tile
+with its clock tree propagated, because with several corners loaded the fast
+model gets the slow corner's delays. The partitions are read as their own models
+of the same corner, which cover their inside, so no partition parasitics are
+needed. The constraints are the functional mode's without ``set_driving_cell``,
+since the writer would count the driving cell into every arc.
+
+The parent must read a model with the tile's 5% on-chip variation on cell delays
+(the exported SDC carries it). The clock-to-output arcs are written without it
+and the setup and hold arcs with it. Without the derate the outputs read 60 ps
+better at SS than the tile's own timing does.
+
+All three models rest on the partitions' models, which in turn rest on the SRAMs'
+typical-only timing views, so every figure from them is an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+The tile's constraints count each port budget from the clock arrival at one
+register of the tile, the one nearest the mean arrival of its clock
+(:doc:`tile_backend`, "Clock tree"). A parent cannot name a pin inside the
+tile, so the exported SDCs give the same budgets against the clock pin. An input delay adds
+the reference register's arrival (late for max, early for min), and an output
+delay takes it off (early for max, late for min). At SS, for example, ``ray_valid``
+has 364 ps after the reference register, and the reference sits 807.8 to 918.3 ps
+after the ``clk`` edge, so the exported maximum input delay is 1282.3 ps.
+
+The arrivals include the BUFx4 that the constraints put in front of each input,
+``clk`` among them (about 34 ps at SS). The parent gets the whole budget only if its
+registers on these links are clocked at the tile's reference arrival, that is
+with the tile's insertion delay balanced in its clock tree.
+
+======  ======================  ======================
+corner  ``clk`` arrival (ps)    ``hclk`` arrival (ps)
+======  ======================  ======================
+SS      807.8 to 918.3          266.8 to 309.7
+TT      569.5 to 646.0          194.1 to 224.0
+FF      433.0 to 493.3          151.9 to 175.1
+======  ======================  ======================
+
+The shift and off constraints use the functional mode's arrivals, since the tree
+is the same. No model is written for them, so in those modes the parent has
+budgets but no arcs. Statements on pins inside the tile, such as the off mode's
+case analysis on the clamps and the partition clock gates, are left out of the
+exported files, and each file's header counts them.
+
+The tile's own timing credits the common part of the clock tree between the
+launching register and the reference register to every output path: up to 101 ps
+at SS, 64 ps at TT and 23 ps at FF. The parent captures in its own registers and
+gets no such credit. At SS the tile's own timing meets every output budget, but
+a parent sees ``nreq_data`` at -37.6 ps, ``nreq_valid`` at -16.6 ps and
+``fill_ready`` at -2.8 ps. The inputs that miss at SS (``fill_valid`` -68.0 ps,
+``leaf_ready`` -63.2 ps, ``upd_valid`` -37.1 ps, ``res_ready`` -11.4 ps in the
+harness, and a few bits of ``fill_data`` and ``upd_data``) miss in the tile's own
+timing too and are among its open setup misses.
+
+Resets and asynchronous pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``hresetn`` may be asserted at any time and are released through
+synchronizers in the tile. The constraints bound each of their wires, and
+``rt_pwr_good``'s, to one ``clk`` period from the pin and give them no hold or
+removal check. ``rst_n`` also resets the primitive unit's state for this tile and
+the L1's credits and owed fills (see `Resets`_), so the parent must drive all
+three from the same reset. ``rt_pwr_en`` is a level and is bounded the same way.
+These pins carry no budget in the comparison below. Their ``set_max_delay``
+bounds in the exported SDC still count from the pin, so a path from ``rst_n`` to
+a ready output reads more lenient there than in the tile's own timing.
+
+Power-down and the ports while off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing the tile-on bit drains the tile: dispatch stops, and once every count of
+rays in flight is zero, every register of the top's links is empty, no fill is
+owed and every partition has read idle for 4 cycles, the sequencer closes the
+clamps, stops the partition clocks, asserts their reset and lowers ``rt_pwr_en``.
+It stays off until power-good has been seen low and 256 cycles have passed
+(:doc:`top`, "Power sequencer", has the states and their timing).
+
+While the partitions are off, VDD and the top stay up and the top serves AHB.
+``ray_ready``, ``fill_ready`` and ``upd_ready`` are low, every partition output is
+clamped to its idle value inside the top, and the top's output registers finish
+the handshakes they hold, so ``res_valid``, ``leaf_valid`` and ``nreq_valid`` can
+stay high until taken. No tile port floats or goes unknown. The regulator must
+drop ``rt_pwr_good`` at least 4 ``clk`` cycles before VDD_RT leaves its range. If
+power-good falls while the tile is on, the rays inside the partitions are lost,
+and ``fill_ready`` and ``upd_ready`` stay high until every fill and update still
+owed has been taken and dropped.
+
+Bumps and supplies
+~~~~~~~~~~~~~~~~~~
+
+The bump map holds 112 pads of 16 um on a 50 um grid: a row of 8 VDD and 8 VSS
+pads, alternating, along the middle of the south strip (y = 40 um), and 48 VDD_RT
+and 48 VSS pads, alternating, over the partitions. Each pad lies over M9
+straps of its own net, which are the supply pins of the abstract. VDD must stay
+up whenever the cluster uses the tile's AHB port. VDD_RT is switched by the
+package regulator on ``rt_pwr_en``. Both are 0.70 V nominal, so there are no
+level shifters. The tile's static drop limit of 3% of 0.70 V (at 1.25 times peak
+power) counts from the bumps inward, and the drop above the bumps is the parent's.
+
+What the abstracts leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The models time the functional mode only, and the writer leaves out path
+  exceptions with ``-through`` or ``-to`` (the ``rt_pwr_en`` bound and the
+  ``clk`` to ``hclk`` crossing bounds).
+- The common-path credit on output paths described above.
+- A pin's load is one lumped capacitance. A driver into ``clk`` reads 8 to 10 ps
+  slower at SS than into the routed clock net.
+- The LEF has no antenna data, so nets into the tile need their own antenna
+  check at the parent.
+- The GDS has no SRAM layout, and the models no power figures.
+
+Checks of the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` checks the package and fails on any mismatch, missing
+file or line that it cannot read:
+
+- Manifest: every file is present with the sha256 that the manifest gives.
+- Pins: the abstract's signal pins against the final DEF and ``pin_order.txt``
+  (name, direction, layer, shape, south edge, order), its supply pins against the
+  DEF's, every bump pad over an M9 shape of its net, and obstructions on every
+  layer that the tile wires.
+- Harness: the abstract and each corner's model placed as one macro in a parent
+  outline, with parent ports right under the tile's pins, timed with the
+  exported functional SDC, against flat timing of the routed tile (its netlist
+  and parasitics with the partition models, the tile's own SDC). Each port's
+  setup and hold slack must agree within 5 ps, or 2% of the flat path's data
+  arrival where that is larger. The flat slacks are read without common-path
+  credit, which the parent cannot have. Clocks, resets and the regulator pins
+  are left out.
+
+``make handoff-check-spoilt`` shows each check failing on spoilt copies: a
+manifest with another hash for ``pin_order.txt``, the abstract with ``ray_valid``
+moved 0.5 um east and with ``res_valid`` renamed, the SS model with the
+clock-to-output delays of ``nreq_valid`` raised by 50 ps, and a slack file with a
+word for a number.
+
+Results on the top's fourth routed database (the route4 snapshot of
+``build/tile`` and ``build/part``, commit 8f3e0e1 with changes in the tree) are
+below. The manifest and pin checks passed (1,156 signal pins, 112 pads), and all
+five spoilt copies were caught.
+
+======  ===========  ====================  ====================  ======
+corner  port checks  setup, largest        hold, largest         result
+                     difference (ps)       difference (ps)
+======  ===========  ====================  ====================  ======
+SS      2,294        -12.6 (24.5 allowed)  -10.3 (20.3 allowed)  pass
+TT      2,294        -11.1 (17.0 allowed)  -9.1 (13.6 allowed)   pass
+FF      2,294        -9.1 (12.7 allowed)   -7.4 (10.3 allowed)   pass
+======  ===========  ====================  ====================  ======
+
+The differences come mostly from the lumped pin loads: the harness clocks the
+tile 8 to 10 ps later at SS, so its inputs read that much better in setup and
+its outputs that much worse. The GDS is the tile flow's merged stream, copied,
+and no DRC or LVS was run on the package itself. The package has not been read
+by the cluster's own tools.

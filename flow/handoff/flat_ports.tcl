@@ -1,0 +1,35 @@
+# Port slacks of the routed tile from its own netlist and parasitics, with the partitions
+# as their models of the corner, in the functional mode
+#   with TILE_DIR, PART_VIEWS, CORNER and OUT_DIR in the environment
+
+source flow/tile/settings.tcl
+source flow/common/design.tcl
+source flow/handoff/port_slack.tcl
+
+set out_dir $::env(OUT_DIR)
+set tile_dir $::env(TILE_DIR)
+set corner $::env(CORNER)
+file mkdir $out_dir
+
+read_asap7_liberty $platform_dir $vt_flavours {} $corner
+read_liberty $::env(PART_VIEWS)/${partition_master}_$corner.lib
+read_verilog $tile_dir/6_final.v
+link_design -no_black_boxes $design_top
+read_spef $tile_dir/6_final.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/rt_tile/func.sdc
+set_propagated_clock [all_clocks]
+
+# Slacks as the tile's own timing reads them
+write_port_slack $out_dir/flat_$corner.tsv {clk hclk}
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $out_dir/flat_${corner}_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $out_dir/flat_${corner}_outputs.rpt
+
+# Slacks without common-path credit
+# The budgets count from a register inside the tile, so an output path shares most of its
+# clock tree with that reference, and the timer credits the common part back (about 80 ps
+# at SS). A parent captures in its own registers and gets no such credit, and neither
+# does the harness, so this is what the harness is held to.
+set sta_crpr_enabled 0
+write_port_slack $out_dir/flat_${corner}_nocrpr.tsv {clk hclk}
