@@ -215,7 +215,11 @@ are the M6 straps of VDD_RT and VSS.
 
 Power grid: M1 and M2 rails at the row pitch, M5 straps (0.12 um) and M6 straps
 (0.288 um) at 5.4 um, connected M1-M2, M2-M5 and M5-M6; the SRAMs' M4 supply
-bars are taken down by the M5 straps that cross them. Signals route on M2 to
+bars are taken down by the M5 straps that cross them. Where a strap crosses an
+SRAM's pin edge, the vias that would stand within 40 nm of a signal pin are taken
+out again (42 on the grid of run ``part-finish-3``), because the wires that end on
+those pins would break M4's tip-to-tip spacing (M4.S.2) in the tile's DRC, which
+sees the partition's metal without the SRAMs' pins. Signals route on M2 to
 M6. Taps are 25 um apart with a 1.08 um row halo at the SRAMs.
 
 Scan

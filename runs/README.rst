@@ -23,4 +23,5 @@ record                      runs
 ``part-route.rst``          the partition's routing, finish and views
 ``signoff-part-1.rst``      the first whole sign-off run of the partition
 ``signoff-tile-1.rst``      the sign-off runs of the first full pass, both levels
+``tile-drc-m4.rst``         the top's M4.S.2 markers, traced into the partition
 ==========================  ===============================================
