@@ -7,7 +7,7 @@ include tools/tile_backend.mk
 TILE_PART_VIEWS := $(PART)/views
 TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_BACKEND := $(TILE_FLOW) flow/tile/backend.tcl flow/tile/timing.tcl $(TILE_BACKEND_HOOKS) \
-	$(wildcard constraints/rt_tile/*.sdc) $(TILE_PART_VIEWS)/rt_part.lef $(TILE_PART_VIEWS)/rt_part_SS.lib $(TILE_PART_VIEWS)/rt_part_FF.lib
+	$(TILE_LAYOUT_SDC) $(TILE_PART_VIEWS)/rt_part.lef $(TILE_PART_VIEWS)/rt_part_SS.lib $(TILE_PART_VIEWS)/rt_part_FF.lib
 TILE_ENV := PART_VIEWS=$(TILE_PART_VIEWS)
 # First full pass: the top goes on to GDS past its clock balance and routing floors, so
 # that every open item shows at sign-off. Set to 0 to stop at the floors again.
@@ -48,9 +48,20 @@ $(TILE)/5_eco.odb: $(TILE)/stamps/eco
 	@cat $(TILE)/5_eco_summary.rpt
 tile-eco: $(TILE)/5_eco.odb
 
+# Timing ECO: threshold swaps on the extracted routed top, the routes unchanged
+$(TILE)/stamps/timing_eco: $(TILE)/5_eco.odb FORCE
+	$(call stamp,$@,$(TILE)/5_eco.def $(TILE)/5_eco.spef $(TILE_BACKEND) flow/tile/timing_eco.tcl,FIRST_PASS=$(FIRST_PASS))
+$(TILE)/5_timing.odb: $(TILE)/stamps/timing_eco
+	@echo "layout stage: flow/tile/timing_eco.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing_eco.tcl,$(TILE),$(TILE)/5_timing.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
+	@echo "layout stage: flow/tile/timing.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/timing.tcl,$(TILE),$(TILE)/5_timing_report.log,$(TILE_ENV) STAGE=5_timing PARASITICS=extracted)
+	@cat $(TILE)/5_timing_summary.rpt
+tile-timing-eco: $(TILE)/5_timing.odb
+
 # Fillers, netlist, extraction and timing at both corners, the merged GDS and a picture
-$(TILE)/stamps/finish: $(TILE)/5_eco.odb FORCE
-	$(call stamp,$@,$(TILE)/5_eco.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
+$(TILE)/stamps/finish: $(TILE)/5_timing.odb FORCE
+	$(call stamp,$@,$(TILE)/5_timing.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
 $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	@echo "layout stage: flow/tile/finish.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/finish.tcl,$(TILE),$(TILE)/6_final.log,$(TILE_ENV))
@@ -65,4 +76,4 @@ $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/6_final_picture.log 2>&1 || { rm -f $@; exit 1; }
 tile-finish: $(TILE)/6_final.odb
 
-.PHONY: tile-cts tile-route tile-eco tile-finish
+.PHONY: tile-cts tile-route tile-eco tile-timing-eco tile-finish

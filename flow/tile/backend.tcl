@@ -7,7 +7,9 @@ set corners {slow SS fast FF}
 set part_views $::env(PART_VIEWS)
 
 # Cells barred from every stage, as at placement; hold repair frees the HB delay cells.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
+set base_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use_cells [concat $base_dont_use $slvt_cells]
 
 # Clock tree
 set port_buffer_cell BUFx4_ASAP7_75t_R
@@ -29,6 +31,9 @@ set partition_clock_window 40
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Timing ECO: setup slack that the threshold swaps aim for (ps)
+set timing_eco_margin 5
 
 # Routing
 # Clock nets stay on M5 to M7. On M2 to M7 the global router put the trunks across the

@@ -131,6 +131,19 @@ set part_west [trunk_buffer $west_gates $west_place clk_part_west]
 set part_east [trunk_buffer $east_gates $east_place clk_part_east]
 set gate_tap [trunk_buffer $top_gates [list $port_x $port_y] clk_top_gates]
 set register_tap [trunk_buffer $top_registers [list $port_x $port_y] clk_top_registers]
+# Both of the top's taps hang on one buffer, so that the delay that brings the top's
+# registers level with the partitions' stands in front of both, where the clock paths
+# of every register-to-register path in the top are shared. Each group had a chain of
+# its own (7 to 11 buffers) and the 5% derates on those chains alone asked for 8,276
+# hold cells (tile-cts-11).
+foreach tap [list $gate_tap $register_tap] {
+    $tap setDoNotTouch 0
+}
+set top_tap [trunk_buffer [list [sta::db_to_sta_pin [$gate_tap findITerm A]] \
+    [sta::db_to_sta_pin [$register_tap findITerm A]]] [list $port_x $port_y] clk_top]
+foreach tap [list $gate_tap $register_tap] {
+    $tap setDoNotTouch 1
+}
 set root [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts_root_buffer -net clk \
     -location [list $port_x $port_y] -buffer_name clk_root -net_name clk_trunk]]
 set_dont_touch [sta::db_inst_to_sta $root]
@@ -264,6 +277,29 @@ dict for {name group} $groups {
     set latest [expr {max($latest, [group_arrival $group])}]
 }
 set balance_buffers 0
+
+# The top's groups first share a chain in front of their common buffer, up to the one
+# that needs the least.
+proc least_top_gap {} {
+    global groups latest
+    set gap ""
+    dict for {name group} $groups {
+        if {![string match u_part_* $name]} {
+            set here [expr {$latest - [group_arrival $group]}]
+            set gap [expr {$gap eq "" ? $here : min($gap, $here)}]
+        }
+    }
+    return $gap
+}
+set head [sta::db_to_sta_pin [$top_tap findITerm A]]
+set count 0
+while {[least_top_gap] > $partition_clock_step && $count < 40} {
+    set head [add_delay $head clock_delay]
+    incr count
+}
+incr balance_buffers $count
+puts [format "cts: %d buffers in front of the top's taps, the nearest group %+.1f ps from the latest at SS" \
+    $count [expr {-[least_top_gap]}]]
 dict for {name group} $groups {
     set head [lindex $group 0]
     set count 0

@@ -13,7 +13,7 @@ read_liberty $part_views/rt_part_SS.lib
 read_db $out_dir/1_floorplan.odb
 read_sdc $design_sdc
 set_asap7_rc $platform_dir
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*]
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL* *_ASAP7_75t_SL]
 
 # Partition outputs
 # An isolated partition's outputs float up to their clamp gates, so no buffer may stand
@@ -66,6 +66,88 @@ for {set column 0} {$column < 4} {incr column} {
     }
     puts "fences: column $column, $members cells by name"
 }
+
+# Clamps under their partition pins
+# Each clamp gate is fixed in the strip's top rows straight below the partition pin that
+# it isolates, so that the unbuffered wire from a far partition is the straight M7 run
+# over the near partition. Placed by the column fence, the far row's clamps sat up to
+# 90 um along the strip from their pins, and their inputs reached 563 ps of slew at SS
+# (run rt_tile). The near row's clamps take the rows from the top down and the far
+# row's follow, each at the first free place at its pin's x.
+set clamp_rows [lsort -decreasing -integer -index 0 [lmap row [$block getRows] {
+    list [[$row getBBox] yMin] $row
+}]]
+set site_step [[[lindex $clamp_rows 0 1] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+proc place_free {taken y left width} {
+    if {![dict exists $taken $y]} {
+        return 1
+    }
+    foreach span [dict get $taken $y] {
+        lassign $span from to
+        if {$left < $to && $left + $width > $from} {
+            return 0
+        }
+    }
+    return 1
+}
+set clamps_placed 0
+set clamp_offsets {}
+foreach part_index {0 1 2 3 4 5 6 7} {
+    set part [$block findInst u_part_$part_index]
+    foreach iterm [$part getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set clamp ""
+        foreach load [[$iterm getNet] getITerms] {
+            set name [string map {\\ {}} [[$load getInst] getName]]
+            if {[string first "gen_part\[$part_index\].u_clamp" $name] == 0} {
+                set clamp [$load getInst]
+            }
+        }
+        if {$clamp eq ""} {
+            stage_fail "u_part_$part_index/[[$iterm getMTerm] getName] reaches no clamp"
+        }
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set width [[$clamp getMaster] getWidth]
+        set done 0
+        foreach entry $clamp_rows {
+            lassign $entry y row
+            set origin [[$row getBBox] xMin]
+            set end [[$row getBBox] xMax]
+            set left [expr {$origin + (($pin_x - $width / 2 - $origin) / $site_step) * $site_step}]
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+                set x [expr {$left + $shift * $site_step}]
+                if {$x >= $origin && $x + $width <= $end && [place_free $taken $y $x $width]} {
+                    $clamp setOrient [$row getOrient]
+                    $clamp setLocation $x $y
+                    $clamp setPlacementStatus FIRM
+                    dict lappend taken $y [list $x [expr {$x + $width}]]
+                    lappend clamp_offsets [expr {abs($x + $width / 2 - $pin_x) / double($dbu)}]
+                    set done 1
+                    break
+                }
+            }
+            if {$done} {
+                break
+            }
+        }
+        if {!$done} {
+            stage_fail "no place in the strip below u_part_$part_index/[[$iterm getMTerm] getName]"
+        }
+        incr clamps_placed
+    }
+}
+puts [format "clamps: %d fixed below their pins, at most %.2f um off in x" $clamps_placed \
+    [tcl::mathfunc::max {*}$clamp_offsets]]
 
 # Synchronizers of rst_n
 # The net from the rst_n pin into the synchronizers' clear pins is built from short

@@ -6,7 +6,9 @@ set design_sdc constraints/rt_tile/impl.sdc
 set design_upf constraints/rt_tile.upf
 
 # Libraries
-set vt_flavours {R L}
+# SLVT is loaded for the timing ECO on the routed top, and barred from every stage before
+# it (backend.tcl), so that it goes only to the paths that still miss then.
+set vt_flavours {R L SL}
 set partition_master rt_part
 
 # Floorplan

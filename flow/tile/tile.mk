@@ -5,6 +5,8 @@
 TILE_NETLIST ?= $(TILE)/synth/rt_tile.v
 TILE_VIEWS := $(TILE)/part_views
 TILE_FLOW := flow/tile/settings.tcl flow/common/design.tcl tools/layout_hooks.tcl
+# The layout stages read the implementation view only; the mode files serve the reports.
+TILE_LAYOUT_SDC := constraints/rt_tile/impl.sdc constraints/rt_tile/interface.sdc constraints/rt_tile/scan_ports.sdc
 TILE_CHECK := python3 flow/tile/check_tile.py flow/tile/settings.tcl $(TILE_VIEWS)/rt_part.lef
 
 # Partition views: abstract LEF and a timing model for each corner, from the placed partition
@@ -19,7 +21,7 @@ tile-part-views: $(TILE_VIEWS)/rt_part.lef
 
 # Floorplan: outline, partitions, strip rows, keep-outs, taps, pins, power intent, grid
 $(TILE)/stamps/floorplan: $(TILE_NETLIST) $(TILE_VIEWS)/rt_part.lef FORCE
-	$(call stamp,$@,$(TILE_NETLIST) $(TILE_VIEWS)/rt_part.lef $(TILE_VIEWS)/rt_part_SS.lib $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pin_order.txt constraints/rt_tile.upf $(wildcard constraints/rt_tile/*.sdc))
+	$(call stamp,$@,$(TILE_NETLIST) $(TILE_VIEWS)/rt_part.lef $(TILE_VIEWS)/rt_part_SS.lib $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pin_order.txt constraints/rt_tile.upf $(TILE_LAYOUT_SDC))
 $(TILE)/1_floorplan.odb: $(TILE)/stamps/floorplan
 	@echo "layout stage: flow/tile/floorplan.tcl -> $(TILE)"
 	@$(call layout_stage,flow/tile/floorplan.tcl,$(TILE),$(TILE)/1_floorplan.log,NETLIST=$(TILE_NETLIST) PART_VIEWS=$(TILE_VIEWS))
@@ -32,7 +34,7 @@ tile-bumps: $(TILE)/bumps.csv
 
 # Global placement with scan swap and stitching
 $(TILE)/stamps/place: $(TILE)/1_floorplan.odb FORCE
-	$(call stamp,$@,$(TILE)/1_floorplan.def $(TILE_FLOW) flow/common/scan.tcl flow/tile/place.tcl $(wildcard constraints/rt_tile/*.sdc))
+	$(call stamp,$@,$(TILE)/1_floorplan.def $(TILE_FLOW) flow/common/scan.tcl flow/tile/place.tcl $(TILE_LAYOUT_SDC))
 $(TILE)/2_place.odb: $(TILE)/stamps/place
 	@echo "layout stage: flow/tile/place.tcl -> $(TILE)"
 	@$(call layout_stage,flow/tile/place.tcl,$(TILE),$(TILE)/2_place.log,PART_VIEWS=$(TILE_VIEWS))
