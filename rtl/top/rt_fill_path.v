@@ -68,9 +68,15 @@ module rt_fill_path (
     end
   end
 
+  // The input register takes fill_data at every edge where ready_q is high, taken or
+  // not: the word it held has then gone to its column or was never valid. The gate's
+  // enable is then a register of its own, which the gate early on the clock tree can
+  // meet; behind fill_valid it missed setup at SS by 40 ps (tile-route-5), since the
+  // input's budget counts from the registers' mean clock arrival and the gate stands
+  // 340 ps ahead of it.
   rt_clock_gate u_in_gate (
     .clk     (clk),
-    .enable  (fill_taken),
+    .enable  (ready_q),
     .test_en (scan_en),
     .gclk    (in_clk)
   );
