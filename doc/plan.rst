@@ -121,7 +121,13 @@ and 12 um wide at most.
 
 As built, the partition synthesizes to about 40,800 cells at three lanes, far
 above the estimate, mostly in the box tester and the node cache (runs
-synth-lanes-3 and part-place-4). The same 53% then gives a 184.6 x 144.7 um core,
+synth-lanes-3 and part-place-4). The cell counts of the requirements (26,000 a
+partition, 223,000 for the tile) were estimates. With LANES at 3, kept for four
+node tests a cycle, the partition is 40,808 cells synthesized and 54,490 routed
+(run part-finish-5), and the top 15,296 synthesized (tile-synth of the same pass).
+Synthesis is held to 1.5 times the locked cell count; placed and routed counts are
+no ceiling, and the top's growth in layout is accounted for by class in
+``runs/tile-cells.rst``. The same 53% then gives a 184.6 x 144.7 um core,
 a 186.8 x 146.9 um partition and a 787.5 x 387.7 um tile, still 2.03:1
 (:doc:`floorplan`).
 

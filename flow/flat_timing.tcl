@@ -120,6 +120,19 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The partitions' own two-cycle path from rst_n through u_reset_gate to their units
+# (the partition's port constraints) is repeated here by instance, as the top's SDC
+# cannot name it.
+if {$top eq "rt_tile"} {
+    set reset_gates [get_pins -quiet u_part_*/u_reset_gate/B]
+    if {[llength $reset_gates] != 8} {
+        fail "found [llength $reset_gates] partition reset gates, not 8"
+    } else {
+        set_multicycle_path 2 -setup -through $reset_gates
+        set_multicycle_path 1 -hold -through $reset_gates
+    }
+}
+
 # The SRAM views are characterized at one typical corner, so their delays get 10% each
 # way. The top's SDC derates no SRAM, so the partition's setting is repeated here.
 set sram_cells [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x128 */fakeregfile_64x64}]

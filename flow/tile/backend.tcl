@@ -46,7 +46,7 @@ set route_hold_floor -5
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Finish
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Both corners' Liberty with the partition's model of each
 proc read_corners {} {
