@@ -9,9 +9,9 @@ TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_BACKEND := $(TILE_FLOW) flow/tile/backend.tcl flow/tile/timing.tcl $(TILE_BACKEND_HOOKS) \
 	$(TILE_LAYOUT_SDC) $(TILE_PART_VIEWS)/rt_part.lef $(TILE_PART_VIEWS)/rt_part_SS.lib $(TILE_PART_VIEWS)/rt_part_FF.lib
 TILE_ENV := PART_VIEWS=$(TILE_PART_VIEWS)
-# First full pass: the top goes on to GDS past its clock balance and routing floors, so
-# that every open item shows at sign-off. Set to 0 to stop at the floors again.
-FIRST_PASS ?= 1
+# A missed clock balance or routing floor stops the stage. FIRST_PASS=1 lets a trial
+# go on to GDS past them, so that every open item shows at sign-off.
+FIRST_PASS ?= 0
 
 # Clock trees, setup and hold repair
 $(TILE)/stamps/cts: $(TILE)/2_place.odb FORCE

@@ -40,8 +40,12 @@ set timing_eco_margin 5
 # strip on the thin lower layers, and the tree came out 330 ps slower than built.
 set clock_layers M5-M7
 set route_congestion_iterations 100
-# Worst slacks at global route (ps) below which the detailed route does not start
-set route_setup_floor -20
+# Worst slacks at global route (ps) below which the detailed route does not start. The
+# estimates on global routes read setup 58 to 150 ps worse than the extracted route
+# (tile-route-6: -113.6 against -55.1 ps; tile-route-5: -247.9 against -98.3 ps), and
+# the timing ECO on the routed top then closed -55.1 ps, so the setup floor allows
+# for that offset.
+set route_setup_floor -130
 set route_hold_floor -5
 set extraction_rules $platform_dir/rcx_patterns.rules
 

@@ -15,8 +15,8 @@ PARTITION = "rt_part"
 EMPTY_ALLOWED = re.compile(r"fake(ram|regfile).*")
 STANDARD_CELL = re.compile(r".*_ASAP7_75t_[RLS]+")
 
-CELL_GDS = ["asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds"]
-CELL_LEF = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef"]
+CELL_GDS = ["asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
+CELL_LEF = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # Layer map and reader settings from the platform's technology, with the LEFs named by
 # full path: the technology's own LEF paths count from the DEF's folder, and a DEF read
