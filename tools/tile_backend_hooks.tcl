@@ -18,3 +18,22 @@ proc layout_options {step} {
 proc hold_to_layers {nets layers} {
     set_net_routing -layers $layers [get_nets $nets]
 }
+
+# laypnr's per-net length bound, which its global router meets by routing such nets first
+proc bound_length {nets margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name $nets {
+        set net [$block findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set_net_routing -max_length [expr {$span + $margin}] [get_nets $name]
+    }
+}
