@@ -32,14 +32,23 @@ set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Timing ECO: setup slack that the threshold swaps aim for (ps)
+# Timing ECO: setup slack that it aims for (ps), and the share of the slew limit that
+# its repair keeps back (percent)
 set timing_eco_margin 5
+set timing_eco_slew_margin 20
 
 # Routing
 # Clock nets stay on M5 to M7. On M2 to M7 the global router put the trunks across the
 # strip on the thin lower layers, and the tree came out 330 ps slower than built.
 set clock_layers M5-M7
 set route_congestion_iterations 100
+# The far row's nets may run at most this much (um) beyond their pins' half-perimeter.
+# Left free, the global router filled about half of M7 over the near row and spread
+# the far pins' nets along the whole partition width: 74 mm of sideways wire over
+# 4,104 nets, up to 188 um on one, and 55 of them over their slew limit (tile-route-5).
+# Bounded, 19 mm and 8 (a trial on the routed top's placement); 30 um gave the same.
+set far_net_margin 10
+
 # Worst slacks at global route (ps) below which the detailed route does not start. The
 # estimates on global routes read setup 58 to 150 ps worse than the extracted route
 # (tile-route-6: -113.6 against -55.1 ps; tile-route-5: -247.9 against -98.3 ps), and
@@ -87,6 +96,25 @@ proc partition_clock_nets {} {
 # Nets held to a range of layers, by the layout tool's own command through its hooks;
 # without them the routers choose.
 proc hold_to_layers {nets layers} {}
+
+# Signal nets of the far row's partition pins
+proc far_partition_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    for {set index 4} {$index < 8} {incr index} {
+        foreach iterm [[$block findInst u_part_$index] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+# Nets held near their shortest length, by the layout tool's own command through its
+# hooks; without them the router chooses.
+proc bound_length {nets margin} {}
 
 # Arrival of clk at a pin at a corner, the mean of its rise arrivals; empty for a pin
 # of another clock

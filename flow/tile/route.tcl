@@ -17,6 +17,9 @@ keep_partition_outputs
 set block [ord::get_db_block]
 hold_to_layers [partition_clock_nets] M7-M7
 
+# The far row's nets, each close to its shortest route
+bound_length [far_partition_nets] $far_net_margin
+
 # Global route
 # Signals on M2 to M7 and clocks on M5 to M7; M8 and M9 carry the supplies alone. global_route stops
 # the stage on overflow, and the congestion report tells where.
@@ -41,6 +44,8 @@ puts "route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by
 detailed_placement
 check_placement -verbose
 global_connect
+# The nets that repair split carry no bound yet.
+bound_length [far_partition_nets] $far_net_margin
 global_route -end_incremental -congestion_report_file $out_dir/5_route_congestion_repair.rpt
 
 # Timing before the detailed route

@@ -17,6 +17,10 @@ set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 keep_partition_outputs
+# Every port keeps the buffer it meets; left free, the repairs moved leaf_ready's
+# loads off its port buffer (run tile_q1 on tile-route-6).
+set_dont_touch [get_nets -of_objects [all_inputs]]
+set_dont_touch [get_nets -of_objects [all_outputs]]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
@@ -34,11 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Slew and load first, on the extracted wires that the global routes had underrated;
-# then setup with SLVT offered, then hold with the delay cells free.
+# Slew and load first, on the extracted wires that the global routes had underrated,
+# with a margin for the sign-off command's parasitics, under which the worst partition
+# input read 573 ps where ours read 485 (tile-route-6); then setup with SLVT offered,
+# then hold with the delay cells free.
 global_route -start_incremental
 set_dont_use $base_dont_use
-repair_design
+repair_design -slew_margin $timing_eco_slew_margin
 repair_timing -setup -setup_margin $timing_eco_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -100,6 +106,7 @@ dict for {name net} $nets {
     }
 }
 puts "timing eco: [llength $changed] cells new, resized or moved, wires of $rerouted nets taken out"
+bound_length [far_partition_nets] $far_net_margin
 global_route -end_incremental
 detailed_route -output_drc $out_dir/5_timing_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
