@@ -33,9 +33,10 @@ gate_verdict = grep -hE '^(PASS|FAIL|unknown|STATUS|cycle|SCAN|XCHECK)' $(1); \
 
 .PHONY: own-checks scan-sim xcheck targets scan-sim-spoilt xcheck-spoilt targets-spoilt \
 	$(addprefix scan-sim-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	offon offon-spoilt flat-timing flat-timing-rt_tile flat-timing-rt_part flat-timing-estimate flat-timing-spoilt
+	offon offon-spoilt flat-timing flat-timing-rt_tile flat-timing-rt_part flat-timing-estimate flat-timing-spoilt \
+	isolation isolation-spoilt
 
-own-checks: scan-sim xcheck targets offon flat-timing
+own-checks: scan-sim xcheck targets offon flat-timing isolation
 
 $(CHECK_CELLS): tests/gatelevel/cell_models.py
 	@mkdir -p $(CHECKS)
@@ -206,3 +207,42 @@ flat-timing-spoilt:
 	grep -v 'idle ev_\*' constraints/rt_part/interface.sdc > $(FLAT_SPOILT)/open_outputs_interface.sdc
 	sed 's|constraints/rt_part/interface.sdc|$(FLAT_SPOILT)/open_outputs_interface.sdc|' constraints/rt_part/func.sdc > $(FLAT_SPOILT)/open_outputs.sdc
 	@$(call must_fail,status outputs without a delay,$(call flat_spoilt_part,$(FLAT_PART_NETLIST),. $(FLAT_PART_SPEF),$(FLAT_SPOILT)/open_outputs.sdc,open_outputs))
+
+# Isolation of the partitions in the final tile: clamps first on every partition output,
+# driven by the partition's own isolation flop, on the always-on rails
+ISOLATION := $(CHECKS)/isolation
+ISOLATION_NETLIST ?= $(CHECK_NETLIST_rt_tile)
+ISOLATION_DEF ?= $(basename $(ISOLATION_NETLIST)).def
+ISOLATION_PART_LEF ?= build/part/views/rt_part.lef
+
+# $(call isolation_check,NETLIST,DEF,LOG)
+isolation_check = python3 flow/check_isolation.py --netlist $(1) --def $(2) --part-lef $(ISOLATION_PART_LEF) \
+	--upf constraints/rt_tile.upf > $(3) 2>&1
+
+isolation:
+	@rm -rf $(ISOLATION) && mkdir -p $(ISOLATION)
+	@echo "isolation: $(ISOLATION_NETLIST) $(ISOLATION_DEF)"
+	-@$(call isolation_check,$(ISOLATION_NETLIST),$(ISOLATION_DEF),$(ISOLATION)/check.log)
+	@cat $(ISOLATION)/check.log
+	@grep -q '^check_isolation: all passed$$' $(ISOLATION)/check.log
+
+# The clamp gate on u_part_0's nreq_valid taken out of the netlist, the same gate held
+# open, and the same gate flipped in its row in the DEF; each must fail for its own reason.
+ISOLATION_SPOILT := $(SPOILT)/isolation
+isolation_caught = ! { grep -q '^check_isolation: [0-9]* failed$$' $(1) && grep -q $(2) $(1); }
+
+isolation-spoilt:
+	@rm -rf $(ISOLATION_SPOILT) && mkdir -p $(ISOLATION_SPOILT)
+	python3 flow/spoil_isolation.py remove $(ISOLATION_NETLIST) $(ISOLATION_SPOILT)/removed.v 0 nreq_valid
+	-@$(call isolation_check,$(ISOLATION_SPOILT)/removed.v,$(ISOLATION_DEF),$(ISOLATION_SPOILT)/removed.log)
+	@grep -h '^FAIL' $(ISOLATION_SPOILT)/removed.log
+	@$(call must_fail,clamp removed,$(call isolation_caught,$(ISOLATION_SPOILT)/removed.log,'FAIL  u_part_0: .* u_part_0/nreq_valid: reaches .* before a clamp'))
+	python3 tests/offon/open_clamp.py $(ISOLATION_NETLIST) $(ISOLATION_SPOILT)/open.v 0 nreq_valid
+	-@$(call isolation_check,$(ISOLATION_SPOILT)/open.v,$(ISOLATION_DEF),$(ISOLATION_SPOILT)/open.log)
+	@grep -h '^FAIL' $(ISOLATION_SPOILT)/open.log
+	@$(call must_fail,clamp held open,$(call isolation_caught,$(ISOLATION_SPOILT)/open.log,'FAIL  u_part_0: .* u_part_0/nreq_valid: clamp .* is driven from'))
+	python3 flow/spoil_isolation.py flip $(ISOLATION_NETLIST) $(ISOLATION_DEF) $(ISOLATION_SPOILT)/flipped.def 0 nreq_valid
+	-@$(call isolation_check,$(ISOLATION_NETLIST),$(ISOLATION_SPOILT)/flipped.def,$(ISOLATION_SPOILT)/flipped.log)
+	@rm -f $(ISOLATION_SPOILT)/flipped.def
+	@grep -h '^FAIL' $(ISOLATION_SPOILT)/flipped.log
+	@$(call must_fail,clamp on the ground rail,$(call isolation_caught,$(ISOLATION_SPOILT)/flipped.log,'FAIL  DEF: .* sits on VSS rail'))

@@ -22,7 +22,8 @@ target            what it runs
 ``targets``       ``flow/check_targets.py``
 ``offon``         the testbench's off/on run on the final netlists
 ``flat-timing``   ``flow/flat_timing.tcl`` on the tile, every mode and corner
-``own-checks``    all five
+``isolation``     ``flow/check_isolation.py`` on the tile's netlist and DEF
+``own-checks``    all six
 ``*-spoilt``      each check on a spoilt copy of its input, which must fail
 ================  ============================================================
 
@@ -292,6 +293,76 @@ The IR split fails until a full sign-off run of each level has written its repor
 The partition's full run passed its ir check while these checks ran, but had not
 written its report yet, and the top has no routed database.
 
+Isolation
+---------
+
+``flow/check_isolation.py`` holds the final tile to the isolation strategies of
+the power intent (``constraints/rt_tile.upf``). It reads the tile's netlist and
+DEF, the partition's abstract for the direction of its pins, and the platform's
+cell LEFs. For each output of each ``u_part_k`` (137 a partition) it requires
+that:
+
+- exactly one strategy of the UPF covers the output, which gives its clamp value
+  (1 for ``idle``, 0 for the others);
+- every load of the output's net is a two-input gate of that partition's own
+  clamp (``gen_part[k].u_clamp`` or ``gen_part[k].u_clamp_idle``), so no buffer,
+  register, port or other partition sees the output before its clamp does;
+- the gate's other input is driven through simple gates from
+  ``u_power_seq.isolate_q[k]`` and ``test_mode`` alone;
+- with ``isolate_q[k]`` at 1 and ``test_mode`` at 0 the gate gives the clamp
+  value whatever the partition drives, and with ``isolate_q[k]`` at 0 it passes
+  the partition's value.
+
+In the DEF, each of these nets must connect the same pins as in the netlist. Every
+clamp gate and every cell on a clamp's isolation input must be placed, its supply
+pins must be on VDD and VSS (the strategies' isolation supplies) under the DEF's
+supply connections, and its VDD pin must lie on a VDD followpin rail of its row.
+An input that is missing or cannot be read fails the check.
+
+The partitions' scan outputs are checked like any other output. Each passes an
+AND clamp to 0, which ``test_mode`` holds open, so chains 0 to 31 shift through
+the clamps (the chain trace follows them there) and read 0 while their partition
+is isolated.
+
+``make -f checks.mk isolation`` on the routed tile of run ``tile-route-4``, with
+``ISOLATION_NETLIST``, ``ISOLATION_DEF`` and ``ISOLATION_PART_LEF`` set to its
+files, takes about 7 seconds:
+
+==========================================  ==========================  ======
+item                                        as run                      result
+==========================================  ==========================  ======
+outputs reaching only their own clamp       1,096 of 1,096 (8 x 137)    pass
+clamp value while isolated, pass when not   1,088 to 0, 8 (``idle``)    pass
+                                            to 1
+isolation inputs                            from ``isolate_q[k]`` and   pass
+                                            ``test_mode``, 77 cells
+DEF nets of the outputs                     same pins as the netlist    pass
+cells on VDD and VSS, VDD pin on a VDD      1,173 (1,096 clamp gates,   pass
+rail                                        77 on isolation inputs)
+==========================================  ==========================  ======
+
+``make -f checks.mk isolation-spoilt`` writes three faulty copies around the
+clamp gate on ``u_part_0``'s ``nreq_valid`` and requires the check to fail on
+each for its own reason:
+
+=============================================  ===================================
+spoilt copy                                    caught by
+=============================================  ===================================
+netlist with the gate taken out, its output    ``nreq_valid`` reaches two AND2
+nets driven from the partition's output        gates before a clamp, and the DEF
+                                               no longer agrees
+netlist with the gate's isolation input tied   the isolation input is driven from
+to 1 (``tests/offon/open_clamp.py``)           a constant
+DEF with the gate flipped in its row (N to     its VDD pin sits on the VSS rail
+FS)
+=============================================  ===================================
+
+The check follows the RTL's names for the clamps and the isolation flops, so a
+clamp that synthesis moved out of ``gen_part[k].u_clamp`` would fail as a load
+before the clamp. It judges the structure and the rails in the DEF, not the
+order of the power-down sequence, which the off/on run covers, and not the
+merged GDS.
+
 Seen to fail
 ------------
 
@@ -337,6 +408,27 @@ been read yet.
 
 The flat timing copies are timed as the partition alone in ``func`` at SS, apart
 from the tile without its SPEF.
+
+M4 tips in the merged tile
+--------------------------
+
+The sign-off DRC of the tile draws a fifth of its 10 um windows. It sees the
+partition's metal without the SRAMs' pins, which the partition's own run draws and
+judges. ``flow/tile/check_m4_tips.py`` holds one rule over the whole merged GDS:
+M4 shapes that face each other along a track must be 40 nm apart (M4.S.2). It
+names each pair by where it lies (in which partition and at which SRAM's pin
+edge, between a top wire and a partition, or among the top's wires), and it checks
+that every partition, as placed, puts its M3 to M7 tracks on the top's. It is not
+run by make::
+
+    python3 flow/tile/check_m4_tips.py build/tile/6_final.gds build/tile/6_final.def build/part/6_final.def
+
+It takes about 45 seconds and fails on any pair, on any origin off the tracks, and
+when the GDS, the DEFs or the partition's instances cannot be read. On the GDS of
+run ``tile-route-4`` it fails with 320 pairs, 40 in each partition, all at the pin
+edges of the data SRAM ``g_data[0]`` and the tag SRAM (``runs/tile-drc-m4.rst``).
+It passes on the same GDS with the partition's vias at those edges taken out, and
+fails again when ``u_part_3`` is moved up by 12 nm.
 
 Not covered
 -----------

@@ -31,6 +31,101 @@ partition's own clock tree in their clock arcs (236 to 288 ps at SS, 135 to
 registers and not only their clock pins. The partitions' abstract is the same
 as the one that the floorplan and placement read.
 
+What each mode times
+--------------------
+
+The layout stages read ``constraints/rt_tile/impl.sdc``. The sign-off command
+times the top in three modes, ``func``, ``shift`` and ``off``, each from its own
+file beside it. All four read ``interface.sdc`` for the derates, the drivers and
+loads, the port budgets and the bounds on the crossings between ``clk`` and
+``hclk`` and on the regulator pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 22 52
+
+   * - mode
+     - clocks
+     - held by case analysis
+     - what is timed
+   * - ``func``
+     - ``clk`` 909 ps, ``hclk`` 2,500 ps
+     - ``scan_en`` and ``test_mode`` at 0
+     - Every functional path: the top, the partitions through their timing
+       models, and the paths between them through the clamps, which follow the
+       sequencer's ``isolate_q`` flops. The resets into their synchronizers
+       have a 909 ps bound and no hold check. The scan ports of the ``clk``
+       chains get 11 periods.
+   * - ``shift``
+     - both at 10 ns
+     - ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1
+     - Every path at 10 ns, the chains among them, with the clamps open and the
+       partition clocks on. No reset path is timed.
+   * - ``off``
+     - as ``func``
+     - as ``func``, ``clamp_enable`` at 1 on every clamp and every partition
+       clock gate's enable at 0
+     - The top that serves AHB with every partition isolated and stopped. Every
+       clamp output is constant, so no partition output, scan outputs included,
+       reaches a register or port of the top, and no partition register is
+       clocked. The scan inputs, ``scan_out[32]`` and ``scan_out[33]`` get 11
+       periods, and the clamps hold ``scan_out[0]`` to ``scan_out[31]`` at 0.
+       The partitions' own reset state on the way up, with their clocks running
+       behind closed clamps, is timed in ``func``.
+   * - ``impl``
+     - as ``func``
+     - ``test_mode`` at 0
+     - The functional and the shift paths of every scan flop at 909 ps, with
+       ``scan_en`` and the scan ports of the ``clk`` chains at 11 periods. Read
+       by synthesis, the layout stages and the placement report, and not a
+       sign-off mode.
+
+The multicycle paths on the scan ports carry their reasons in ``func.sdc`` and
+``off.sdc``. Every scan input reaches exactly one SI pin of a scan flop, through
+buffers only (we checked the netlists of run ``tile-route-4``), and with
+``scan_en`` at 0 no flop takes SI. The case analysis alone does not remove
+these paths, because each SI check of the ASAP7 scan flops has an unconditional
+version besides the ones conditional on SE, and the partition's timing model
+checks ``scan_in`` without a condition. At one period they would miss by 655 ps
+(``scan_in``) and 897 ps (``scan_out``) at SS, in a timing session of our own on
+run ``tile-route-4`` with the sign-off command's parasitics.
+
+In ``off`` we hold the isolation at each clamp's own isolate input
+(``gen_part*.u_clamp/_002_/A``, the inverter in front of the AND clamps, and
+``gen_part*.u_clamp_idle/_1_/A``), not at ``u_power_seq.isolate_q``.
+``isolate_q[0]`` also drives ``deliver``. Held there, it turns off the clock gates
+of the dispatch, update and fill column registers, and the timer counts 3,456
+endpoints behind them as unconstrained, the partitions' ray inputs among them.
+The clamp cells' names come from synthesis, so a netlist that renames them fails
+the sign-off command's sdc check (a name that matches nothing) rather than
+losing the case analysis.
+
+The partition clock gates are held off in ``off``
+(``gen_part*.u_clock_gate.u_icg/ENA`` at 0), as the sequencer does before it
+lowers ``rt_pwr_en``. The sign-off command sees each partition as its timing
+model and accepts it: the constrained check passes (sign-off run
+``h_offmode/s1``). The multicycle path on the partitions' ``rst_n`` is left out of
+``off``, where it would match no path. The flat timing of both levels finds the
+57,112 partition registers without a clock in this mode, as it should, and counts
+those findings apart from the rest.
+
+On the routed tile of run ``tile-route-4``, the sign-off command's timing
+sessions of run ``h_offmode/s3`` give (slacks in ps, endpoints with a setup
+check):
+
+=====  ======  =====================  =====================  =========
+mode   corner  setup                  hold                   endpoints
+=====  ======  =====================  =====================  =========
+func   SS      -86.3                  +23.5                  22,330
+func   FF      +154.5                 +8.5                   22,330
+shift  SS      +589.8                 +23.5                  21,020
+shift  FF      +761.2                 +8.5                   21,020
+=====  ======  =====================  =====================  =========
+
+These sessions were run with the partitions still clocked in ``off``, and the
+``off`` rows, which then matched ``func``, are left out; the sign-off run of this
+pass times ``off`` as it is now (``runs/signoff-closure.rst``).
+
 Clock tree
 ----------
 

@@ -174,12 +174,15 @@ if {[llength $boundary]} {
 
 # Constraint coverage
 # An input that drives nothing (htrans[0], which an AHB-Lite subordinate may ignore)
-# shows as an unconstrained endpoint; any other finding fails.
+# shows as an unconstrained endpoint, and in the off mode, whose SDC holds the
+# partitions' clock gates off, every register and pin inside a partition is unclocked;
+# any other finding fails.
 with_output_to_variable coverage {check_setup -verbose}
 set coverage_file [open ${prefix}_check_setup.rpt w]
 puts $coverage_file $coverage
 close $coverage_file
 set findings 0
+set stopped 0
 set heading ""
 foreach line [split $coverage \n] {
     set name [string trim $line]
@@ -190,6 +193,10 @@ foreach line [split $coverage \n] {
         set heading $name
         continue
     }
+    if {$top eq "rt_tile" && $mode eq "off" && [string match {u_part_[0-7]/*} $name]} {
+        incr stopped
+        continue
+    }
     set port [get_ports -quiet $name]
     if {[string match "*unconstrained endpoint*" $heading] && $port ne ""
         && [get_property $port direction] eq "input"
@@ -197,6 +204,9 @@ foreach line [split $coverage \n] {
         continue
     }
     incr findings
+}
+if {$stopped} {
+    puts "flat: $stopped findings inside the stopped partitions, as the off mode holds their clocks"
 }
 if {$findings} {
     fail "$findings findings of the constraint check (${prefix}_check_setup.rpt)"

@@ -41,3 +41,13 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Each partition's rst_n has two cycles. Its timing model cannot hold the partition's
+# own two-cycle path from rst_n through u_reset_gate to the units, and asks for the
+# reset 443 ps ahead of the edge at SS, as if that path had one. The sequencer runs the
+# partition clock for 15 edges with the reset low before it releases it and lifts the
+# isolation 4 edges after the release, and a core reset turns the clamps on at its
+# first edge, so a partition that enters or leaves reset one edge late changes
+# nothing outside it.
+set_multicycle_path 2 -setup -to [get_pins u_part_*/rst_n]
+set_multicycle_path 1 -hold -to [get_pins u_part_*/rst_n]
