@@ -137,9 +137,9 @@ mode = "func"
 workload = "+test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-sources.VDD = [["M9", 14.768, 35.000], ["M9", 14.768, 40.000], ["M9", 14.768, 45.000], ["M9", 119.768, 35.000], ["M9", 119.768, 40.000], ["M9", 119.768, 45.000], ["M9", 224.768, 35.000], ["M9", 224.768, 40.000], ["M9", 224.768, 45.000], ["M9", 314.768, 35.000], ["M9", 314.768, 40.000], ["M9", 314.768, 45.000], ["M9", 419.768, 35.000], ["M9", 419.768, 40.000], ["M9", 419.768, 45.000], ["M9", 524.768, 35.000], ["M9", 524.768, 40.000], ["M9", 524.768, 45.000], ["M9", 614.768, 35.000], ["M9", 614.768, 40.000], ["M9", 614.768, 45.000], ["M9", 719.768, 35.000], ["M9", 719.768, 40.000], ["M9", 719.768, 45.000]]
-sources.VDD_RT = [["M9", 24.768, 85.000], ["M9", 24.768, 90.000], ["M9", 24.768, 95.000], ["M9", 24.768, 185.000], ["M9", 24.768, 190.000], ["M9", 24.768, 195.000], ["M9", 24.768, 285.000], ["M9", 24.768, 290.000], ["M9", 24.768, 295.000], ["M9", 69.768, 135.000], ["M9", 69.768, 140.000], ["M9", 69.768, 145.000], ["M9", 69.768, 235.000], ["M9", 69.768, 240.000], ["M9", 69.768, 245.000], ["M9", 69.768, 335.000], ["M9", 69.768, 340.000], ["M9", 69.768, 345.000], ["M9", 114.768, 85.000], ["M9", 114.768, 90.000], ["M9", 114.768, 95.000], ["M9", 114.768, 185.000], ["M9", 114.768, 190.000], ["M9", 114.768, 195.000], ["M9", 114.768, 285.000], ["M9", 114.768, 290.000], ["M9", 114.768, 295.000], ["M9", 174.768, 135.000], ["M9", 174.768, 140.000], ["M9", 174.768, 145.000], ["M9", 174.768, 235.000], ["M9", 174.768, 240.000], ["M9", 174.768, 245.000], ["M9", 174.768, 335.000], ["M9", 174.768, 340.000], ["M9", 174.768, 345.000], ["M9", 219.768, 85.000], ["M9", 219.768, 90.000], ["M9", 219.768, 95.000], ["M9", 219.768, 185.000], ["M9", 219.768, 190.000], ["M9", 219.768, 195.000], ["M9", 219.768, 285.000], ["M9", 219.768, 290.000], ["M9", 219.768, 295.000], ["M9", 264.768, 135.000], ["M9", 264.768, 140.000], ["M9", 264.768, 145.000], ["M9", 264.768, 235.000], ["M9", 264.768, 240.000], ["M9", 264.768, 245.000], ["M9", 264.768, 335.000], ["M9", 264.768, 340.000], ["M9", 264.768, 345.000], ["M9", 324.768, 85.000], ["M9", 324.768, 90.000], ["M9", 324.768, 95.000], ["M9", 324.768, 185.000], ["M9", 324.768, 190.000], ["M9", 324.768, 195.000], ["M9", 324.768, 285.000], ["M9", 324.768, 290.000], ["M9", 324.768, 295.000], ["M9", 369.768, 135.000], ["M9", 369.768, 140.000], ["M9", 369.768, 145.000], ["M9", 369.768, 235.000], ["M9", 369.768, 240.000], ["M9", 369.768, 245.000], ["M9", 369.768, 335.000], ["M9", 369.768, 340.000], ["M9", 369.768, 345.000], ["M9", 414.768, 85.000], ["M9", 414.768, 90.000], ["M9", 414.768, 95.000], ["M9", 414.768, 185.000], ["M9", 414.768, 190.000], ["M9", 414.768, 195.000], ["M9", 414.768, 285.000], ["M9", 414.768, 290.000], ["M9", 414.768, 295.000], ["M9", 474.768, 135.000], ["M9", 474.768, 140.000], ["M9", 474.768, 145.000], ["M9", 474.768, 235.000], ["M9", 474.768, 240.000], ["M9", 474.768, 245.000], ["M9", 474.768, 335.000], ["M9", 474.768, 340.000], ["M9", 474.768, 345.000], ["M9", 519.768, 85.000], ["M9", 519.768, 90.000], ["M9", 519.768, 95.000], ["M9", 519.768, 185.000], ["M9", 519.768, 190.000], ["M9", 519.768, 195.000], ["M9", 519.768, 285.000], ["M9", 519.768, 290.000], ["M9", 519.768, 295.000], ["M9", 564.768, 135.000], ["M9", 564.768, 140.000], ["M9", 564.768, 145.000], ["M9", 564.768, 235.000], ["M9", 564.768, 240.000], ["M9", 564.768, 245.000], ["M9", 564.768, 335.000], ["M9", 564.768, 340.000], ["M9", 564.768, 345.000], ["M9", 624.768, 85.000], ["M9", 624.768, 90.000], ["M9", 624.768, 95.000], ["M9", 624.768, 185.000], ["M9", 624.768, 190.000], ["M9", 624.768, 195.000], ["M9", 624.768, 285.000], ["M9", 624.768, 290.000], ["M9", 624.768, 295.000], ["M9", 669.768, 135.000], ["M9", 669.768, 140.000], ["M9", 669.768, 145.000], ["M9", 669.768, 235.000], ["M9", 669.768, 240.000], ["M9", 669.768, 245.000], ["M9", 669.768, 335.000], ["M9", 669.768, 340.000], ["M9", 669.768, 345.000], ["M9", 714.768, 85.000], ["M9", 714.768, 90.000], ["M9", 714.768, 95.000], ["M9", 714.768, 185.000], ["M9", 714.768, 190.000], ["M9", 714.768, 195.000], ["M9", 714.768, 285.000], ["M9", 714.768, 290.000], ["M9", 714.768, 295.000], ["M9", 774.768, 135.000], ["M9", 774.768, 140.000], ["M9", 774.768, 145.000], ["M9", 774.768, 235.000], ["M9", 774.768, 240.000], ["M9", 774.768, 245.000], ["M9", 774.768, 335.000], ["M9", 774.768, 340.000], ["M9", 774.768, 345.000]]
-sources.VSS = [["M9", 19.768, 135.000], ["M9", 19.768, 140.000], ["M9", 19.768, 145.000], ["M9", 19.768, 235.000], ["M9", 19.768, 240.000], ["M9", 19.768, 245.000], ["M9", 19.768, 335.000], ["M9", 19.768, 340.000], ["M9", 19.768, 345.000], ["M9", 64.768, 35.000], ["M9", 64.768, 40.000], ["M9", 64.768, 45.000], ["M9", 64.768, 85.000], ["M9", 64.768, 90.000], ["M9", 64.768, 95.000], ["M9", 64.768, 185.000], ["M9", 64.768, 190.000], ["M9", 64.768, 195.000], ["M9", 64.768, 285.000], ["M9", 64.768, 290.000], ["M9", 64.768, 295.000], ["M9", 124.768, 135.000], ["M9", 124.768, 140.000], ["M9", 124.768, 145.000], ["M9", 124.768, 235.000], ["M9", 124.768, 240.000], ["M9", 124.768, 245.000], ["M9", 124.768, 335.000], ["M9", 124.768, 340.000], ["M9", 124.768, 345.000], ["M9", 169.768, 35.000], ["M9", 169.768, 40.000], ["M9", 169.768, 45.000], ["M9", 169.768, 85.000], ["M9", 169.768, 90.000], ["M9", 169.768, 95.000], ["M9", 169.768, 185.000], ["M9", 169.768, 190.000], ["M9", 169.768, 195.000], ["M9", 169.768, 285.000], ["M9", 169.768, 290.000], ["M9", 169.768, 295.000], ["M9", 214.768, 135.000], ["M9", 214.768, 140.000], ["M9", 214.768, 145.000], ["M9", 214.768, 235.000], ["M9", 214.768, 240.000], ["M9", 214.768, 245.000], ["M9", 214.768, 335.000], ["M9", 214.768, 340.000], ["M9", 214.768, 345.000], ["M9", 274.768, 35.000], ["M9", 274.768, 40.000], ["M9", 274.768, 45.000], ["M9", 274.768, 85.000], ["M9", 274.768, 90.000], ["M9", 274.768, 95.000], ["M9", 274.768, 185.000], ["M9", 274.768, 190.000], ["M9", 274.768, 195.000], ["M9", 274.768, 285.000], ["M9", 274.768, 290.000], ["M9", 274.768, 295.000], ["M9", 319.768, 135.000], ["M9", 319.768, 140.000], ["M9", 319.768, 145.000], ["M9", 319.768, 235.000], ["M9", 319.768, 240.000], ["M9", 319.768, 245.000], ["M9", 319.768, 335.000], ["M9", 319.768, 340.000], ["M9", 319.768, 345.000], ["M9", 364.768, 35.000], ["M9", 364.768, 40.000], ["M9", 364.768, 45.000], ["M9", 364.768, 85.000], ["M9", 364.768, 90.000], ["M9", 364.768, 95.000], ["M9", 364.768, 185.000], ["M9", 364.768, 190.000], ["M9", 364.768, 195.000], ["M9", 364.768, 285.000], ["M9", 364.768, 290.000], ["M9", 364.768, 295.000], ["M9", 424.768, 135.000], ["M9", 424.768, 140.000], ["M9", 424.768, 145.000], ["M9", 424.768, 235.000], ["M9", 424.768, 240.000], ["M9", 424.768, 245.000], ["M9", 424.768, 335.000], ["M9", 424.768, 340.000], ["M9", 424.768, 345.000], ["M9", 469.768, 35.000], ["M9", 469.768, 40.000], ["M9", 469.768, 45.000], ["M9", 469.768, 85.000], ["M9", 469.768, 90.000], ["M9", 469.768, 95.000], ["M9", 469.768, 185.000], ["M9", 469.768, 190.000], ["M9", 469.768, 195.000], ["M9", 469.768, 285.000], ["M9", 469.768, 290.000], ["M9", 469.768, 295.000], ["M9", 514.768, 135.000], ["M9", 514.768, 140.000], ["M9", 514.768, 145.000], ["M9", 514.768, 235.000], ["M9", 514.768, 240.000], ["M9", 514.768, 245.000], ["M9", 514.768, 335.000], ["M9", 514.768, 340.000], ["M9", 514.768, 345.000], ["M9", 574.768, 35.000], ["M9", 574.768, 40.000], ["M9", 574.768, 45.000], ["M9", 574.768, 85.000], ["M9", 574.768, 90.000], ["M9", 574.768, 95.000], ["M9", 574.768, 185.000], ["M9", 574.768, 190.000], ["M9", 574.768, 195.000], ["M9", 574.768, 285.000], ["M9", 574.768, 290.000], ["M9", 574.768, 295.000], ["M9", 619.768, 135.000], ["M9", 619.768, 140.000], ["M9", 619.768, 145.000], ["M9", 619.768, 235.000], ["M9", 619.768, 240.000], ["M9", 619.768, 245.000], ["M9", 619.768, 335.000], ["M9", 619.768, 340.000], ["M9", 619.768, 345.000], ["M9", 664.768, 35.000], ["M9", 664.768, 40.000], ["M9", 664.768, 45.000], ["M9", 664.768, 85.000], ["M9", 664.768, 90.000], ["M9", 664.768, 95.000], ["M9", 664.768, 185.000], ["M9", 664.768, 190.000], ["M9", 664.768, 195.000], ["M9", 664.768, 285.000], ["M9", 664.768, 290.000], ["M9", 664.768, 295.000], ["M9", 724.768, 135.000], ["M9", 724.768, 140.000], ["M9", 724.768, 145.000], ["M9", 724.768, 235.000], ["M9", 724.768, 240.000], ["M9", 724.768, 245.000], ["M9", 724.768, 335.000], ["M9", 724.768, 340.000], ["M9", 724.768, 345.000], ["M9", 769.768, 35.000], ["M9", 769.768, 40.000], ["M9", 769.768, 45.000], ["M9", 769.768, 85.000], ["M9", 769.768, 90.000], ["M9", 769.768, 95.000], ["M9", 769.768, 185.000], ["M9", 769.768, 190.000], ["M9", 769.768, 195.000], ["M9", 769.768, 285.000], ["M9", 769.768, 290.000], ["M9", 769.768, 295.000]]
+sources.VDD = [["M9", 22.893, 35.000], ["M9", 22.893, 40.000], ["M9", 22.893, 45.000], ["M9", 15.393, 35.000], ["M9", 15.393, 40.000], ["M9", 15.393, 45.000], ["M9", 120.393, 35.000], ["M9", 120.393, 40.000], ["M9", 120.393, 45.000], ["M9", 112.893, 35.000], ["M9", 112.893, 40.000], ["M9", 112.893, 45.000], ["M9", 225.393, 35.000], ["M9", 225.393, 40.000], ["M9", 225.393, 45.000], ["M9", 217.893, 35.000], ["M9", 217.893, 40.000], ["M9", 217.893, 45.000], ["M9", 322.893, 35.000], ["M9", 322.893, 40.000], ["M9", 322.893, 45.000], ["M9", 315.393, 35.000], ["M9", 315.393, 40.000], ["M9", 315.393, 45.000], ["M9", 420.393, 35.000], ["M9", 420.393, 40.000], ["M9", 420.393, 45.000], ["M9", 412.893, 35.000], ["M9", 412.893, 40.000], ["M9", 412.893, 45.000], ["M9", 525.393, 35.000], ["M9", 525.393, 40.000], ["M9", 525.393, 45.000], ["M9", 517.893, 35.000], ["M9", 517.893, 40.000], ["M9", 517.893, 45.000], ["M9", 622.893, 35.000], ["M9", 622.893, 40.000], ["M9", 622.893, 45.000], ["M9", 615.393, 35.000], ["M9", 615.393, 40.000], ["M9", 615.393, 45.000], ["M9", 720.393, 35.000], ["M9", 720.393, 40.000], ["M9", 720.393, 45.000], ["M9", 712.893, 35.000], ["M9", 712.893, 40.000], ["M9", 712.893, 45.000]]
+sources.VDD_RT = [["M9", 22.893, 85.000], ["M9", 22.893, 90.000], ["M9", 22.893, 95.000], ["M9", 15.393, 85.000], ["M9", 15.393, 90.000], ["M9", 15.393, 95.000], ["M9", 22.893, 185.000], ["M9", 22.893, 190.000], ["M9", 22.893, 195.000], ["M9", 15.393, 185.000], ["M9", 15.393, 190.000], ["M9", 15.393, 195.000], ["M9", 22.893, 285.000], ["M9", 22.893, 290.000], ["M9", 22.893, 295.000], ["M9", 15.393, 285.000], ["M9", 15.393, 290.000], ["M9", 15.393, 295.000], ["M9", 75.393, 135.000], ["M9", 75.393, 140.000], ["M9", 75.393, 145.000], ["M9", 67.893, 135.000], ["M9", 67.893, 140.000], ["M9", 67.893, 145.000], ["M9", 75.393, 235.000], ["M9", 75.393, 240.000], ["M9", 75.393, 245.000], ["M9", 67.893, 235.000], ["M9", 67.893, 240.000], ["M9", 67.893, 245.000], ["M9", 75.393, 335.000], ["M9", 75.393, 340.000], ["M9", 75.393, 345.000], ["M9", 67.893, 335.000], ["M9", 67.893, 340.000], ["M9", 67.893, 345.000], ["M9", 120.393, 85.000], ["M9", 120.393, 90.000], ["M9", 120.393, 95.000], ["M9", 112.893, 85.000], ["M9", 112.893, 90.000], ["M9", 112.893, 95.000], ["M9", 120.393, 185.000], ["M9", 120.393, 190.000], ["M9", 120.393, 195.000], ["M9", 112.893, 185.000], ["M9", 112.893, 190.000], ["M9", 112.893, 195.000], ["M9", 120.393, 285.000], ["M9", 120.393, 290.000], ["M9", 120.393, 295.000], ["M9", 112.893, 285.000], ["M9", 112.893, 290.000], ["M9", 112.893, 295.000], ["M9", 172.893, 135.000], ["M9", 172.893, 140.000], ["M9", 172.893, 145.000], ["M9", 165.393, 135.000], ["M9", 165.393, 140.000], ["M9", 165.393, 145.000], ["M9", 172.893, 235.000], ["M9", 172.893, 240.000], ["M9", 172.893, 245.000], ["M9", 165.393, 235.000], ["M9", 165.393, 240.000], ["M9", 165.393, 245.000], ["M9", 172.893, 335.000], ["M9", 172.893, 340.000], ["M9", 172.893, 345.000], ["M9", 165.393, 335.000], ["M9", 165.393, 340.000], ["M9", 165.393, 345.000], ["M9", 225.393, 85.000], ["M9", 225.393, 90.000], ["M9", 225.393, 95.000], ["M9", 217.893, 85.000], ["M9", 217.893, 90.000], ["M9", 217.893, 95.000], ["M9", 225.393, 185.000], ["M9", 225.393, 190.000], ["M9", 225.393, 195.000], ["M9", 217.893, 185.000], ["M9", 217.893, 190.000], ["M9", 217.893, 195.000], ["M9", 225.393, 285.000], ["M9", 225.393, 290.000], ["M9", 225.393, 295.000], ["M9", 217.893, 285.000], ["M9", 217.893, 290.000], ["M9", 217.893, 295.000], ["M9", 270.393, 135.000], ["M9", 270.393, 140.000], ["M9", 270.393, 145.000], ["M9", 262.893, 135.000], ["M9", 262.893, 140.000], ["M9", 262.893, 145.000], ["M9", 270.393, 235.000], ["M9", 270.393, 240.000], ["M9", 270.393, 245.000], ["M9", 262.893, 235.000], ["M9", 262.893, 240.000], ["M9", 262.893, 245.000], ["M9", 270.393, 335.000], ["M9", 270.393, 340.000], ["M9", 270.393, 345.000], ["M9", 262.893, 335.000], ["M9", 262.893, 340.000], ["M9", 262.893, 345.000], ["M9", 322.893, 85.000], ["M9", 322.893, 90.000], ["M9", 322.893, 95.000], ["M9", 315.393, 85.000], ["M9", 315.393, 90.000], ["M9", 315.393, 95.000], ["M9", 322.893, 185.000], ["M9", 322.893, 190.000], ["M9", 322.893, 195.000], ["M9", 315.393, 185.000], ["M9", 315.393, 190.000], ["M9", 315.393, 195.000], ["M9", 322.893, 285.000], ["M9", 322.893, 290.000], ["M9", 322.893, 295.000], ["M9", 315.393, 285.000], ["M9", 315.393, 290.000], ["M9", 315.393, 295.000], ["M9", 375.393, 135.000], ["M9", 375.393, 140.000], ["M9", 375.393, 145.000], ["M9", 367.893, 135.000], ["M9", 367.893, 140.000], ["M9", 367.893, 145.000], ["M9", 375.393, 235.000], ["M9", 375.393, 240.000], ["M9", 375.393, 245.000], ["M9", 367.893, 235.000], ["M9", 367.893, 240.000], ["M9", 367.893, 245.000], ["M9", 375.393, 335.000], ["M9", 375.393, 340.000], ["M9", 375.393, 345.000], ["M9", 367.893, 335.000], ["M9", 367.893, 340.000], ["M9", 367.893, 345.000], ["M9", 420.393, 85.000], ["M9", 420.393, 90.000], ["M9", 420.393, 95.000], ["M9", 412.893, 85.000], ["M9", 412.893, 90.000], ["M9", 412.893, 95.000], ["M9", 420.393, 185.000], ["M9", 420.393, 190.000], ["M9", 420.393, 195.000], ["M9", 412.893, 185.000], ["M9", 412.893, 190.000], ["M9", 412.893, 195.000], ["M9", 420.393, 285.000], ["M9", 420.393, 290.000], ["M9", 420.393, 295.000], ["M9", 412.893, 285.000], ["M9", 412.893, 290.000], ["M9", 412.893, 295.000], ["M9", 472.893, 135.000], ["M9", 472.893, 140.000], ["M9", 472.893, 145.000], ["M9", 465.393, 135.000], ["M9", 465.393, 140.000], ["M9", 465.393, 145.000], ["M9", 472.893, 235.000], ["M9", 472.893, 240.000], ["M9", 472.893, 245.000], ["M9", 465.393, 235.000], ["M9", 465.393, 240.000], ["M9", 465.393, 245.000], ["M9", 472.893, 335.000], ["M9", 472.893, 340.000], ["M9", 472.893, 345.000], ["M9", 465.393, 335.000], ["M9", 465.393, 340.000], ["M9", 465.393, 345.000], ["M9", 525.393, 85.000], ["M9", 525.393, 90.000], ["M9", 525.393, 95.000], ["M9", 517.893, 85.000], ["M9", 517.893, 90.000], ["M9", 517.893, 95.000], ["M9", 525.393, 185.000], ["M9", 525.393, 190.000], ["M9", 525.393, 195.000], ["M9", 517.893, 185.000], ["M9", 517.893, 190.000], ["M9", 517.893, 195.000], ["M9", 525.393, 285.000], ["M9", 525.393, 290.000], ["M9", 525.393, 295.000], ["M9", 517.893, 285.000], ["M9", 517.893, 290.000], ["M9", 517.893, 295.000], ["M9", 570.393, 135.000], ["M9", 570.393, 140.000], ["M9", 570.393, 145.000], ["M9", 562.893, 135.000], ["M9", 562.893, 140.000], ["M9", 562.893, 145.000], ["M9", 570.393, 235.000], ["M9", 570.393, 240.000], ["M9", 570.393, 245.000], ["M9", 562.893, 235.000], ["M9", 562.893, 240.000], ["M9", 562.893, 245.000], ["M9", 570.393, 335.000], ["M9", 570.393, 340.000], ["M9", 570.393, 345.000], ["M9", 562.893, 335.000], ["M9", 562.893, 340.000], ["M9", 562.893, 345.000], ["M9", 622.893, 85.000], ["M9", 622.893, 90.000], ["M9", 622.893, 95.000], ["M9", 615.393, 85.000], ["M9", 615.393, 90.000], ["M9", 615.393, 95.000], ["M9", 622.893, 185.000], ["M9", 622.893, 190.000], ["M9", 622.893, 195.000], ["M9", 615.393, 185.000], ["M9", 615.393, 190.000], ["M9", 615.393, 195.000], ["M9", 622.893, 285.000], ["M9", 622.893, 290.000], ["M9", 622.893, 295.000], ["M9", 615.393, 285.000], ["M9", 615.393, 290.000], ["M9", 615.393, 295.000], ["M9", 675.393, 135.000], ["M9", 675.393, 140.000], ["M9", 675.393, 145.000], ["M9", 667.893, 135.000], ["M9", 667.893, 140.000], ["M9", 667.893, 145.000], ["M9", 675.393, 235.000], ["M9", 675.393, 240.000], ["M9", 675.393, 245.000], ["M9", 667.893, 235.000], ["M9", 667.893, 240.000], ["M9", 667.893, 245.000], ["M9", 675.393, 335.000], ["M9", 675.393, 340.000], ["M9", 675.393, 345.000], ["M9", 667.893, 335.000], ["M9", 667.893, 340.000], ["M9", 667.893, 345.000], ["M9", 720.393, 85.000], ["M9", 720.393, 90.000], ["M9", 720.393, 95.000], ["M9", 712.893, 85.000], ["M9", 712.893, 90.000], ["M9", 712.893, 95.000], ["M9", 720.393, 185.000], ["M9", 720.393, 190.000], ["M9", 720.393, 195.000], ["M9", 712.893, 185.000], ["M9", 712.893, 190.000], ["M9", 712.893, 195.000], ["M9", 720.393, 285.000], ["M9", 720.393, 290.000], ["M9", 720.393, 295.000], ["M9", 712.893, 285.000], ["M9", 712.893, 290.000], ["M9", 712.893, 295.000], ["M9", 772.893, 135.000], ["M9", 772.893, 140.000], ["M9", 772.893, 145.000], ["M9", 765.393, 135.000], ["M9", 765.393, 140.000], ["M9", 765.393, 145.000], ["M9", 772.893, 235.000], ["M9", 772.893, 240.000], ["M9", 772.893, 245.000], ["M9", 765.393, 235.000], ["M9", 765.393, 240.000], ["M9", 765.393, 245.000], ["M9", 772.893, 335.000], ["M9", 772.893, 340.000], ["M9", 772.893, 345.000], ["M9", 765.393, 335.000], ["M9", 765.393, 340.000], ["M9", 765.393, 345.000]]
+sources.VSS = [["M9", 19.143, 135.000], ["M9", 19.143, 140.000], ["M9", 19.143, 145.000], ["M9", 11.643, 135.000], ["M9", 11.643, 140.000], ["M9", 11.643, 145.000], ["M9", 19.143, 235.000], ["M9", 19.143, 240.000], ["M9", 19.143, 245.000], ["M9", 11.643, 235.000], ["M9", 11.643, 240.000], ["M9", 11.643, 245.000], ["M9", 19.143, 335.000], ["M9", 19.143, 340.000], ["M9", 19.143, 345.000], ["M9", 11.643, 335.000], ["M9", 11.643, 340.000], ["M9", 11.643, 345.000], ["M9", 71.643, 35.000], ["M9", 71.643, 40.000], ["M9", 71.643, 45.000], ["M9", 64.143, 35.000], ["M9", 64.143, 40.000], ["M9", 64.143, 45.000], ["M9", 71.643, 85.000], ["M9", 71.643, 90.000], ["M9", 71.643, 95.000], ["M9", 64.143, 85.000], ["M9", 64.143, 90.000], ["M9", 64.143, 95.000], ["M9", 71.643, 185.000], ["M9", 71.643, 190.000], ["M9", 71.643, 195.000], ["M9", 64.143, 185.000], ["M9", 64.143, 190.000], ["M9", 64.143, 195.000], ["M9", 71.643, 285.000], ["M9", 71.643, 290.000], ["M9", 71.643, 295.000], ["M9", 64.143, 285.000], ["M9", 64.143, 290.000], ["M9", 64.143, 295.000], ["M9", 124.143, 135.000], ["M9", 124.143, 140.000], ["M9", 124.143, 145.000], ["M9", 116.643, 135.000], ["M9", 116.643, 140.000], ["M9", 116.643, 145.000], ["M9", 124.143, 235.000], ["M9", 124.143, 240.000], ["M9", 124.143, 245.000], ["M9", 116.643, 235.000], ["M9", 116.643, 240.000], ["M9", 116.643, 245.000], ["M9", 124.143, 335.000], ["M9", 124.143, 340.000], ["M9", 124.143, 345.000], ["M9", 116.643, 335.000], ["M9", 116.643, 340.000], ["M9", 116.643, 345.000], ["M9", 169.143, 35.000], ["M9", 169.143, 40.000], ["M9", 169.143, 45.000], ["M9", 161.643, 35.000], ["M9", 161.643, 40.000], ["M9", 161.643, 45.000], ["M9", 169.143, 85.000], ["M9", 169.143, 90.000], ["M9", 169.143, 95.000], ["M9", 161.643, 85.000], ["M9", 161.643, 90.000], ["M9", 161.643, 95.000], ["M9", 169.143, 185.000], ["M9", 169.143, 190.000], ["M9", 169.143, 195.000], ["M9", 161.643, 185.000], ["M9", 161.643, 190.000], ["M9", 161.643, 195.000], ["M9", 169.143, 285.000], ["M9", 169.143, 290.000], ["M9", 169.143, 295.000], ["M9", 161.643, 285.000], ["M9", 161.643, 290.000], ["M9", 161.643, 295.000], ["M9", 221.643, 135.000], ["M9", 221.643, 140.000], ["M9", 221.643, 145.000], ["M9", 214.143, 135.000], ["M9", 214.143, 140.000], ["M9", 214.143, 145.000], ["M9", 221.643, 235.000], ["M9", 221.643, 240.000], ["M9", 221.643, 245.000], ["M9", 214.143, 235.000], ["M9", 214.143, 240.000], ["M9", 214.143, 245.000], ["M9", 221.643, 335.000], ["M9", 221.643, 340.000], ["M9", 221.643, 345.000], ["M9", 214.143, 335.000], ["M9", 214.143, 340.000], ["M9", 214.143, 345.000], ["M9", 274.143, 35.000], ["M9", 274.143, 40.000], ["M9", 274.143, 45.000], ["M9", 266.643, 35.000], ["M9", 266.643, 40.000], ["M9", 266.643, 45.000], ["M9", 274.143, 85.000], ["M9", 274.143, 90.000], ["M9", 274.143, 95.000], ["M9", 266.643, 85.000], ["M9", 266.643, 90.000], ["M9", 266.643, 95.000], ["M9", 274.143, 185.000], ["M9", 274.143, 190.000], ["M9", 274.143, 195.000], ["M9", 266.643, 185.000], ["M9", 266.643, 190.000], ["M9", 266.643, 195.000], ["M9", 274.143, 285.000], ["M9", 274.143, 290.000], ["M9", 274.143, 295.000], ["M9", 266.643, 285.000], ["M9", 266.643, 290.000], ["M9", 266.643, 295.000], ["M9", 319.143, 135.000], ["M9", 319.143, 140.000], ["M9", 319.143, 145.000], ["M9", 311.643, 135.000], ["M9", 311.643, 140.000], ["M9", 311.643, 145.000], ["M9", 319.143, 235.000], ["M9", 319.143, 240.000], ["M9", 319.143, 245.000], ["M9", 311.643, 235.000], ["M9", 311.643, 240.000], ["M9", 311.643, 245.000], ["M9", 319.143, 335.000], ["M9", 319.143, 340.000], ["M9", 319.143, 345.000], ["M9", 311.643, 335.000], ["M9", 311.643, 340.000], ["M9", 311.643, 345.000], ["M9", 371.643, 35.000], ["M9", 371.643, 40.000], ["M9", 371.643, 45.000], ["M9", 364.143, 35.000], ["M9", 364.143, 40.000], ["M9", 364.143, 45.000], ["M9", 371.643, 85.000], ["M9", 371.643, 90.000], ["M9", 371.643, 95.000], ["M9", 364.143, 85.000], ["M9", 364.143, 90.000], ["M9", 364.143, 95.000], ["M9", 371.643, 185.000], ["M9", 371.643, 190.000], ["M9", 371.643, 195.000], ["M9", 364.143, 185.000], ["M9", 364.143, 190.000], ["M9", 364.143, 195.000], ["M9", 371.643, 285.000], ["M9", 371.643, 290.000], ["M9", 371.643, 295.000], ["M9", 364.143, 285.000], ["M9", 364.143, 290.000], ["M9", 364.143, 295.000], ["M9", 424.143, 135.000], ["M9", 424.143, 140.000], ["M9", 424.143, 145.000], ["M9", 416.643, 135.000], ["M9", 416.643, 140.000], ["M9", 416.643, 145.000], ["M9", 424.143, 235.000], ["M9", 424.143, 240.000], ["M9", 424.143, 245.000], ["M9", 416.643, 235.000], ["M9", 416.643, 240.000], ["M9", 416.643, 245.000], ["M9", 424.143, 335.000], ["M9", 424.143, 340.000], ["M9", 424.143, 345.000], ["M9", 416.643, 335.000], ["M9", 416.643, 340.000], ["M9", 416.643, 345.000], ["M9", 469.143, 35.000], ["M9", 469.143, 40.000], ["M9", 469.143, 45.000], ["M9", 461.643, 35.000], ["M9", 461.643, 40.000], ["M9", 461.643, 45.000], ["M9", 469.143, 85.000], ["M9", 469.143, 90.000], ["M9", 469.143, 95.000], ["M9", 461.643, 85.000], ["M9", 461.643, 90.000], ["M9", 461.643, 95.000], ["M9", 469.143, 185.000], ["M9", 469.143, 190.000], ["M9", 469.143, 195.000], ["M9", 461.643, 185.000], ["M9", 461.643, 190.000], ["M9", 461.643, 195.000], ["M9", 469.143, 285.000], ["M9", 469.143, 290.000], ["M9", 469.143, 295.000], ["M9", 461.643, 285.000], ["M9", 461.643, 290.000], ["M9", 461.643, 295.000], ["M9", 521.643, 135.000], ["M9", 521.643, 140.000], ["M9", 521.643, 145.000], ["M9", 514.143, 135.000], ["M9", 514.143, 140.000], ["M9", 514.143, 145.000], ["M9", 521.643, 235.000], ["M9", 521.643, 240.000], ["M9", 521.643, 245.000], ["M9", 514.143, 235.000], ["M9", 514.143, 240.000], ["M9", 514.143, 245.000], ["M9", 521.643, 335.000], ["M9", 521.643, 340.000], ["M9", 521.643, 345.000], ["M9", 514.143, 335.000], ["M9", 514.143, 340.000], ["M9", 514.143, 345.000], ["M9", 574.143, 35.000], ["M9", 574.143, 40.000], ["M9", 574.143, 45.000], ["M9", 566.643, 35.000], ["M9", 566.643, 40.000], ["M9", 566.643, 45.000], ["M9", 574.143, 85.000], ["M9", 574.143, 90.000], ["M9", 574.143, 95.000], ["M9", 566.643, 85.000], ["M9", 566.643, 90.000], ["M9", 566.643, 95.000], ["M9", 574.143, 185.000], ["M9", 574.143, 190.000], ["M9", 574.143, 195.000], ["M9", 566.643, 185.000], ["M9", 566.643, 190.000], ["M9", 566.643, 195.000], ["M9", 574.143, 285.000], ["M9", 574.143, 290.000], ["M9", 574.143, 295.000], ["M9", 566.643, 285.000], ["M9", 566.643, 290.000], ["M9", 566.643, 295.000], ["M9", 619.143, 135.000], ["M9", 619.143, 140.000], ["M9", 619.143, 145.000], ["M9", 611.643, 135.000], ["M9", 611.643, 140.000], ["M9", 611.643, 145.000], ["M9", 619.143, 235.000], ["M9", 619.143, 240.000], ["M9", 619.143, 245.000], ["M9", 611.643, 235.000], ["M9", 611.643, 240.000], ["M9", 611.643, 245.000], ["M9", 619.143, 335.000], ["M9", 619.143, 340.000], ["M9", 619.143, 345.000], ["M9", 611.643, 335.000], ["M9", 611.643, 340.000], ["M9", 611.643, 345.000], ["M9", 671.643, 35.000], ["M9", 671.643, 40.000], ["M9", 671.643, 45.000], ["M9", 664.143, 35.000], ["M9", 664.143, 40.000], ["M9", 664.143, 45.000], ["M9", 671.643, 85.000], ["M9", 671.643, 90.000], ["M9", 671.643, 95.000], ["M9", 664.143, 85.000], ["M9", 664.143, 90.000], ["M9", 664.143, 95.000], ["M9", 671.643, 185.000], ["M9", 671.643, 190.000], ["M9", 671.643, 195.000], ["M9", 664.143, 185.000], ["M9", 664.143, 190.000], ["M9", 664.143, 195.000], ["M9", 671.643, 285.000], ["M9", 671.643, 290.000], ["M9", 671.643, 295.000], ["M9", 664.143, 285.000], ["M9", 664.143, 290.000], ["M9", 664.143, 295.000], ["M9", 724.143, 135.000], ["M9", 724.143, 140.000], ["M9", 724.143, 145.000], ["M9", 716.643, 135.000], ["M9", 716.643, 140.000], ["M9", 716.643, 145.000], ["M9", 724.143, 235.000], ["M9", 724.143, 240.000], ["M9", 724.143, 245.000], ["M9", 716.643, 235.000], ["M9", 716.643, 240.000], ["M9", 716.643, 245.000], ["M9", 724.143, 335.000], ["M9", 724.143, 340.000], ["M9", 724.143, 345.000], ["M9", 716.643, 335.000], ["M9", 716.643, 340.000], ["M9", 716.643, 345.000], ["M9", 769.143, 35.000], ["M9", 769.143, 40.000], ["M9", 769.143, 45.000], ["M9", 761.643, 35.000], ["M9", 761.643, 40.000], ["M9", 761.643, 45.000], ["M9", 769.143, 85.000], ["M9", 769.143, 90.000], ["M9", 769.143, 95.000], ["M9", 761.643, 85.000], ["M9", 761.643, 90.000], ["M9", 761.643, 95.000], ["M9", 769.143, 185.000], ["M9", 769.143, 190.000], ["M9", 769.143, 195.000], ["M9", 761.643, 185.000], ["M9", 761.643, 190.000], ["M9", 761.643, 195.000], ["M9", 769.143, 285.000], ["M9", 769.143, 290.000], ["M9", 769.143, 295.000], ["M9", 761.643, 285.000], ["M9", 761.643, 290.000], ["M9", 761.643, 295.000]]
 
 # Coverage: code that no input reaches in this build
 [[coverage.exclude]]

@@ -159,9 +159,9 @@ global_connect
 
 # Power grid
 # The partitions' domain covers both rows and their channels: VDD_RT and VSS straps on
-# M7 to M9 there, VDD and VSS everywhere else. M9 keeps three slots in each pitch, VSS
-# in the first over the whole height, so the ground is one piece of metal, VDD_RT in the
-# second over the partitions and VDD in the third over the strip.
+# M7 to M9 there, VDD and VSS everywhere else. Each M9 pitch holds a VSS strap over the
+# whole height, so that the ground is one piece of metal, and a supply strap, VDD over the
+# strip and VDD_RT over the partitions.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set strip_region [odb::dbRegion_create $block STRIP]
@@ -172,8 +172,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name STRIP -region STRIP -power VDD -ground VSS
 set_voltage_domain -name PD_RT -region PD_RT -power VDD_RT -ground VSS
 
-set slot [expr {$upper_strap_pitch / 3.0}]
-set m9_offset [expr {$slot / 2}]
+set m9_vss_offset [expr {$m9_strap_pitch / 4}]
+set m9_supply_offset [expr {3 * $m9_strap_pitch / 4}]
 
 define_pdn_grid -name strip -voltage_domains STRIP -pins M9
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
@@ -181,9 +181,9 @@ add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -
 add_pdn_stripe -grid strip -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid strip -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid strip -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid strip -layer M8 -width $upper_strap_width -pitch [expr {2 * $slot}] -offset 2.0
-add_pdn_stripe -grid strip -layer M9 -nets VSS -width $upper_strap_width -pitch $upper_strap_pitch -offset $m9_offset
-add_pdn_stripe -grid strip -layer M9 -nets VDD -width $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$m9_offset + 2 * $slot}]
+add_pdn_stripe -grid strip -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 2.0
+add_pdn_stripe -grid strip -layer M9 -nets VSS -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_vss_offset
+add_pdn_stripe -grid strip -layer M9 -nets VDD -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_supply_offset
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M6}
@@ -191,11 +191,21 @@ add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid strip -layers {M7 M8}
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
+# M7 over the partitions
+# The drop analysis loads a partition at the middle of each of its M6 supply pins, and the
+# length of pin from there to the nearest M7 strap carries the partition's whole current,
+# so a VDD_RT and VSS pair of M7 straps straddles the middle of every partition. The pitch
+# is the column step over a whole number, so all eight partitions get the same pattern,
+# and that number keeps every strap clear of the partitions' clock pins (checked below).
+set m7_pitch [expr {$step_x / $m7_pairs_per_column}]
+set middle [expr {$origin_x + $part_width / 2 - $core_left}]
+set m7_offset [expr {fmod($middle - ($m7_strap_width + $m7_pair_spacing) / 2, $m7_pitch)}]
+
 define_pdn_grid -name partitions -voltage_domains PD_RT -pins M9
-add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid partitions -layer M8 -width $upper_strap_width -pitch [expr {2 * $slot}] -offset 2.0
-add_pdn_stripe -grid partitions -layer M9 -nets VSS -width $upper_strap_width -pitch $upper_strap_pitch -offset $m9_offset
-add_pdn_stripe -grid partitions -layer M9 -nets VDD_RT -width $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$m9_offset + $slot}]
+add_pdn_stripe -grid partitions -layer M7 -nets {VDD_RT VSS} -width $m7_strap_width -spacing $m7_pair_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid partitions -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 2.0
+add_pdn_stripe -grid partitions -layer M9 -nets VSS -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_vss_offset
+add_pdn_stripe -grid partitions -layer M9 -nets VDD_RT -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_supply_offset
 add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
@@ -203,6 +213,28 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition_pins -voltage_domains PD_RT -macro -cells $partition_master
 add_pdn_connect -grid partition_pins -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# Each partition's clock pin is reached on wide M7 straight from the strip, so no M7
+# strap may stand within the clearance of it.
+set m7 [[$db getTech] findLayer M7]
+set clearance [expr {round($partition_clock_clearance * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set pin [[$inst findITerm clk] getBBox]
+    foreach net [list [$block findNet VDD_RT] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox getTechLayer] eq $m7 && [$sbox xMin] < [$pin xMax] + $clearance \
+                        && [$sbox xMax] > [$pin xMin] - $clearance && [$sbox yMax] > [$pin yMin] - $clearance \
+                        && [$sbox yMin] < [$pin yMax] + $clearance} {
+                    stage_fail "an M7 strap of [$net getName] stands within $partition_clock_clearance um of [$inst getName]/clk"
+                }
+            }
+        }
+    }
+}
 
 # Ground across the strip's edge
 # pdngen stops each domain's straps short of the domain's edge, which leaves the VSS

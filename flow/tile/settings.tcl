@@ -35,8 +35,19 @@ set m5_strap_width 0.12
 set m6_strap_width 0.288
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set upper_strap_width 1.6
-set upper_strap_pitch 15.0
+set m7_pair_spacing 0.072
+# VDD_RT and VSS pairs of M7 straps a column step over the partitions. With 18 (11.04 um
+# apart) a VDD_RT strap covered every partition's clock pin, the wide clock wire went
+# round it, and the partitions' registers came 28 to 77 ps later than the top's
+# (tile-cts-14); with 20 the nearest strap stands 0.77 um from the pin.
+set m7_pairs_per_column 20
+set partition_clock_clearance 0.4
+# M8 and M9 carry no signals. Their straps are the widest that keep more than the wide
+# metal spacing of 1 um (M8) and that pdngen still builds beside the other net's strap (M9).
+set m8_strap_width 1.8
+set m8_strap_pitch 6.0
+set m9_strap_width 1.6
+set m9_strap_pitch 7.5
 
 # Bumps
 set bump_pitch 50.0
