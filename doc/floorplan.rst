@@ -139,25 +139,29 @@ M1     0.018       rails at the row pitch
 M2     0.018       rails at the row pitch
 M5     0.12        5.4 um pitch
 M6     0.288       5.4 um pitch                the partitions' own pins
-M7     0.544       10.8 um pitch               10.8 um pitch, via to M6
-M8     1.6         10 um pitch a net           10 um pitch a net
-M9     1.6         15 um pitch a net           15 um pitch a net
+M7     0.544       10.8 um pitch               a VDD_RT and VSS pair every
+                                               9.936 um (20 a column step),
+                                               via to M6
+M8     1.8         6 um pitch a net            6 um pitch a net
+M9     1.6         7.5 um pitch a net          7.5 um pitch a net
 =====  ==========  ==========================  ============================
 
-M9 has three slots in every 15 um: VSS at 2.5 um over the whole height, VDD_RT at
-7.5 um over the partitions and VDD at 12.5 um over the strip. A VDD strap
-therefore never meets a VDD_RT strap at the strip's edge, and each VSS strap of
-the strip is joined to the VSS strap above it by a short piece of M9 (53 of
-them in run ``tile-place-6``), which makes the ground one piece of metal. The
-M7 straps over the partitions meet every M6 supply pin of every partition. The vias between M6 and
-M7 have a cut pitch of 0.078 um and those between M8 and M9 0.114 um, to keep
-the cut spacing of the kit's rules. M8 and M9 have no resistance in the kit's
-views, so the floorplan sets 8.4 and 8.9 mohm/um before checking the grid. Each
-of VDD, VDD_RT and VSS is connected in one piece (``check_power_grid``).
-
-The M7, M8 and M9 widths are values that the sign-off command's notes on
-ASAP7 (``signoff help closing``) report as passing; the drop on this grid has
-not been analyzed yet.
+Every 7.5 um of M9 holds a VSS strap over the whole height and a supply strap, VDD
+over the strip and VDD_RT over the partitions. A VDD strap ends 2 um short of the
+VDD_RT strap above it, and each VSS strap of the strip is joined to the VSS strap
+above it by a short piece of M9 (105 of them), which makes the ground one piece of
+metal. Over the partitions, one M7 pair stands across every partition's middle and
+the others at the same pitch, so that every partition gets the same pattern: the
+sign-off drop analysis loads a partition at the middle of each M6 supply pin, and
+with a pitch that did not divide the column step the stretch of pin to the nearest
+strap carried the whole current (``runs/closure-ir.rst``). No M7 strap stands
+within 0.4 um of a partition's clock pin, which the floorplan checks. The vias
+between M6 and M7 have a cut pitch of 0.078 um and those between M8 and M9
+0.114 um, to keep the cut spacing of the kit's rules. M8 and M9 have no resistance
+in the kit's views, so the floorplan sets 8.4 and 8.9 mohm/um before checking the
+grid. Each of VDD, VDD_RT and VSS is connected in one piece
+(``check_power_grid``). The drop on this grid is in ``runs/closure-ir.rst`` and
+``runs/signoff-closure.rst``.
 
 Bumps
 -----
@@ -165,7 +169,7 @@ Bumps
 ``flow/tile/bumps.py`` writes the bump map ``flow/tile/bumps.csv`` (net, x and
 y in um) from the floorplan, and the feed points for the sign-off drop analysis
 (``power.sources``) into ``build/tile/power_sources.toml``. Bumps are on a
-50 um grid: 16 columns centred on the tile (x = 18.750 um upward), a row along
+50 um grid: 16 columns centred on the tile (x = 18.777 um upward), a row along
 the strip's middle at y = 40 um with VDD and VSS in turn, and six rows over the
 partitions (y = 90 to 340 um) with VDD_RT and VSS alternating in both
 directions. A row at 390 um would put its pads past the die. That gives 8 VDD,
@@ -272,23 +276,22 @@ fifth of the flops, one to the scan input of the next flop in the chain; and
 Congestion
 ----------
 
-Global routing of the placed top (run ``tile-place-13``) on M2 to M7 ends with no
-overflow on any layer. ``flow/tile/strip_cut.py`` counts, at every gcell edge
-along the strip, the nets whose horizontal routes cross it:
+Global routing of the placed top (the placement of run ``tile-route-8``) on M2 to
+M7 ends with no overflow on any layer. ``flow/tile/strip_cut.py`` counts, at every
+gcell edge along the strip, the nets whose horizontal routes cross it:
 
 =====  ======  ===================  ====================
 layer  tracks  between columns 1,2  worst cut
 =====  ======  ===================  ====================
-M2     2,190   646 (29%)            1,316 (60%), x = 622
-M4     1,642   693 (42%)            1,290 (79%), x = 620
-M6     1,231   415 (34%)            772 (63%), x = 282
+M2     2,190   661 (30%)            1,150 (53%), x = 587
+M4     1,642   749 (46%)            1,008 (61%), x = 463
+M6     1,231   407 (33%)            564 (46%), x = 477
 =====  ======  ===================  ====================
 
-In run ``tile-place-6`` the worst cuts were 58% of M4 and 44% of M6, under
-column 2, where the fill bus fans out to the columns. With the column fences the
-shared logic and the buses between the columns share the lower 62 um of the
-strip, and the worst cuts lie under columns 1 and 3. M4 and M6 exceed the plan's
-50% but route.
+The plan's 50% of the M4 tracks was the rule that sized the strip's height, not a
+requirement. At 61% the top routes with no violation, and its timing closes after
+the timing ECO (``runs/signoff-closure.rst``), so the strip keeps its 80 um. In run
+``tile-place-13`` the worst cuts were 79% of M4 and 63% of M6.
 
 Checks
 ------

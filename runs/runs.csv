@@ -54,3 +54,9 @@ tile-route-4,rt_tile,3,routing ECO (enable copies),58228,-89.1,-3047.2,9.9,0,0,2
 part-route-3,rt_part,3,detailed route (BUFx12f outputs),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
 part-finish-3,rt_part,3,final (fillers out),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
 signoff-part-3,rt_part,3,sign-off (part-finish-3),51980,16.5,0.0,6.6,0,0,14987,part-route.rst
+part-finish-4,rt_part,3,final (reset gate, 12 ps hold margin),,19.8,0.0,-0.1,0,0,,closure-reset.rst
+part-finish-5,rt_part,3,final (reset gate, 20 ps hold margin),54490,8.6,0.0,14.2,0,0,15158,closure-reset.rst
+signoff-part-4,rt_part,3,sign-off (part-finish-5),54490,15.8,0.0,14.8,0,0,15158,closure-reset.rst
+tile-route-5,rt_tile,3,timing ECO (clamps under their pins),57866,-39.6,-62.2,8.8,0,0,226746,closure-timing.rst
+tile-route-6,rt_tile,3,timing ECO (fill gate on ready_q),57057,2.5,0.0,7.8,0,0,226805,closure-timing.rst
+tile-route-7,rt_tile,3,timing ECO (far nets bounded),57290,1.8,0.0,7.7,0,0,227291,closure-timing.rst

@@ -196,7 +196,11 @@ estimate_parasitics -global_routing
 # The tree builder balances each tree alone, so the groups of registers behind the
 # trunk come out at different times: each partition, the registers behind each of the
 # top's clock gates, and the top's ungated registers. Every group that is early gets
-# buffers in front of its branch until it lies within a step of the latest group at SS.
+# buffers in front of its branch until it lies within a step of the latest group, in
+# the mean of its arrivals at SS and FF. Balanced at SS alone, the partitions came out
+# level there and 11 to 47 ps after the top's registers at FF (tile-cts-15): their
+# branches' wires and the partitions' own trees slow down less from FF to SS than the
+# top's cells do.
 proc sink_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -224,8 +228,11 @@ proc group_mean {pins corner} {
     }
     expr {$count ? $sum / $count : 0.0}
 }
-set delays [partition_insertion slow]
-set insertion [expr {([dict get $delays min] + [dict get $delays max]) / 2.0}]
+set insertion {}
+foreach corner {slow fast} {
+    set delays [partition_insertion $corner]
+    dict set insertion $corner [expr {([dict get $delays min] + [dict get $delays max]) / 2.0}]
+}
 
 # Each group: the pin where its delay goes, and how to find its registers' mean
 set groups {}
@@ -243,11 +250,15 @@ dict set groups registers [list [sta::db_to_sta_pin [$register_tap findITerm A]]
 proc group_arrival {group} {
     global insertion
     lassign $group head kind sinks
-    if {$kind eq "partition"} {
-        expr {[clock_arrival [get_pins u_part_$sinks/clk] slow] + $insertion}
-    } else {
-        group_mean $sinks slow
+    set sum 0.0
+    foreach corner {slow fast} {
+        if {$kind eq "partition"} {
+            set sum [expr {$sum + [clock_arrival [get_pins u_part_$sinks/clk] $corner] + [dict get $insertion $corner]}]
+        } else {
+            set sum [expr {$sum + [group_mean $sinks $corner]}]
+        }
     }
+    expr {$sum / 2.0}
 }
 proc add_delay {pin name} {
     global partition_clock_delay_cell dbu
@@ -258,6 +269,10 @@ proc add_delay {pin name} {
     set feed_held [$feed isDoNotTouch]
     $inst setDoNotTouch 0
     $feed setDoNotTouch 0
+    # The new nets get global routes at once: timed without, a chain of such buffers
+    # read short, and after the routes of the next step the partitions came out up to
+    # 77 ps later than the top (tile-cts-14).
+    global_route -start_incremental
     set buffer [insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins [list $pin] \
         -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
         -buffer_name $name -net_name $name]
@@ -269,6 +284,7 @@ proc add_delay {pin name} {
         $group addInst $buffer_inst
     }
     set_dont_touch $buffer
+    global_route -end_incremental
     estimate_parasitics -global_routing
     sta::db_to_sta_pin [$buffer_inst findITerm A]
 }
@@ -298,7 +314,7 @@ while {[least_top_gap] > $partition_clock_step && $count < 40} {
     incr count
 }
 incr balance_buffers $count
-puts [format "cts: %d buffers in front of the top's taps, the nearest group %+.1f ps from the latest at SS" \
+puts [format "cts: %d buffers in front of the top's taps, the nearest group %+.1f ps from the latest" \
     $count [expr {-[least_top_gap]}]]
 dict for {name group} $groups {
     set head [lindex $group 0]
@@ -308,7 +324,7 @@ dict for {name group} $groups {
         incr count
     }
     incr balance_buffers $count
-    puts [format "cts: %s %+.1f ps from the latest group at SS, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
+    puts [format "cts: %s %+.1f ps from the latest group, SS and FF mean, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
 }
 puts "cts: $balance_buffers buffers added to even the groups out"
 detailed_placement
