@@ -91,8 +91,10 @@ our own work added the D rows. Each row names the test or run that covers it;
      - serious
      - Column-first arbitration; strip height from the worst cut at 50% of the
        tracks (80 um).
-     - Top global route after placement (tile-place-13): no overflow, but the
-       worst cut uses 79% of the M4 tracks, above the planned 50%. Open.
+     - Top global route after placement (placement of tile-route-8): no
+       overflow, the worst cut uses 61% of the M4 tracks; the planned 50% sized
+       the strip's height, and at 61% the top routes with no violation
+       (``doc/floorplan.rst``, Congestion).
    * - R10
      - The kit's SRAM Liberty charges power on every edge, four times the
        specified read power.

@@ -1,5 +1,5 @@
 # Top timing ECO on the routed database: slew, setup and hold repaired on the extracted
-# wires, SLVT allowed, and only the nets that changed routed again
+# wires, SLVT allowed, and only the nets that changed routed again, in two rounds
 #   make tile-timing-eco, with PART_VIEWS and OUT_DIR in the environment
 
 source flow/tile/settings.tcl
@@ -7,6 +7,10 @@ source flow/common/design.tcl
 source flow/tile/backend.tcl
 
 set out_dir $::env(OUT_DIR)
+# Wide rule for the far partitions' inputs that still miss their slew limit: M7 at the
+# next width of the layer's width table, which divides the wire's resistance by five
+set far_input_width {M7 0.16}
+set far_input_spacing {M7 0.064}
 read_corners
 read_db $out_dir/5_eco.odb
 set_asap7_rc $platform_dir
@@ -23,100 +27,137 @@ set_dont_touch [get_nets -of_objects [all_inputs]]
 set_dont_touch [get_nets -of_objects [all_outputs]]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+create_ndr -name far_input -width $far_input_width -spacing $far_input_spacing
 
 proc slacks {label} {
     puts [format "timing eco: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps at FF, %d slew and %d load misses" \
         $label [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
         [sta::worst_slack -min -scene fast] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-slacks before
 
-# Where every cell stands, to find what the repairs changed
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# Repairs
-# Slew and load first, on the extracted wires that the global routes had underrated,
-# with a margin for the sign-off command's parasitics, under which the worst partition
-# input read 573 ps where ours read 485 (tile-route-6); then setup with SLVT offered,
-# then hold with the delay cells free.
-global_route -start_incremental
-set_dont_use $base_dont_use
-repair_design -slew_margin $timing_eco_slew_margin
-repair_timing -setup -setup_margin $timing_eco_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
-
-# Legalizing
-# The cells that no repair touched are locked, so that only new and resized cells move.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend changed $inst
-        continue
-    }
-    lassign [dict get $before $name] master location status
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-        lappend changed $inst
-    } elseif {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-}
-check_placement -verbose
-global_connect
-
-# Routing again
-# Every net of a new, resized or moved cell loses its wires and is routed afresh.
-set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set moved 0
-    if {![dict exists $before $name]} {
-        set moved 1
-    } else {
-        lassign [dict get $before $name] master location
-        set moved [expr {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location}]
-    }
-    if {!$moved} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
+# Nets of the far partitions' inputs over their slew limit
+proc far_inputs_over {} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set nets {}
+    foreach line [split $report \n] {
+        if {[regexp {^(u_part_[4-7]/\S+)\s} $line -> pin]} {
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
         }
     }
+    lsort -unique $nets
 }
-set rerouted 0
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+
+# One round: repairs, legalizing, the changed nets routed again
+proc eco_round {round} {
+    global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
+    global hold_margin min_routing_layer max_routing_layer out_dir far_net_margin
+    slacks "round $round starts at"
+
+    # Where every cell stands, to find what the repairs changed
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+
+    # Repairs
+    # Slew and load first, on the extracted wires that the global routes had underrated,
+    # with a margin for the sign-off command's parasitics, under which the worst partition
+    # input read 573 ps where ours read 485 (tile-route-6); then setup with SLVT offered,
+    # then hold with the delay cells free.
+    global_route -start_incremental
+    set_dont_use $base_dont_use
+    repair_design -slew_margin $timing_eco_slew_margin
+    repair_timing -setup -setup_margin $timing_eco_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $dont_use_cells
+
+    # Wide wires
+    # A far partition's input that still misses its slew limit after the repairs is a
+    # straight M7 run over the near partition behind a strong driver, and only a wider
+    # wire takes its resistance down: its net gets the wide rule and is routed again.
+    set wide [far_inputs_over]
+    foreach name $wide {
+        assign_ndr -ndr far_input -net $name
+    }
+    puts "timing eco: [llength $wide] far partition inputs on the wide rule"
+
+    # Legalizing
+    # The cells that no repair touched are locked, so that only new and resized cells move.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            continue
+        }
+        lassign [dict get $before $name] master location status
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+            lappend changed $inst
+        } elseif {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+    check_placement -verbose
+    global_connect
+
+    # Routing again
+    # Every net of a new, resized or moved cell, and every net on the wide rule, loses
+    # its wires and is routed afresh.
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach name $wide {
+        dict set nets $name [$block findNet $name]
+    }
+    set rerouted 0
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "timing eco: round $round, [llength $changed] cells new, resized or moved, wires of $rerouted nets taken out"
+    bound_length [far_partition_nets] $far_net_margin
+    global_route -end_incremental
+    set report $out_dir/5_timing_drc_$round.rpt
+    detailed_route -output_drc $report \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -verbose 1 {*}[layout_options route_detail]
+    set file [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    puts "timing eco: round $round, $violations routing violations left"
+    if {$violations > 0} {
+        write_stage 5_timing_failed
+        first_pass_or_fail "$violations routing violations left after round $round of the timing ECO"
     }
 }
-puts "timing eco: [llength $changed] cells new, resized or moved, wires of $rerouted nets taken out"
-bound_length [far_partition_nets] $far_net_margin
-global_route -end_incremental
-detailed_route -output_drc $out_dir/5_timing_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -verbose 1 {*}[layout_options route_detail]
-set report [open $out_dir/5_timing_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "timing eco: $violations routing violations left"
-if {$violations > 0} {
-    write_stage 5_timing_failed
-    first_pass_or_fail "$violations routing violations left after the timing ECO"
+
+# Two rounds, each on the extraction of the wires that the one before left
+set timing_eco_rounds 2
+for {set round 1} {$round <= $timing_eco_rounds} {incr round} {
+    if {$round > 1} {
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $out_dir/5_timing_round.spef
+        foreach corner [dict keys $corners] {
+            read_spef -corner $corner $out_dir/5_timing_round.spef
+        }
+    }
+    eco_round $round
 }
+file copy -force $out_dir/5_timing_drc_$timing_eco_rounds.rpt $out_dir/5_timing_drc.rpt
 write_stage 5_timing
