@@ -120,16 +120,16 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The partitions' own two-cycle path from rst_n through u_reset_gate to their units
-# (the partition's port constraints) is repeated here by instance, as the top's SDC
-# cannot name it.
+# Each partition's rst_n has two cycles in the top's SDC, at the pin of its timing
+# model, which a flat session does not have: the same exception goes through the pin
+# here, and covers the partition's own two-cycle path through u_reset_gate as well.
 if {$top eq "rt_tile"} {
-    set reset_gates [get_pins -quiet u_part_*/u_reset_gate/B]
-    if {[llength $reset_gates] != 8} {
-        fail "found [llength $reset_gates] partition reset gates, not 8"
+    set reset_pins [get_pins -quiet u_part_*/rst_n]
+    if {[llength $reset_pins] != 8} {
+        fail "found [llength $reset_pins] partition reset pins, not 8"
     } else {
-        set_multicycle_path 2 -setup -through $reset_gates
-        set_multicycle_path 1 -hold -through $reset_gates
+        set_multicycle_path 2 -setup -through $reset_pins
+        set_multicycle_path 1 -hold -through $reset_pins
     }
 }
 
