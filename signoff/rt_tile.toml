@@ -95,12 +95,6 @@ modes = ["func", "off"]
 reason = "both resets are asserted asynchronously and released through rt_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in test mode the synchronizers' bypass passes both resets straight to the registers, for scan capture"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rt_pwr_good"]
 reason = "the regulator's power-good is an outside pin with no clock"
