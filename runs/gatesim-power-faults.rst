@@ -123,3 +123,120 @@ expected. No four-state run was made, and the other gate-level runs were not
 repeated on the HEAD bench. No VCD was written, because the monitor printed the
 nets above. The scan chains themselves, meaning order and shift-out, belong to
 the own scan-shift check and were not looked at here.
+
+Final tile netlist, fabric in the shift
+---------------------------------------
+
+In the sign-off run of the tile (``build/signoff/rt_tile``), ``power_faults``
+failed on the final tile netlist from seeds 1 to 3 and from the all-ones start,
+and passed on the synthesized one. This simulation is the routed top with its
+three chains stitched, and the eight partitions as RTL. Seed 1::
+
+    BENCH ERROR cycle 957: hresp high without a transfer in its data phase
+    BENCH ERROR cycle 963: hresp high without a transfer in its data phase
+    BENCH ERROR cycle 968: hresp high without a transfer in its data phase
+    [884000] %Error: rt_node_cache.v:388: Assertion failed in rt_tile_tb.dut.u_u_part_5.u_node_cache
+
+The other starts stopped at the same assertion at 873 to 874 ns, in partition 5
+or 4, and the final run of layout tile-route-4 failed in the same way (seed 1 at
+888 ns in partition 3). The trace shows two causes, and only the first is the
+bench's own.
+
+We rebuilt the sign-off command's simulation with its own command lines, the
+HEAD bench and a monitor that samples at the falling edge. The shift starts at
+cycle 952. Seed 1, partition 5::
+
+    cycle scan_en rst_n hresetn hresp  cache_inv ray_valid fill_valid upd_valid t_valid
+    951   0       1     1       0      0         0         0          0         0
+    953   1       0     1       0      0         1         1          1         0
+    955   1       0     1       1      1         1         1          1         0
+    957   1       0     1       0      1         0         1          1         0
+    969   1       0     1       0      1         1         0          1         0
+    970   1       0     1       0      1         0         0          0         1
+
+Fabric. ``hresetn`` stayed high over the shift. The top's ``hclk`` chain runs
+through the register block, so ``hresp`` carries scan data from cycle 955, and
+the bench's AHB monitor judged it as a response. The register block also left
+test mode with scan data in CTRL and ROOT, because nothing reset it
+afterwards. The bench now holds ``hresetn`` low from the edge before
+``scan_en`` rises until the core reset after test mode has ended, as it already
+did for ``rst_n``. With that change the three AHB errors are gone from every
+start, and the register block leaves test mode from reset.
+
+Partitions. ``test_mode`` releases the partition resets and ``scan_en`` runs
+their clocks, as Tile top (Clamps and test mode) requires. The RTL partitions
+have no chains, so they keep working through the shift on whatever the top's
+chains move past their inputs. From the first shift edge their ray, fill and
+update valids and their column's ``cache_inv`` carry scan data. A ray is
+picked, and the node cache's check that ``cache_inv`` only comes with an empty
+cache fails 6 to 18 cycles into the 200-cycle shift. The failure is not at the
+end of the shift, so lowering ``test_mode`` at the same edge as ``scan_en``
+changes nothing (tried from the all-ones start). Driving ``scan_in`` to zero
+changes nothing either, because in the first 200 cycles the chains move the
+top's own state, including data registers without reset, past the partitions
+(tried from seed 1). In silicon the partitions shift too, and the next power-up
+resets them, so this is a limit of the mixed netlist and RTL simulation and
+not a fault of the design.
+
+The bench cannot keep the RTL partitions idle during a shift of the top. The
+only ways from the bench are to force nets inside the tile or to switch off the
+partitions' assertions, and we did neither in the bench. The step needs a
+simulation in which the partitions shift as well, which means the final
+partition netlists inside the final tile netlist, or a decision to run the
+shift on the RTL and the partition netlist only.
+
+To see what follows the shift, a copy of the bench switched the assertions off
+from the edge before ``scan_en`` rises until ``hresetn`` is released. The shift
+then passes from every start, and the run stops later, in the power-good loss
+step::
+
+    cycle 6595: power-good lost with 175 rays in flight, 55 fills and 4 updates owed
+    BENCH ERROR cycle 6599: ray taken while VDD_RT is not up
+
+The tile's port trace at the rising edges shows a bench race. The run task calls
+``drop_power`` on a clock edge, and here the regulator's supply check saw the
+drop at that edge (cycle 6595) while the tile's synchronizer took it at the
+next one, as ``rt_pwr_en`` falling at cycle 6599 shows. The take at cycle 6599
+was therefore counted 5 cycles after the supply was last good, against the 4
+that the bench allows. On the RTL the loss falls at cycle 6608 with other
+traffic, and that run passed::
+
+    cycle pwr_good pwr_en ray_valid ray_ready supply good at
+    6594  1        1      1         0         6593
+    6595  0        1      1         1         6594
+    6598  0        1      1         0         6594
+    6599  0        0      1         1         6594
+
+``drop_power`` now waits 0.3 ns, so that the drop lands between edges and both
+see it at the same edge. The allowance of 4 cycles is unchanged.
+
+======================================================  ==========  ==========================================
+run                                                     netlist     result
+======================================================  ==========  ==========================================
+sign-off, HEAD bench, seeds 1 to 3, all ones            final tile  AHB errors, node cache at 873 to 884 ns
+sign-off of tile-route-4, seed 1                        final tile  AHB errors, node cache at 888 ns
+HEAD bench rebuilt, seed 1                              final tile  the same failure
+``hresetn`` low, seeds 1 to 3, all ones                 final tile  node cache at 873 to 884 ns
+``hresetn`` low, ``test_mode`` falls with ``scan_en``   final tile  node cache at 873 ns
+``hresetn`` low, ``scan_in`` zero, seed 1               final tile  node cache at 884 ns
+``hresetn`` low, assertions off over the shift          final tile  ray taken at cycle 6599
+both changes, seeds 1 to 3, all ones                    final tile  node cache at 873 to 884 ns
+both changes, assertions off over the shift             final tile  BENCH PASS, 10,380 cycles
+both changes, all 12 runs, seed 1                       RTL         BENCH PASS
+both changes, ``power_faults`` in four states, seed 1    RTL         BENCH PASS, 9,268 cycles
+======================================================  ==========  ==========================================
+
+Rows with assertions off are from a copy of the bench and ran from seeds 1 to 3
+and the all-ones start. The rebuilt runs and their command lines are in
+``build/h_gatesim``.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off run was not repeated with this bench, because the whole run of the
+tile was still in progress, and the other gate-level tests were not rebuilt.
+``power_faults`` on the final tile netlist still fails at the node cache
+assertion from every start, and will until the partitions shift with the top
+in the same simulation. The scan data in CTRL and ROOT after test mode follows
+from the register block staying out of reset after the shift, and was not
+printed. The RTL runs used seed 1 only.

@@ -43,7 +43,11 @@ module rt_tb_regulator (
   end
 
   // supply lost while on
+  // Callers come here on a clock edge. The drop waits 0.3 ns so that it lands between
+  // edges, and the tile's synchronizer and the supply check below both see it first at
+  // the next edge, in whatever order the simulator runs them.
   task automatic drop_power();
+    #0.3;
     faulted = 1'b1;
     rt_pwr_good = 1'b0;
   endtask

@@ -957,13 +957,17 @@
     while (rt_pwr_good !== 1'b1 && cycle - start < 2000) @(posedge clk);
     if (rt_pwr_good !== 1'b1) fail("rt_pwr_good never rose with test_mode high");
 
-    // The core stays in reset over the shift. On the final netlist the shift fills the
-    // partitions' flops with scan data and the open clamps pass their valids, which the
-    // top would otherwise take as results.
+    // The core and the fabric stay in reset over the shift. On a netlist with chains the
+    // shift fills the flops with scan data. The open clamps pass the partitions' valids,
+    // which an RTL top would take as results, and the top's hclk chain runs through the
+    // register block, so hresp toggles with no transfer. The edge after scan_en falls
+    // resets the top while test_mode still holds rt_pwr_en high.
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_reset_active = 1'b1;
+    hresetn = 1'b0;
+    fabric_reset_active = 1'b1;
     @(negedge clk);
     scan_en = 1'b1;
     for (int k = 0; k < 200; k++) begin
@@ -976,6 +980,9 @@
     @(negedge clk);
     test_mode = 1'b0;
     core_reset(4);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_reset_active = 1'b0;
     clocks(2);
     if (rt_pwr_en !== 1'b0) fail("rt_pwr_en still high after test mode with the tile off");
     while (rt_pwr_good !== 1'b0) @(posedge clk);
