@@ -67,15 +67,18 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Tag state unknown after power-up and pending after a core reset.
      - serious
      - State bits are reset flops (R2).
-     - ``core_reset`` and ``offon`` on the RTL; the off/on run on the final
-       netlist is not run yet.
+     - ``core_reset`` and ``offon`` on the RTL; the off/on four-state run on
+       the final netlists of tile-route-8 (``make -f checks.mk offon``: 6,103
+       cycles, every flop unknown after power-up, pass); the RTL runs from
+       random starts (``runs/closure-reset.rst``).
    * - R7
      - ``rt_pwr_en`` follows the scanned sequencer in scan shift, so VDD_RT can
        drop while chains shift.
      - serious
      - ``rt_pwr_en`` is ORed with ``test_mode`` after the last flop.
      - RTL assertion; ``power_faults`` shifts with ``test_mode`` high; top unit
-       test ``test_mode``; the netlist scan simulation is not run yet.
+       test ``test_mode``; the scan shift of all 35 chains on the final
+       netlists of tile-route-8 (``make -f checks.mk scan-sim``, pass).
    * - R8
      - A tile-on request during drain releases reset on a power-good that is
        about to fall.

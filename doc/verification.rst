@@ -662,9 +662,13 @@ Not covered
 
 The RTL has no scan chains, so on the RTL the scan shift in ``power_faults``
 disturbs no register. On the final partition netlist it fills the partitions'
-flops with scan data, and the open clamps pass their valids, so the core is held
-in reset over the shift (the gate-level failure this caused is in
-``runs/gatesim-power-faults.rst``). The run checks ``rt_pwr_en``, and that no
+flops with scan data, and the open clamps pass their valids, so the core and the
+fabric are held in reset over the shift (the gate-level failures this caused are in
+``runs/gatesim-power-faults.rst``). On the final tile netlist the sign-off
+command simulates the partitions as RTL, which has no chains, under the top's
+shifting flops; test mode releases their resets, so their assertions judge the
+scan data that the top's column registers pass them, and the run fails there.
+This is open (``signoff/pending``). The run checks ``rt_pwr_en``, and that no
 control output goes unknown with the clamps open, and leaves the chains
 themselves to the scan shift simulation of the netlist (``make -f checks.mk
 scan-sim``). Also not covered here:

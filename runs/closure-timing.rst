@@ -55,6 +55,7 @@ tile-route-4   -89.1 ps             (no ECO)            +9.9 ps                 
 tile-route-5   -98.3 ps             -39.6 ps (TNS -62)  +8.8 ps                 67
 tile-route-6   -55.1 ps             +2.5 ps             +7.8 ps                 59
 tile-route-7   -45.8 ps             +1.8 ps             +7.7 ps                 7
+tile-route-8   -55.0 ps             +1.2 ps (2 rounds)  +5.8 ps                 1
 =============  ===================  ==================  ======================  =====
 
 Setup and hold are our extraction at both corners (``6_final_summary.rpt``); slews
@@ -63,6 +64,15 @@ count on tile-route-4). The sign-off command's slack and electrical checks on
 tile-route-6 read setup at -6.7 ps on two endpoints (``fill_data[518]`` to
 ``u_fill_path.ready_q``) and 146 pins over at SS, and found ``leaf_ready`` meeting
 logic without its port buffer; the last two led to the changes of tile-route-7.
+
+On the final grid (tile-route-8) the partitions' clocks first came out 28 to 77 ps
+after the top's: an M7 supply strap of the new grid covered every partition's
+clock pin (tile-cts-14), which the floorplan now prevents. The balance of the tree
+groups then aimed at the mean of SS and FF, as balancing at SS alone left the
+partitions 11 to 47 ps late at FF (tile-cts-15), and the floor on the distance went
+from 40 to 50 ps after three trials left 41.7 to 46.6 ps. The timing ECO runs two
+rounds, the second on the extraction of the first, and gives a far partition input
+that still misses its slew limit a wide M7 rule (12 nets, then 1).
 
 Not done: the clock-gate enable from ``u_dispatch.allowed_q`` kept its place in the
 tree and closed with SLVT in the ECO, and no useful skew was added to the column

@@ -60,3 +60,8 @@ signoff-part-4,rt_part,3,sign-off (part-finish-5),54490,15.8,0.0,14.8,0,0,15158,
 tile-route-5,rt_tile,3,timing ECO (clamps under their pins),57866,-39.6,-62.2,8.8,0,0,226746,closure-timing.rst
 tile-route-6,rt_tile,3,timing ECO (fill gate on ready_q),57057,2.5,0.0,7.8,0,0,226805,closure-timing.rst
 tile-route-7,rt_tile,3,timing ECO (far nets bounded),57290,1.8,0.0,7.7,0,0,227291,closure-timing.rst
+tile-cts-14,rt_tile,3,clock tree (M7 pairs over the clock pins; stopped at the floor),,,,,,,,closure-ir.rst
+tile-cts-15,rt_tile,3,clock tree (balanced at SS; trial),,,,,,,,closure-timing.rst
+tile-cts-16,rt_tile,3,clock tree (SS and FF mean),,,,,,,,closure-timing.rst
+tile-route-8,rt_tile,3,two-round timing ECO (final grid),60489,1.2,0.0,5.8,0,0,227530,closure-timing.rst
+signoff-tile-3,rt_tile,3,sign-off (tile-route-8),60489,-12.6,,-0.7,0,0,227530,signoff-closure.rst

@@ -24,17 +24,17 @@ rt_tile,bench_node_tests_per_cycle,3.996
 rt_tile,bench_offon_cycles,6051
 rt_tile,bench_window_end_ns,5994
 rt_tile,bench_window_start_ns,1549
-rt_tile,cell_area_um2,7186.66
-rt_tile,core_area_um2,60036.3
-rt_tile,die_area_um2,305330
-rt_tile,excepted_endpoints,8292
-rt_tile,exceptions,24
-rt_tile,hold_slack_ns,0.008524
+rt_tile,cell_area_um2,7904.4
+rt_tile,core_area_um2,60040.4
+rt_tile,die_area_um2,305350
+rt_tile,excepted_endpoints,1984
+rt_tile,exceptions,32
+rt_tile,hold_slack_ns,-0.000658
 rt_tile,max_delays_ns,0.909
-rt_tile,multicycles,21
+rt_tile,multicycles,24
 rt_tile,period_ns,0.909
-rt_tile,power_mw,275.167
-rt_tile,setup_slack_ns,-0.086299
-rt_tile,synth_cells,15267
-rt_tile,timed_endpoints,62341
-rt_tile,wire_length_um,2.09865e+06
+rt_tile,power_mw,278.365
+rt_tile,setup_slack_ns,-0.012586
+rt_tile,synth_cells,15288
+rt_tile,timed_endpoints,55149
+rt_tile,wire_length_um,2.06283e+06
