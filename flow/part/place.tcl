@@ -30,7 +30,48 @@ layout_hook place_repair
 repair_design
 # Setup repair before the tree: the tree and hold repair only lose slack from here.
 repair_timing -setup
+
+# Input pin buffers
+# Every input but the clock meets a buffer at its pin, fixed there, with the pin's own
+# net kept from later repairs. The pin's load seen from the top is then that buffer
+# and a short wire: with the first cell placed by its loads, a fill_data pin drove
+# 99 um of wire to a hold buffer inside (22 fF), and behind the 160 um M7 run over the
+# near partition the far partitions' fill_data pins missed their slew limit by up to
+# 89 ps at SS (run rt_tile on tile-route-8).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set name pin_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [insert_buffer -buffer_cell $pin_buffer_cell -net [$net getName] \
+        -location [list $x [expr {$core_bottom + 0.1}]] -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    lappend pin_buffers [sta::sta_to_db_inst $buffer]
+}
 detailed_placement
+set farthest 0.0
+foreach inst $pin_buffers {
+    $inst setPlacementStatus FIRM
+    set input [$inst findITerm A]
+    set port [lindex [[$input getNet] getBTerms] 0]
+    set_dont_touch [get_nets [[$input getNet] getName]]
+    set pin_box [$port getBBox]
+    set cell_box [$inst getBBox]
+    set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 - ([$cell_box xMin] + [$cell_box xMax]) / 2.0) + \
+        abs(([$pin_box yMin] + [$pin_box yMax]) / 2.0 - ([$cell_box yMin] + [$cell_box yMax]) / 2.0)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "place: %d input pin buffers, the farthest %.1f um from its pin" [llength $pin_buffers] $farthest]
+if {$farthest > $pin_buffer_distance} {
+    stage_fail [format "an input pin buffer stands %.1f um from its pin, over %.1f" $farthest $pin_buffer_distance]
+}
 check_placement -verbose
 global_connect
 

@@ -27,6 +27,9 @@ set row_halo 1.08
 set pin_layers_vertical {M3 M5}
 set pin_layer_horizontal M4
 set pin_edge_margin 8.0
+# Each input's buffer at its pin, and how far from the pin legalizing may put it (um)
+set pin_buffer_cell BUFx4_ASAP7_75t_R
+set pin_buffer_distance 15.0
 
 # Power grid
 set rail_pitch 0.54
