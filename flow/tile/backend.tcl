@@ -30,15 +30,23 @@ set partition_clock_step 12
 # partitions and the top are judged by timing after the ECO, and this floor stops a
 # tree that went wrong.
 set partition_clock_window 50
+# Largest distance of a port register's clock from the port registers' mean (ps), at
+# SS or FF: the sign-off command's bar is 5% of the period (45.5 ps), and its
+# parasitics read the spread wider than the global routes do.
+set port_skew_window 38
 
 # Repair after the tree (ps)
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Timing ECO: setup slack that it aims for (ps), and the share of the slew limit that
-# its repair keeps back (percent)
-set timing_eco_margin 5
+# Timing ECO: setup and hold slack that it aims for (ps), and the share of the slew
+# limit that its repair keeps back (percent). Read on the sign-off command's
+# parasitics, the endpoints of tile-route-8 lost up to 26 ps of setup at SS (a hold
+# cell left driving 12.8 fF) and up to 9.4 ps of hold at FF against our extraction, with
+# 5 ps aimed for in both.
+set timing_eco_margin 20
+set timing_eco_hold_margin 12
 set timing_eco_slew_margin 20
 
 # Routing
@@ -183,6 +191,72 @@ proc clock_balance {} {
                 $corner $index $arrival $offset]
             set worst [expr {max($worst, abs($offset))}]
         }
+    }
+    return $worst
+}
+
+# Registers on the port paths of clk: the first behind each input and the last in
+# front of each output, which the sign-off command holds within 5% of the period of
+# their mean clock arrival at every corner. Scan, test mode and the resets are timed
+# by their own exceptions and left out, as are hclk's ports.
+proc port_registers {} {
+    set skipped {clk hclk test_mode rst_n hresetn}
+    set found [dict create]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $skipped || [string match scan_* $name] || [string match h* $name]} {
+            continue
+        }
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {![$pin is_top_level_port]} {
+                dict set found [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        if {[string match scan_* $name] || [string match h* $name]} {
+            continue
+        }
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {![$pin is_top_level_port]} {
+                dict set found [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    set block [ord::get_db_block]
+    set pins {}
+    foreach name [dict keys $found] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            lappend pins [sta::db_to_sta_pin $clock_pin]
+        }
+    }
+    return $pins
+}
+
+# Largest distance (ps) of a port register's clock arrival from their mean, at SS and FF
+proc port_skew {pins} {
+    global corners
+    set worst 0.0
+    foreach corner [dict keys $corners] {
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [clock_arrival $pin $corner]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+        set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+        puts [format "clock: %s %d port registers, mean %.1f ps, from %+.1f to %+.1f ps" \
+            $corner [llength $arrivals] $mean $early $late]
+        set worst [expr {max($worst, -$early, $late)}]
     }
     return $worst
 }

@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 puts $summary "cells $cells"
 puts $summary [format "area_um2 %.0f" $area]
 puts $summary [format "partition_clock_offset_ps %.1f" [clock_balance]]
+puts $summary [format "port_skew_ps %.1f" [port_skew [port_registers]]]
 close $summary
 
 report_clock_skew -digits 1 > $out_dir/${stage}_skew.rpt

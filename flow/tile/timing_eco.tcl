@@ -7,10 +7,6 @@ source flow/common/design.tcl
 source flow/tile/backend.tcl
 
 set out_dir $::env(OUT_DIR)
-# Wide rule for the far partitions' inputs that still miss their slew limit: M7 at the
-# next width of the layer's width table, which divides the wire's resistance by five
-set far_input_width {M7 0.16}
-set far_input_spacing {M7 0.064}
 read_corners
 read_db $out_dir/5_eco.odb
 set_asap7_rc $platform_dir
@@ -27,7 +23,6 @@ set_dont_touch [get_nets -of_objects [all_inputs]]
 set_dont_touch [get_nets -of_objects [all_outputs]]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-create_ndr -name far_input -width $far_input_width -spacing $far_input_spacing
 
 proc slacks {label} {
     puts [format "timing eco: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps at FF, %d slew and %d load misses" \
@@ -50,7 +45,7 @@ proc far_inputs_over {} {
 # One round: repairs, legalizing, the changed nets routed again
 proc eco_round {round} {
     global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
-    global hold_margin min_routing_layer max_routing_layer out_dir far_net_margin
+    global timing_eco_hold_margin min_routing_layer max_routing_layer out_dir far_net_margin
     slacks "round $round starts at"
 
     # Where every cell stands, to find what the repairs changed
@@ -69,18 +64,17 @@ proc eco_round {round} {
     repair_design -slew_margin $timing_eco_slew_margin
     repair_timing -setup -setup_margin $timing_eco_margin
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $timing_eco_hold_margin
     set_dont_use $dont_use_cells
 
-    # Wide wires
-    # A far partition's input that still misses its slew limit after the repairs is a
-    # straight M7 run over the near partition behind a strong driver, and only a wider
-    # wire takes its resistance down: its net gets the wide rule and is routed again.
-    set wide [far_inputs_over]
-    foreach name $wide {
-        assign_ndr -ndr far_input -net $name
-    }
-    puts "timing eco: [llength $wide] far partition inputs on the wide rule"
+    # Far inputs
+    # A far partition's input still over its slew limit after the repairs is a straight
+    # M7 run over the near partition behind a strong driver. A wide rule on those nets
+    # (tile-route-8) helped only our extraction: the sign-off command's parasitics read
+    # 2,815 ohm on one such net against our 1,324. The partition's pin buffers keep the
+    # far end light instead; any left over are counted here and fail the stage.
+    set far_over [far_inputs_over]
+    puts "timing eco: [llength $far_over] far partition inputs over their slew limit"
 
     # Legalizing
     # The cells that no repair touched are locked, so that only new and resized cells move.
@@ -109,8 +103,7 @@ proc eco_round {round} {
     global_connect
 
     # Routing again
-    # Every net of a new, resized or moved cell, and every net on the wide rule, loses
-    # its wires and is routed afresh.
+    # Every net of a new, resized or moved cell loses its wires and is routed afresh.
     set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -119,9 +112,6 @@ proc eco_round {round} {
                 dict set nets [$net getName] $net
             }
         }
-    }
-    foreach name $wide {
-        dict set nets $name [$block findNet $name]
     }
     set rerouted 0
     dict for {name net} $nets {
