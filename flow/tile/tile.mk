@@ -34,7 +34,7 @@ tile-bumps: $(TILE)/bumps.csv
 
 # Global placement with scan swap and stitching
 $(TILE)/stamps/place: $(TILE)/1_floorplan.odb FORCE
-	$(call stamp,$@,$(TILE)/1_floorplan.def $(TILE_FLOW) flow/common/scan.tcl flow/tile/place.tcl $(TILE_LAYOUT_SDC))
+	$(call stamp,$@,$(TILE)/1_floorplan.def $(TILE_VIEWS)/rt_part_SS.lib $(TILE_VIEWS)/rt_part_FF.lib $(TILE_FLOW) flow/common/scan.tcl flow/tile/place.tcl $(TILE_LAYOUT_SDC))
 $(TILE)/2_place.odb: $(TILE)/stamps/place
 	@echo "layout stage: flow/tile/place.tcl -> $(TILE)"
 	@$(call layout_stage,flow/tile/place.tcl,$(TILE),$(TILE)/2_place.log,PART_VIEWS=$(TILE_VIEWS))
