@@ -344,6 +344,48 @@ dict for {name group} $groups {
     puts [format "cts: %s %+.1f ps from the latest group, SS and FF mean, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
 }
 puts "cts: $balance_buffers buffers added to even the groups out"
+
+# Port registers at SS
+# The sign-off command holds the port registers within 5% of the period of their mean
+# at every corner, and SS spreads them the most. Evened on the mean of SS and FF, the
+# dispatch's input registers came out 52 ps before the ports' own tap at SS and 4 ps at
+# FF, for 75 ps of port skew (the first run with the ports' tap): a branch of wire slows
+# less from FF to SS than one of cells. So the groups that hold port registers are
+# evened once more, at SS alone, by delay in front of the earlier ones.
+proc port_group_mean {group corner} {
+    global port_names
+    set pins {}
+    foreach pin [lindex $group 2] {
+        if {[dict exists $port_names [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        return ""
+    }
+    group_mean $pins $corner
+}
+set port_groups [dict create]
+dict for {name group} $groups {
+    if {[lindex $group 1] eq "registers" && [port_group_mean $group slow] ne ""} {
+        dict set port_groups $name $group
+    }
+}
+set port_latest 0.0
+dict for {name group} $port_groups {
+    set port_latest [expr {max($port_latest, [port_group_mean $group slow])}]
+}
+dict for {name group} $port_groups {
+    set head [lindex $group 0]
+    set count 0
+    while {[port_group_mean $group slow] < $port_latest - $partition_clock_step && $count < 10} {
+        set head [add_delay $head clock_delay]
+        incr count
+    }
+    incr balance_buffers $count
+    puts [format "cts: %s port registers %+.1f ps at SS from the latest such group, %d buffers" \
+        $name [expr {[port_group_mean $group slow] - $port_latest}] $count]
+}
 detailed_placement
 
 # The check below and the repairs after it see global routes too, which the timing of
