@@ -31,9 +31,12 @@ set partition_clock_step 12
 # tree that went wrong.
 set partition_clock_window 50
 # Largest distance of a port register's clock from the port registers' mean (ps), at
-# SS or FF: the sign-off command's bar is 5% of the period (45.5 ps), and its
-# parasitics read the spread wider than the global routes do.
-set port_skew_window 38
+# SS or FF, on the global routes of the tree stage: a floor that stops a tree that went
+# wrong. The sign-off command's bar is 5% of the period (45.5 ps) on the extracted
+# route, which the timing report of each later stage gives. On global routes the same
+# tree read +45.5 ps at FF in the stage, with its incremental routes, and +25.4 ps on
+# a fresh global route.
+set port_skew_window 50
 
 # Repair after the tree (ps)
 set setup_margin 10
