@@ -42,6 +42,74 @@ proc far_inputs_over {} {
     lsort -unique $nets
 }
 
+# Clock gates whose enable misses setup
+# A column slot's clock gate takes its clock a whole subtree ahead of its registers, and
+# its enable comes through the dispatch's logic from registers at the end of the tree:
+# on tile-route-9 the ray slot gate of column 0 still missed by 22.8 ps after both
+# rounds, while the paths out of its registers kept 194.8 ps. Such a gate gets delay
+# cells in front of its clock pin, as many as its enable needs and the paths out of its
+# registers can give; the same round's hold repair then covers the paths into them.
+proc delay_late_gates {} {
+    global block timing_eco_margin partition_clock_delay_cell
+    # A BUFx4's delay on a short net at SS (ps), from the tree stage's chains
+    set step 30.0
+    set dbu [$block getDbUnitsPerMicron]
+    # Gates in front of port registers are left alone, as those registers' clocks are
+    # held to the port registers' mean.
+    set port_names [dict create]
+    foreach pin [port_registers] {
+        dict set port_names [get_full_name [$pin instance]] 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match gen_part* $name]} {
+            continue
+        }
+        set slack [get_property [sta::db_to_sta_pin [$inst findITerm ENA]] slack_max]
+        if {$slack >= $timing_eco_margin} {
+            continue
+        }
+        set spare 1e9
+        set ports 0
+        foreach end [get_fanout -from [sta::db_to_sta_pin [$inst findITerm GCLK]] -endpoints_only -flat] {
+            set register [get_full_name [$end instance]]
+            incr ports [dict exists $port_names $register]
+            foreach out [concat [get_pins -quiet $register/QN] [get_pins -quiet $register/Q]] {
+                set spare [expr {min($spare, [get_property $out slack_max])}]
+            }
+        }
+        if {$ports} {
+            puts [format "timing eco: %s enable %.1f ps, left alone in front of %d port registers" $name $slack $ports]
+            continue
+        }
+        set count [expr {int(ceil(min($timing_eco_margin - $slack, $spare - $timing_eco_margin) / $step))}]
+        if {$count <= 0} {
+            puts [format "timing eco: %s enable %.1f ps, no room on the paths out (%.1f ps)" $name $slack $spare]
+            continue
+        }
+        set location [$inst getLocation]
+        set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        set clock_pin [$inst findITerm CLK]
+        set buffers {}
+        for {set index 0} {$index < $count} {incr index} {
+            set feed [$clock_pin getNet]
+            set held [$feed isDoNotTouch]
+            $feed setDoNotTouch 0
+            set buffer [insert_buffer -buffer_cell $partition_clock_delay_cell \
+                -load_pins [list [sta::db_to_sta_pin $clock_pin]] -location $place \
+                -buffer_name gate_delay -net_name gate_delay]
+            $feed setDoNotTouch $held
+            lappend buffers $buffer
+            set clock_pin [[sta::sta_to_db_inst $buffer] findITerm A]
+        }
+        foreach buffer $buffers {
+            set_dont_touch $buffer
+        }
+        puts [format "timing eco: %s enable %.1f ps, %d delay cells in front of its clock, %.1f ps to spare on the paths out" \
+            $name $slack $count $spare]
+    }
+}
+
 # One round: repairs, legalizing, the changed nets routed again
 proc eco_round {round} {
     global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
@@ -52,6 +120,10 @@ proc eco_round {round} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+
+    if {$round == 1} {
+        delay_late_gates
     }
 
     # Repairs
