@@ -15,7 +15,12 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source constraints/rt_tile/interface.sdc
+# Isolation and the partition clocks come ahead of the port budgets, whose reference is
+# the register nearest the registers' mean clock arrival: in a flat session of both
+# levels that mean would otherwise take in the partitions' registers, and at SS it chose
+# one of them, whose clock the case analysis below then stops (flat timing in off at
+# SS). At the top the partitions are models with no registers, and this order changes
+# nothing.
 
 # Isolation
 # Every partition output is clamped to its idle value, so no path leaves a partition.
@@ -34,6 +39,8 @@ set_case_analysis 1 [get_pins {gen_part*.u_clamp/_002_/A gen_part*.u_clamp_idle/
 # sequencer's reset state on the way up, in which the partition clocks run under reset
 # behind closed clamps, is timed in func.
 set_case_analysis 0 [get_pins {gen_part*.u_clock_gate.u_icg/ENA}]
+
+source constraints/rt_tile/interface.sdc
 
 # Scan ports
 # The clk chains shift only in the shift mode, at 10 ns, so their ports get 11 core
