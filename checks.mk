@@ -135,8 +135,9 @@ flat-timing-estimate:
 	$(MAKE) --no-print-directory -f checks.mk flat-timing-rt_tile FLAT=$(FLAT_ESTIMATE) FLAT_TILE_SPEF=$(FLAT_ESTIMATE)/rt_tile.spef
 
 # Each check must fail on a spoilt copy of its input: a scan link left open (the
-# chain trace), a scan flop with its enable tied low and a chain one flop longer than
-# the netlist's (the simulation), a control flop cut off from its reset, and a
+# chain trace), a scan flop with its enable tied low, a chain one flop longer than
+# the netlist's and a tile whose regulator enable test mode no longer holds high (the
+# simulation), a control flop cut off from its reset, and a
 # partition with every RVT cell made SLVT. tests/cases/ir_over holds two reports in the
 # sign-off command's format with 0.49% and 1.95% on VSS, so the top's share and the sum
 # are over.
@@ -146,7 +147,7 @@ SPOILT := $(CHECKS)/spoilt
 must_fail = if $(2); then echo "$(1): not caught"; exit 1; else echo "$(1): caught"; fi
 
 scan-sim-spoilt: $(CHECK_CELLS)
-	@rm -rf $(SPOILT)/scan && mkdir -p $(SPOILT)/scan/link $(SPOILT)/scan/enable $(SPOILT)/scan/length
+	@rm -rf $(SPOILT)/scan && mkdir -p $(SPOILT)/scan/link $(SPOILT)/scan/enable $(SPOILT)/scan/length $(SPOILT)/scan/power
 	python3 tests/gatelevel/spoil.py $(CHECK_NETLIST_rt_part) $(SPOILT)/scan/link.v open-link
 	@$(call must_fail,open scan link,python3 tests/scan/chains.py --netlist $(SPOILT)/scan/link.v \
 	    --stitch-log $(CHECK_STITCH_rt_part) --out $(SPOILT)/scan/link > $(SPOILT)/scan/link/chains.log; \
@@ -161,6 +162,13 @@ scan-sim-spoilt: $(CHECK_CELLS)
 	@$(call gate_files,$(SPOILT)/scan/length,$(CHECK_NETLIST_rt_part),tests/scan/scan_tb.sv)
 	-@$(call gate_sim,$(SPOILT)/scan/length/files.f,scan_tb,$(SPOILT)/scan/length/sim.log)
 	@$(call must_fail,chain 0 one flop longer,$(call gate_verdict,$(SPOILT)/scan/length/sim.log,SCAN PASS))
+	python3 tests/gatelevel/spoil.py $(CHECK_NETLIST_rt_tile) $(SPOILT)/scan/power.v test-low rt_pwr_en
+	python3 tests/scan/chains.py --netlist $(SPOILT)/scan/power.v $(addprefix --block ,$(CHECK_BLOCKS_rt_tile)) \
+	    --stitch-log $(CHECK_STITCH_rt_tile) --out $(SPOILT)/scan/power > /dev/null
+	@$(call gate_files,$(SPOILT)/scan/power,$(CHECK_BLOCKS_rt_tile) $(SPOILT)/scan/power.v,tests/scan/scan_tb.sv)
+	-@$(call gate_sim,$(SPOILT)/scan/power/files.f,scan_tb,$(SPOILT)/scan/power/sim.log)
+	@$(call must_fail,regulator enable not held by test mode,$(call gate_verdict,$(SPOILT)/scan/power/sim.log,SCAN PASS))
+	@grep '^FAIL rt_pwr_en' $(SPOILT)/scan/power/sim.log
 
 xcheck-spoilt: $(CHECK_CELLS)
 	@rm -rf $(SPOILT)/xcheck && mkdir -p $(SPOILT)/xcheck

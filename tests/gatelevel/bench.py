@@ -35,6 +35,8 @@ def write_dut(module, path):
     for name in CLOCKS + ("rt_pwr_good", "test_mode", "hsel"):
         if name in inputs:
             lines.append(f"`define HAS_{name.upper()}")
+    if "rt_pwr_en" in outputs:
+        lines.append("`define HAS_RT_PWR_EN")
     lines.append("")
 
     # Instance

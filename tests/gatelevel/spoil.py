@@ -5,6 +5,8 @@
     tests/gatelevel/spoil.py NETLIST OUT.v enable-low     one scan flop's SE tied low
     tests/gatelevel/spoil.py NETLIST OUT.v unreset PORT   the flop behind PORT holds its own
                                                           state, so reset never reaches it
+    tests/gatelevel/spoil.py NETLIST OUT.v test-low PORT  the gate in front of PORT sees
+                                                          test_mode held low
 """
 
 import re
@@ -54,6 +56,39 @@ def flop_behind(module, port):
     raise ValueError(f"no flop found behind {port}")
 
 
+def test_input(module, port):
+    """The gate in front of a port, its input that test_mode reaches through buffers and
+    inverters, and that input's value with test_mode low."""
+    driver = {}
+    for cell, name, pins in module.instances:
+        for pin in DRIVERS:
+            if pin in pins and len(pins[pin]) == 1:
+                driver[pins[pin][0]] = (cell, name, pins)
+    source = {target: origin for target, origin in module.assigns}
+
+    def through_buffers(net):
+        inversions = 0
+        for _ in range(64):
+            net = source.get(net, net)
+            if net not in driver or not driver[net][0].startswith(("BUF", "HB", "INV")):
+                return net, inversions
+            inversions += driver[net][0].startswith("INV")
+            net = driver[net][2]["A"][0]
+        raise ValueError(f"no end to the buffers in front of {net}")
+
+    net, inversions = through_buffers(port)
+    if inversions or net not in driver:
+        raise ValueError(f"{port} is not driven through buffers from a gate")
+    cell, name, pins = driver[net]
+    for pin, nets in pins.items():
+        if pin in DRIVERS or len(nets) != 1:
+            continue
+        origin, inversions = through_buffers(nets[0])
+        if origin == "test_mode":
+            return name, pin, inversions % 2
+    raise ValueError(f"test_mode does not reach the gate {cell} {name} in front of {port}")
+
+
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
@@ -70,6 +105,9 @@ def main():
     elif fault == "unreset" and len(sys.argv) == 5:
         victim, output = flop_behind(module, sys.argv[4])
         text = reconnect(text, victim, "D", output if "[" not in output else "\\" + output + " ")
+    elif fault == "test-low" and len(sys.argv) == 5:
+        victim, pin, value = test_input(module, sys.argv[4])
+        text = reconnect(text, victim, pin, f"1'b{value}")
     else:
         sys.exit(__doc__)
     open(target, "w").write(text)

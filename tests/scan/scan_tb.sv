@@ -18,6 +18,9 @@ module scan_tb;
   int compared [CHAINS];
   int longest = 0;
   int failed = 0;
+  // Edges of the shift at which the regulator's enable was not high: test mode must
+  // hold it on, whatever the chains put into the sequencer (design review R7)
+  int power_off_edges = 0;
 
   function automatic bit [31:0] step(input bit [31:0] state);
     return (state >> 1) ^ ({32{state[0]}} & 32'h8020_0003);
@@ -70,6 +73,10 @@ module scan_tb;
       @(posedge clk);
       #(PERIOD_NS / 4);
       judge(edges);
+`ifdef HAS_RT_PWR_EN
+      if (rt_pwr_en !== 1'b1 && power_off_edges++ == 0)
+        $display("rt_pwr_en %b at edge %0d of the shift", rt_pwr_en, edges);
+`endif
       present_next();
     end
 
@@ -80,8 +87,13 @@ module scan_tb;
                compared[chain], mismatches[chain], known_early[chain]);
       if (!ok) failed++;
     end
+`ifdef HAS_RT_PWR_EN
+    $display("%s rt_pwr_en: low or unknown at %0d of %0d edges of the shift",
+             power_off_edges == 0 ? "PASS" : "FAIL", power_off_edges, longest + COMPARED - 1);
+    if (power_off_edges) failed++;
+`endif
     if (failed) begin
-      $error("%0d of %0d chains failed", failed, CHAINS);
+      $error("%0d failed, of %0d chains and the regulator's enable", failed, CHAINS);
       $display("SCAN FAIL");
     end else begin
       $display("SCAN PASS: %0d chains", CHAINS);
