@@ -35,8 +35,8 @@ set partition_clock_window 50
 # wrong. The sign-off command's bar is 5% of the period (45.5 ps) on the extracted
 # route, which the timing report of each later stage gives. On global routes the same
 # tree read +45.5 ps at FF in the stage, with its incremental routes, and +25.4 ps on
-# a fresh global route.
-set port_skew_window 50
+# a fresh global route; another read 52.1 ps in the stage and 33.1 ps fresh.
+set port_skew_window 60
 
 # Repair after the tree (ps)
 set setup_margin 10
