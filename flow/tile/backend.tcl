@@ -47,9 +47,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # limit that its repair keeps back (percent). Read on the sign-off command's
 # parasitics, the endpoints of tile-route-8 lost up to 26 ps of setup at SS (a hold
 # cell left driving 12.8 fF) and up to 9.4 ps of hold at FF against our extraction, with
-# 5 ps aimed for in both.
+# 5 ps aimed for in both. Hold cells on the input ports' paths cost setup at SS there:
+# with 12 ps aimed for, fill_data into the fill path's input registers still missed by
+# 4.6 ps after both rounds (tile-route-9).
 set timing_eco_margin 20
-set timing_eco_hold_margin 12
+set timing_eco_hold_margin 10
 set timing_eco_slew_margin 20
 
 # Routing

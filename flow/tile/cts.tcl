@@ -210,10 +210,9 @@ estimate_parasitics -global_routing
 # Branches evened out by hand
 # The tree builder balances each tree alone, so the groups of registers behind the
 # trunk come out at different times: each partition, the registers behind each of the
-# top's clock gates, the port registers and the top's other registers. Every group that
-# is early gets buffers in front of its branch until it lies within a step of the latest:
-# the top's groups among themselves at SS, then the top as a whole against the
-# partitions in the mean of SS and FF. Balanced at SS alone, the partitions came out
+# top's clock gates, and the top's ungated registers. Every group that is early gets
+# buffers in front of its branch until it lies within a step of the latest group, in
+# the mean of its arrivals at SS and FF. Balanced at SS alone, the partitions came out
 # level there and 11 to 47 ps after the top's registers at FF (tile-cts-15): their
 # branches' wires and the partitions' own trees slow down less from FF to SS than the
 # top's cells do.
@@ -306,69 +305,35 @@ proc add_delay {pin name} {
     estimate_parasitics -global_routing
     sta::db_to_sta_pin [$buffer_inst findITerm A]
 }
+set latest 0.0
+dict for {name group} $groups {
+    set latest [expr {max($latest, [group_arrival $group])}]
+}
 set balance_buffers 0
 
-# First the top's own groups among themselves, at SS alone: every path between them and
-# every port path is timed against the registers' clocks at SS, and a branch of wire
-# slows less from FF to SS than one of cells. Evened on the mean of SS and FF instead,
-# the groups came out from -47 to +44 ps about the registers' mean at SS on the
-# extracted route, and the ports' tap 44 ps late (tile-route-9).
-proc top_group_ss {group} {
-    group_mean [lindex $group 2] slow
-}
-set top_latest 0.0
-dict for {name group} $groups {
-    if {![string match u_part_* $name]} {
-        set top_latest [expr {max($top_latest, [top_group_ss $group])}]
+# The top's groups first share a chain in front of their common buffer, up to the one
+# that needs the least.
+proc least_top_gap {} {
+    global groups latest
+    set gap ""
+    dict for {name group} $groups {
+        if {![string match u_part_* $name]} {
+            set here [expr {$latest - [group_arrival $group]}]
+            set gap [expr {$gap eq "" ? $here : min($gap, $here)}]
+        }
     }
-}
-dict for {name group} $groups {
-    if {[string match u_part_* $name]} {
-        continue
-    }
-    set head [lindex $group 0]
-    set count 0
-    while {[top_group_ss $group] < $top_latest - $partition_clock_step && $count < 40} {
-        set head [add_delay $head clock_delay]
-        incr count
-    }
-    incr balance_buffers $count
-    puts [format "cts: %s %+.1f ps at SS from the latest of the top's groups, %d buffers" \
-        $name [expr {[top_group_ss $group] - $top_latest}] $count]
-}
-
-# Then the top as a whole against the partitions, on the mean of SS and FF: the earlier
-# side gets delay, the top in front of its shared buffer, each partition in front of
-# its pin's buffer.
-set top_sinks {}
-dict for {name group} $groups {
-    if {![string match u_part_* $name]} {
-        lappend top_sinks {*}[lindex $group 2]
-    }
-}
-proc top_arrival {} {
-    global top_sinks
-    expr {([group_mean $top_sinks slow] + [group_mean $top_sinks fast]) / 2.0}
-}
-set latest [top_arrival]
-dict for {name group} $groups {
-    if {[string match u_part_* $name]} {
-        set latest [expr {max($latest, [group_arrival $group])}]
-    }
+    return $gap
 }
 set head [sta::db_to_sta_pin [$top_tap findITerm A]]
 set count 0
-while {[top_arrival] < $latest - $partition_clock_step && $count < 40} {
+while {[least_top_gap] > $partition_clock_step && $count < 40} {
     set head [add_delay $head clock_delay]
     incr count
 }
 incr balance_buffers $count
-puts [format "cts: %d buffers in front of the top's taps, the top %+.1f ps from the latest, SS and FF mean" \
-    $count [expr {[top_arrival] - $latest}]]
+puts [format "cts: %d buffers in front of the top's taps, the nearest group %+.1f ps from the latest" \
+    $count [expr {-[least_top_gap]}]]
 dict for {name group} $groups {
-    if {![string match u_part_* $name]} {
-        continue
-    }
     set head [lindex $group 0]
     set count 0
     while {[group_arrival $group] < $latest - $partition_clock_step && $count < 40} {
@@ -376,9 +341,51 @@ dict for {name group} $groups {
         incr count
     }
     incr balance_buffers $count
-    puts [format "cts: %s %+.1f ps from the latest, SS and FF mean, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
+    puts [format "cts: %s %+.1f ps from the latest group, SS and FF mean, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
 }
 puts "cts: $balance_buffers buffers added to even the groups out"
+
+# Port registers at SS
+# The sign-off command holds the port registers within 5% of the period of their mean
+# at every corner, and SS spreads them the most. Evened on the mean of SS and FF, the
+# dispatch's input registers came out 52 ps before the ports' own tap at SS and 4 ps at
+# FF, for 75 ps of port skew (the first run with the ports' tap): a branch of wire slows
+# less from FF to SS than one of cells. So the groups that hold port registers are
+# evened once more, at SS alone, by delay in front of the earlier ones.
+proc port_group_mean {group corner} {
+    global port_names
+    set pins {}
+    foreach pin [lindex $group 2] {
+        if {[dict exists $port_names [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        return ""
+    }
+    group_mean $pins $corner
+}
+set port_groups [dict create]
+dict for {name group} $groups {
+    if {[lindex $group 1] eq "registers" && [port_group_mean $group slow] ne ""} {
+        dict set port_groups $name $group
+    }
+}
+set port_latest 0.0
+dict for {name group} $port_groups {
+    set port_latest [expr {max($port_latest, [port_group_mean $group slow])}]
+}
+dict for {name group} $port_groups {
+    set head [lindex $group 0]
+    set count 0
+    while {[port_group_mean $group slow] < $port_latest - $partition_clock_step && $count < 10} {
+        set head [add_delay $head clock_delay]
+        incr count
+    }
+    incr balance_buffers $count
+    puts [format "cts: %s port registers %+.1f ps at SS from the latest such group, %d buffers" \
+        $name [expr {[port_group_mean $group slow] - $port_latest}] $count]
+}
 detailed_placement
 
 # The check below and the repairs after it see global routes too, which the timing of
