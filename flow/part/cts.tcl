@@ -24,6 +24,63 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 detailed_placement
+
+# Tree buffers off the rail ends at the SRAMs
+# A row that ends at an SRAM's halo has its rails fed from one side only, through the
+# nearest M5 strap, and the M1 rail has 70 ohm/um. Two leaf buffers of the tree at such
+# an end, 1.1 um from the strap, read 0.502% of drop on VDD_RT against the 0.5% bar,
+# where the rest of the partition stayed under 0.3% (sign-off run rt_part on
+# part-finish-6). Each tree buffer within half a strap pitch of a row end that is not
+# the core's edge moves that far inward, and is legalized there.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepout [expr {round($strap_pitch / 2.0 * $dbu)}]
+set segments {}
+foreach row [$block getRows] {
+    lappend segments [$row getBBox]
+}
+proc rail_end_moves {{push 0}} {
+    global block segments core keepout
+    set moves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach segment $segments {
+            if {[$segment yMin] != [$box yMin] || [$box xMin] < [$segment xMin] || [$box xMax] > [$segment xMax]} {
+                continue
+            }
+            if {[$segment xMin] > [$core xMin] && [$box xMin] - [$segment xMin] < $keepout} {
+                lappend moves [list $inst [expr {[$segment xMin] + $keepout + $push}]]
+            } elseif {[$segment xMax] < [$core xMax] && [$segment xMax] - [$box xMax] < $keepout} {
+                lappend moves [list $inst [expr {[$segment xMax] - $keepout - $push - ([$box xMax] - [$box xMin])}]]
+            }
+            break
+        }
+    }
+    return $moves
+}
+# Legalizing can put a buffer back near the end when the sites there are full, so each
+# further try aims 1 um deeper.
+set moved 0
+for {set try 0} {$try < 4} {incr try} {
+    set moves [rail_end_moves [expr {$try * $dbu}]]
+    if {![llength $moves]} {
+        break
+    }
+    foreach move $moves {
+        lassign $move inst x
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+    }
+    incr moved [llength $moves]
+    detailed_placement
+}
+set left [llength [rail_end_moves]]
+puts "cts: $moved moves of tree buffers off rail ends at the SRAMs, $left still there"
+if {$left > 0} {
+    stage_fail "$left tree buffers within [expr {$keepout / double($dbu)}] um of a rail end at an SRAM"
+}
 global_connect
 
 # Constraints again with the tree built
