@@ -30,13 +30,10 @@ set partition_clock_step 12
 # partitions and the top are judged by timing after the ECO, and this floor stops a
 # tree that went wrong.
 set partition_clock_window 50
-# Largest distance of a port register's clock from the port registers' mean (ps), at
-# SS or FF, on the global routes of the tree stage: a floor that stops a tree that went
-# wrong. The sign-off command's bar is 5% of the period (45.5 ps) on the extracted
-# route, which the timing report of each later stage gives. On global routes the same
-# tree read +45.5 ps at FF in the stage, with its incremental routes, and +25.4 ps on
-# a fresh global route; another read 52.1 ps in the stage and 33.1 ps fresh.
-set port_skew_window 60
+# Spread of the port registers about their mean at SS (ps) that the timing ECO aims
+# under, on our extraction, which read 63.6 ps where the sign-off command read 59.0
+# (tile-route-8)
+set port_skew_aim 38
 
 # Repair after the tree (ps)
 set setup_margin 10

@@ -93,20 +93,10 @@ proc centroid {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]
 }
-# The registers on port paths get a tap and a tree of their own, balanced as a group
-# like the others: on the tap of all the top's registers, the arbiters' output
-# registers came out 58 to 64 ps after the port registers' mean, and the port skew
-# read 59 ps at SS against the 45.5 ps bar (run rt_tile on tile-route-8).
-set port_clock_pins [port_registers]
-set port_names [dict create]
-foreach pin $port_clock_pins {
-    dict set port_names [get_full_name $pin] 1
-}
 set west_gates {}
 set east_gates {}
 set top_gates {}
 set top_registers {}
-set port_sinks {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[regexp {gen_part\\?\[(\d)\\?\]\.u_clock_gate} [$inst getName] -> index]} {
@@ -117,13 +107,10 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
         }
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend top_gates $pin
-    } elseif {[dict exists $port_names [get_full_name $pin]]} {
-        lappend port_sinks $pin
     } else {
         lappend top_registers $pin
     }
 }
-puts "cts: [llength $port_clock_pins] port registers, [llength $port_sinks] of them ungated"
 if {[llength $west_gates] != 4 || [llength $east_gates] != 4} {
     stage_fail "found [llength $west_gates] west and [llength $east_gates] east partition clock gates"
 }
@@ -144,19 +131,17 @@ set part_west [trunk_buffer $west_gates $west_place clk_part_west]
 set part_east [trunk_buffer $east_gates $east_place clk_part_east]
 set gate_tap [trunk_buffer $top_gates [list $port_x $port_y] clk_top_gates]
 set register_tap [trunk_buffer $top_registers [list $port_x $port_y] clk_top_registers]
-set port_tap [trunk_buffer $port_sinks [centroid $port_sinks] clk_top_ports]
 # Both of the top's taps hang on one buffer, so that the delay that brings the top's
 # registers level with the partitions' stands in front of both, where the clock paths
 # of every register-to-register path in the top are shared. Each group had a chain of
 # its own (7 to 11 buffers) and the 5% derates on those chains alone asked for 8,276
 # hold cells (tile-cts-11).
-foreach tap [list $gate_tap $register_tap $port_tap] {
+foreach tap [list $gate_tap $register_tap] {
     $tap setDoNotTouch 0
 }
 set top_tap [trunk_buffer [list [sta::db_to_sta_pin [$gate_tap findITerm A]] \
-    [sta::db_to_sta_pin [$register_tap findITerm A]] [sta::db_to_sta_pin [$port_tap findITerm A]]] \
-    [list $port_x $port_y] clk_top]
-foreach tap [list $gate_tap $register_tap $port_tap] {
+    [sta::db_to_sta_pin [$register_tap findITerm A]]] [list $port_x $port_y] clk_top]
+foreach tap [list $gate_tap $register_tap] {
     $tap setDoNotTouch 1
 }
 set root [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts_root_buffer -net clk \
@@ -175,7 +160,7 @@ foreach pin [concat $west_gates $east_gates] {
 # ASAP7's wires are slow (M6 at 12 ohm/um), so the trunk to the partitions' gates is
 # left to the tree builder too, which puts repeaters on it.
 set tree_nets [list hclk]
-foreach buffer [list $root $part_west $part_east $gate_tap $register_tap $port_tap] {
+foreach buffer [list $root $part_west $part_east $gate_tap $register_tap] {
     lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
 }
 set gated_nets {}
@@ -261,8 +246,6 @@ foreach net $gated_nets {
 }
 dict set groups registers [list [sta::db_to_sta_pin [$register_tap findITerm A]] registers \
     [sink_pins [[$register_tap findITerm Y] getNet]]]
-dict set groups ports [list [sta::db_to_sta_pin [$port_tap findITerm A]] registers \
-    [sink_pins [[$port_tap findITerm Y] getNet]]]
 
 proc group_arrival {group} {
     global insertion
@@ -344,48 +327,6 @@ dict for {name group} $groups {
     puts [format "cts: %s %+.1f ps from the latest group, SS and FF mean, %d buffers" $name [expr {[group_arrival $group] - $latest}] $count]
 }
 puts "cts: $balance_buffers buffers added to even the groups out"
-
-# Port registers at SS
-# The sign-off command holds the port registers within 5% of the period of their mean
-# at every corner, and SS spreads them the most. Evened on the mean of SS and FF, the
-# dispatch's input registers came out 52 ps before the ports' own tap at SS and 4 ps at
-# FF, for 75 ps of port skew (the first run with the ports' tap): a branch of wire slows
-# less from FF to SS than one of cells. So the groups that hold port registers are
-# evened once more, at SS alone, by delay in front of the earlier ones.
-proc port_group_mean {group corner} {
-    global port_names
-    set pins {}
-    foreach pin [lindex $group 2] {
-        if {[dict exists $port_names [get_full_name $pin]]} {
-            lappend pins $pin
-        }
-    }
-    if {![llength $pins]} {
-        return ""
-    }
-    group_mean $pins $corner
-}
-set port_groups [dict create]
-dict for {name group} $groups {
-    if {[lindex $group 1] eq "registers" && [port_group_mean $group slow] ne ""} {
-        dict set port_groups $name $group
-    }
-}
-set port_latest 0.0
-dict for {name group} $port_groups {
-    set port_latest [expr {max($port_latest, [port_group_mean $group slow])}]
-}
-dict for {name group} $port_groups {
-    set head [lindex $group 0]
-    set count 0
-    while {[port_group_mean $group slow] < $port_latest - $partition_clock_step && $count < 10} {
-        set head [add_delay $head clock_delay]
-        incr count
-    }
-    incr balance_buffers $count
-    puts [format "cts: %s port registers %+.1f ps at SS from the latest such group, %d buffers" \
-        $name [expr {[port_group_mean $group slow] - $port_latest}] $count]
-}
 detailed_placement
 
 # The check below and the repairs after it see global routes too, which the timing of
@@ -400,11 +341,6 @@ set worst [clock_balance]
 if {$worst > $partition_clock_window} {
     write_stage 4_cts_failed
     first_pass_or_fail [format "partition registers clocked %.1f ps from the top's" $worst]
-}
-set skew [port_skew $port_clock_pins]
-if {$skew > $port_skew_window} {
-    write_stage 4_cts_failed
-    first_pass_or_fail [format "a port register clocked %.1f ps from the port registers' mean" $skew]
 }
 
 # Slew and load, setup, then hold with the delay cells free, on the global routes

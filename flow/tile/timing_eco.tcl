@@ -82,7 +82,7 @@ proc delay_late_gates {} {
             puts [format "timing eco: %s enable %.1f ps, left alone in front of %d port registers" $name $slack $ports]
             continue
         }
-        set count [expr {int(ceil(min($timing_eco_margin - $slack, $spare - $timing_eco_margin) / $step))}]
+        set count [expr {min(int(ceil(($timing_eco_margin - $slack) / $step)), int(floor(($spare - $timing_eco_margin) / $step)))}]
         if {$count <= 0} {
             puts [format "timing eco: %s enable %.1f ps, no room on the paths out (%.1f ps)" $name $slack $spare]
             continue
@@ -110,6 +110,80 @@ proc delay_late_gates {} {
     }
 }
 
+# Port registers behind clock gates
+# The sign-off command holds the port registers within 5% of the period of their mean
+# clock arrival at every corner. The extracted route clocks the registers behind the
+# input gates of the dispatch and the fill path (808 of the 1,062 port registers)
+# earlier than the global routes of the tree stage did, and the arbiters' output
+# registers on the top's register tap later: 59.0 ps of port skew at SS in the sign-off
+# run on tile-route-8, from -33 to +64 ps about the mean. While the spread is over
+# port_skew_aim, the gated group of port registers that lies earliest gets one more
+# delay cell in front of its gate, as long as that narrows the spread.
+proc even_port_gates {} {
+    global block partition_clock_delay_cell port_skew_aim
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [port_registers]
+    set gates [dict create]
+    foreach pin $pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                dict lappend gates [$inst getName] $pin
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    for {set added 0} {$added < 4} {incr added} {
+        set arrivals {}
+        foreach pin $pins {
+            lappend arrivals [clock_arrival $pin slow]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+        puts [format "timing eco: port registers at SS from %+.1f to %+.1f ps about their mean" \
+            [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+        if {$spread <= $port_skew_aim} {
+            return
+        }
+        set earliest ""
+        set earliest_mean 0.0
+        dict for {name members} $gates {
+            set sum 0.0
+            foreach pin $members {
+                set sum [expr {$sum + [clock_arrival $pin slow]}]
+            }
+            set group_mean [expr {$sum / [llength $members]}]
+            if {$earliest eq "" || $group_mean < $earliest_mean} {
+                set earliest $name
+                set earliest_mean $group_mean
+            }
+        }
+        if {$earliest eq "" || $earliest_mean > $mean} {
+            return
+        }
+        set inst [$block findInst $earliest]
+        set location [$inst getLocation]
+        set clock_pin [$inst findITerm CLK]
+        set feed [$clock_pin getNet]
+        set held [$feed isDoNotTouch]
+        $feed setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $partition_clock_delay_cell \
+            -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name port_gate_delay -net_name port_gate_delay]
+        $feed setDoNotTouch $held
+        set_dont_touch $buffer
+        puts [format "timing eco: a delay cell in front of %s, whose port registers lie %.1f ps before their mean" \
+            $earliest [expr {$mean - $earliest_mean}]]
+    }
+}
+
 # One round: repairs, legalizing, the changed nets routed again
 proc eco_round {round} {
     global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
@@ -123,6 +197,7 @@ proc eco_round {round} {
     }
 
     if {$round == 1} {
+        even_port_gates
         delay_late_gates
     }
 
