@@ -211,7 +211,10 @@ proc eco_round {round} {
     repair_design -slew_margin $timing_eco_slew_margin
     repair_timing -setup -setup_margin $timing_eco_margin
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $timing_eco_hold_margin
+    # Hold repair keeps the setup margin too: left to take setup down to 0 on our
+    # extraction, its cells on the input ports' paths read -12.9 ps of setup at SS once
+    # extracted again (this pass's trial database)
+    repair_timing -hold -hold_margin $timing_eco_hold_margin -setup_margin $timing_eco_margin
     set_dont_use $dont_use_cells
 
     # Far inputs
