@@ -184,6 +184,59 @@ proc even_port_gates {} {
     }
 }
 
+# Hold cells against setup
+# On an input port's path the hold cells that earlier stages put in for FF can leave
+# setup short at SS once the clocks have moved: fill_data[341] into the fill path's
+# input register read -13.0 ps of setup at SS with 29.6 ps of hold in hand at FF on
+# this pass's trial database, behind two HB3xp67 and an HB2xp67 that setup repair may
+# not touch. Where an endpoint misses the setup margin, its hold cells are swapped for
+# the next faster one, a cell at a time, as long as its hold stays above the hold
+# margin and its setup gains.
+proc trim_hold_cells {} {
+    global block timing_eco_margin timing_eco_hold_margin
+    set faster {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+        HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    with_output_to_variable text {report_checks -path_delay max -scene slow -format end \
+        -group_path_count 2000 -slack_max $timing_eco_margin}
+    set ends {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+/D)\s} $line -> pin]} {
+            lappend ends $pin
+        }
+    }
+    set swaps 0
+    foreach name $ends {
+        set end [get_pins -quiet $name]
+        if {$end eq ""} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $end] getNet]
+        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $faster $master]} {
+                set setup [get_property $end slack_max]
+                $inst swapMaster [[ord::get_db] findMaster [dict get $faster $master]]
+                if {[get_property $end slack_min] < $timing_eco_hold_margin || [get_property $end slack_max] <= $setup} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                } else {
+                    incr swaps
+                }
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    puts "timing eco: [llength $ends] endpoints under the setup margin, $swaps hold cells swapped for faster ones"
+}
+
 # One round: repairs, legalizing, the changed nets routed again
 proc eco_round {round} {
     global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
@@ -215,6 +268,7 @@ proc eco_round {round} {
     # extraction, its cells on the input ports' paths read -12.9 ps of setup at SS once
     # extracted again (this pass's trial database)
     repair_timing -hold -hold_margin $timing_eco_hold_margin -setup_margin $timing_eco_margin
+    trim_hold_cells
     set_dont_use $dont_use_cells
 
     # Far inputs
