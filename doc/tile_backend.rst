@@ -171,17 +171,61 @@ Routing and finish
 
 Signals route on M2 to M7 and clocks on M5 to M7; M8 and M9 carry the supplies
 alone. Global routing stops the stage on overflow. Repair on the global routes
-follows, and in a normal run the detailed route starts only with the worst
-setup slack above -20 ps and the worst hold slack above -5 ps at both corners.
-The first full pass (``FIRST_PASS=1``, the default in ``flow/tile/backend.mk``)
-goes on past a missed floor and past routing violations, and says so in the log
-(``FIRST PASS, FLOOR MISSED``), so that the top reaches GDS and sign-off lists
-every open item.
+follows, and the detailed route starts only with the worst setup slack above
+-200 ps and the worst hold slack above -5 ps at both corners. The estimates on
+global routes read setup 58 to 150 ps worse than the extracted route
+(``tile-route-5`` and ``-6``), and a slot clock gate's subtree 267 ps there
+against 185 ps extracted (``tile-route-9``), so the setup floor allows for that
+offset and the timing ECO closes what is left. A first full pass
+(``FIRST_PASS=1``; the default is 0) goes on past a missed floor and past
+routing violations, and says so in the log (``FIRST PASS, FLOOR MISSED``).
 
 The detailed router leaves a few violations on a crowded strip. The ECO stage
 (``make tile-eco``, ``flow/tile/eco.tcl``) takes the wires off every signal net
 named in the violation report, routes those nets again from incremental global
-routes, and repeats for up to three rounds. Finish fills the rows with RVT and
+routes, and repeats for up to three rounds.
+
+The timing ECO stage (``make tile-timing-eco``, ``flow/tile/timing_eco.tcl``) then
+works on the extracted wires in two rounds, the second on the extraction of the
+first. A round repairs slew and load with 20% of each limit in hand, setup with
+SLVT offered (SLVT is barred from every earlier stage) aiming for 20 ps, and hold
+with the HB delay cells free aiming for 10 ps; unchanged cells are locked while
+the new and resized ones are legalized, and only the nets of changed cells are
+routed again. Port nets keep their buffers. Hold repair keeps the setup margin
+as well, and where an endpoint still misses the setup margin its hold cells are
+swapped for the next faster ones while its hold stays above the hold margin: the
+hold cells that earlier stages put on the input ports' paths for FF had left
+``fill_data[341]`` 13.0 ps short of setup at SS with 29.6 ps of hold in hand. The margins come from the sign-off
+command's parasitics on ``tile-route-8``, which read up to 26 ps less setup at SS
+(a hold cell left driving 12.8 fF) and up to 9.4 ps less hold at FF than ours.
+
+Before the repairs, the first round works on the clock tree with what the
+extracted route shows:
+
+- Port registers. The sign-off command holds the registers on port paths (the
+  first register behind each input and the last in front of each output) within
+  5% of the period of their mean clock arrival. The extracted route clocks the
+  808 port registers behind the input gates of the dispatch and the fill path
+  earlier than the global routes of the tree stage did, and the arbiters' output
+  registers on the register tap later: the sign-off run on ``tile-route-8`` read
+  59.0 ps at SS, from -33 to +64 ps about the mean. While the spread at SS is
+  over 38 ps on our extraction (which read 63.6 ps there), the earliest gated
+  group of port registers gets one more BUFx4 in front of its gate.
+- Clock gates whose enable misses setup. A column slot's gate takes its clock a
+  subtree of about 200 to 250 ps ahead of its registers, and its enable comes
+  through the dispatch's logic. Such a gate gets BUFx4 cells in front of its
+  clock pin, as many as its enable needs and no more than the paths out of its
+  registers can give; gates in front of port registers are left alone.
+
+Tried in this pass and dropped: a tap of its own for the ungated port registers,
+balanced like the other groups (``tile-route-9`` to ``-11``). It clocked the output
+registers and the sources of the slot gates' enables late, and the output paths
+and a slot gate's enable missed by 23 to 31 ps after the ECO. Evening the top's
+groups at SS before balancing the top against the partitions left the gated
+groups 21 to 53 ps early on the extracted route, and the fill inputs missed by
+30 ps on hundreds of endpoints (``tile-route-10``).
+
+Finish fills the rows with RVT and
 LVT fillers, checks that every supply pin is on a net and that VDD, VDD_RT and
 VSS are each in one piece, and writes the final database before the timing
 session extracts it.

@@ -54,11 +54,15 @@ proc delay_late_gates {} {
     # A BUFx4's delay on a short net at SS (ps), from the tree stage's chains
     set step 30.0
     set dbu [$block getDbUnitsPerMicron]
-    # Gates in front of port registers are left alone, as those registers' clocks are
-    # held to the port registers' mean.
+    # A gate in front of port registers gets its delay only if the port registers'
+    # spread about their mean at SS stays within port_skew_aim.
+    global port_skew_aim
     set port_names [dict create]
+    set port_arrivals [dict create]
     foreach pin [port_registers] {
-        dict set port_names [get_full_name [$pin instance]] 1
+        set register [get_full_name [$pin instance]]
+        dict set port_names $register 1
+        dict set port_arrivals $register [clock_arrival $pin slow]
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -70,19 +74,32 @@ proc delay_late_gates {} {
             continue
         }
         set spare 1e9
-        set ports 0
+        set behind {}
         foreach end [get_fanout -from [sta::db_to_sta_pin [$inst findITerm GCLK]] -endpoints_only -flat] {
             set register [get_full_name [$end instance]]
-            incr ports [dict exists $port_names $register]
+            if {[dict exists $port_names $register]} {
+                lappend behind $register
+            }
             foreach out [concat [get_pins -quiet $register/QN] [get_pins -quiet $register/Q]] {
                 set spare [expr {min($spare, [get_property $out slack_max])}]
             }
         }
-        if {$ports} {
-            puts [format "timing eco: %s enable %.1f ps, left alone in front of %d port registers" $name $slack $ports]
-            continue
-        }
         set count [expr {min(int(ceil(($timing_eco_margin - $slack) / $step)), int(floor(($spare - $timing_eco_margin) / $step)))}]
+        if {[llength $behind] && $count > 0} {
+            set shifted $port_arrivals
+            foreach register $behind {
+                dict set shifted $register [expr {[dict get $shifted $register] + $count * $step}]
+            }
+            set arrivals [dict values $shifted]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+            if {$spread > $port_skew_aim} {
+                puts [format "timing eco: %s enable %.1f ps, left alone: its %d port registers would spread %.1f ps" \
+                    $name $slack [llength $behind] $spread]
+                continue
+            }
+            set port_arrivals $shifted
+        }
         if {$count <= 0} {
             puts [format "timing eco: %s enable %.1f ps, no room on the paths out (%.1f ps)" $name $slack $spare]
             continue
@@ -341,8 +358,10 @@ proc eco_round {round} {
     }
 }
 
-# Two rounds, each on the extraction of the wires that the one before left
-set timing_eco_rounds 2
+# Three rounds, each on the extraction of the wires that the one before left: the
+# second round's own changes left -6.4 ps of setup at SS once extracted (this pass's
+# trial database), after it had started at +9.4 ps
+set timing_eco_rounds 3
 for {set round 1} {$round <= $timing_eco_rounds} {incr round} {
     if {$round > 1} {
         extract_parasitics -ext_model_file $extraction_rules
