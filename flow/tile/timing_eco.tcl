@@ -369,6 +369,13 @@ for {set round 1} {$round <= $timing_eco_rounds} {incr round} {
         foreach corner [dict keys $corners] {
             read_spef -corner $corner $out_dir/5_timing_round.spef
         }
+        # The port budgets count from the register nearest the registers' mean clock
+        # arrival, which the rounds' delay cells move, so the constraints are read
+        # again: with the reference chosen once, the third round began at +10.0 ps and
+        # the stage's own timing then read -9.0 ps on the input ports (this pass's
+        # trial database).
+        read_sdc $design_sdc
+        set_propagated_clock [all_clocks]
     }
     eco_round $round
 }
