@@ -52,7 +52,14 @@ of their own would do the same, so the stage stops when an SRAM clock pin
 arrives more than 30 ps from the registers' mean at either corner.
 
 Once the tree stands, the 3 um hold-buffer strips along the SRAM pin edges are
-opened, the constraints are read again, and setup is repaired with a 10 ps
+opened, and every tree buffer within half a strap pitch (2.7 um) of a row end at
+an SRAM moves that far inward. Such a row's rails are fed from one side only,
+through the nearest M5 strap, on an M1 rail of 70 ohm/um: two leaf buffers at
+one such end, 1.1 um from the strap, read 0.502% of drop on VDD_RT against the
+0.5% bar, where the rest of the partition stayed under 0.3% (the sign-off run
+on ``part-finish-6``, stopped once its drop check had failed; nine moves on
+``part-finish-7``). The
+constraints are then read again, and setup is repaired with a 10 ps
 margin, then hold with a 5 ps margin and the HB delay cells free. Hold repair
 is what most of the cells after placement are for: at the SRAM inputs, and at
 register inputs where the tree's spread of arrivals (78 ps across the whole
@@ -66,10 +73,17 @@ Signals and clocks route on M2 to M6, and nothing of the partition is above
 M6. Global routing stops the stage on any overflow left after its own rounds,
 and writes a congestion report. On the global routes the stage repairs slew and
 capacitance, setup and hold again, legalizes, and updates the routes of what it
-changed. Every port must meet a buffer or an inverter, not logic, so after the
-repairs each input whose net still reaches a gate, and each output that a gate
-drives, gets a BUFx4 at the port (seven in run part-route-2). Most ports need
-none by then, because the hold cells stand right behind them. The detailed route starts only when the worst setup slack is above
+changed. Every port must meet a buffer, not logic. Each input already has one
+from placement: a BUFx4 fixed at its pin, with the pin's own net kept from the
+repairs, so that the top drives the pin and a short wire. Placed by its loads, the
+first cell behind a ``fill_data`` pin had stood 99 um inside (a hold buffer), the
+pin read 22 fF in the partition's model, and behind the 160 um M7 run over the near
+partition the far partitions' ``fill_data`` pins missed their slew limit at the top
+by up to 89 ps (sign-off run ``rt_tile`` on ``tile-route-8``); with the pin buffers
+the same pin reads 1.1 fF (run ``part-finish-6``, 889 pin buffers, the farthest
+4.6 um from its pin). Every output leaves through a BUFx12f, which drives the top's
+clamp over the near partition: a buffer that drives the output alone is resized to
+it, and anything else gets one in front of the port. The detailed route starts only when the worst setup slack is above
 -20 ps and the worst hold slack above -5 ps at global route. Antennas are
 checked before and after the detailed route; the kit's technology LEF has no
 antenna rules, so nothing is found. The stage fails on any violation that the

@@ -186,8 +186,11 @@ named in the violation report, routes those nets again from incremental global
 routes, and repeats for up to three rounds.
 
 The timing ECO stage (``make tile-timing-eco``, ``flow/tile/timing_eco.tcl``) then
-works on the extracted wires in two rounds, the second on the extraction of the
-first. A round repairs slew and load with 20% of each limit in hand, setup with
+works on the extracted wires in three rounds, each on the extraction of the one
+before, with the constraints read again each time, since the port budgets count
+from the register nearest the registers' mean clock arrival and the rounds move
+the clocks (with the reference chosen once, the stage's own timing read -9.0 ps
+where its last round had begun at +10.0 ps, ``tile-route-12d``). A round repairs slew and load with 20% of each limit in hand, setup with
 SLVT offered (SLVT is barred from every earlier stage) aiming for 20 ps, and hold
 with the HB delay cells free aiming for 10 ps; unchanged cells are locked while
 the new and resized ones are legalized, and only the nets of changed cells are

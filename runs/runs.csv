@@ -65,3 +65,14 @@ tile-cts-15,rt_tile,3,clock tree (balanced at SS; trial),,,,,,,,closure-timing.r
 tile-cts-16,rt_tile,3,clock tree (SS and FF mean),,,,,,,,closure-timing.rst
 tile-route-8,rt_tile,3,two-round timing ECO (final grid),60489,1.2,0.0,5.8,0,0,227530,closure-timing.rst
 signoff-tile-3,rt_tile,3,sign-off (tile-route-8),60489,-12.6,,-0.7,0,0,227530,signoff-closure.rst
+part-finish-6,rt_part,3,final (input pin buffers),55405,22.3,0.0,13.1,0,0,15234,closure-second-pass.rst
+signoff-part-5,rt_part,3,sign-off (part-finish-6; stopped after the drop check failed at 0.502%),55405,,,,,,15234,closure-second-pass.rst
+part-finish-7,rt_part,3,final (tree buffers off rail ends),55752,24.6,0.0,14.2,0,0,15273,closure-second-pass.rst
+tile-route-9,rt_tile,3,timing ECO (ports' own tap),55815,-22.8,,11.2,0,0,226971,closure-second-pass.rst
+tile-route-10,rt_tile,3,timing ECO (top groups evened at SS),56183,-39.4,-8989.9,10.6,0,0,226934,closure-second-pass.rst
+tile-route-11,rt_tile,3,timing ECO (ports' tap and gate delays; views changed mid-run),56639,-30.9,-104.0,-5.8,0,0,,closure-second-pass.rst
+tile-route-12a,rt_tile,3,timing ECO (two taps; port registers evened by the ECO),54398,-12.9,-1234.5,10.1,0,0,226788,closure-second-pass.rst
+tile-route-12b,rt_tile,3,timing ECO (hold repair keeps the setup margin),54288,-13.0,-845.7,10.1,0,0,226779,closure-second-pass.rst
+tile-route-12c,rt_tile,3,timing ECO (hold cells swapped for faster ones),54482,-6.4,-63.5,10.0,0,0,226781,closure-second-pass.rst
+tile-route-12d,rt_tile,3,timing ECO (three rounds),54313,-9.0,-95.7,10.1,0,0,226770,closure-second-pass.rst
+tile-route-12e,rt_tile,3,timing ECO (constraints read again each round),54608,13.7,0.0,10.1,0,0,226786,closure-second-pass.rst
