@@ -114,10 +114,71 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
 
 # Constraints
 # The port budgets count from the registers' mean clock arrival, which needs the clocks
-# propagated before the SDC is read. In a flat session that mean covers the blocks'
-# registers too.
+# propagated before the SDC is read. At the top that mean covers the top's own
+# registers, the partitions being models there. The helper that the SDC sources would
+# take the partitions' registers into it in a flat session, and put the reference where
+# the input ports read 12.1 ps short at SS in func, against +13.7 ps on the top's own
+# timing of the same layout (tile-route-12e). So in a flat session of the tile, once the
+# helper is sourced, at_mean_arrival is replaced by one that chooses among the top's
+# registers alone, the register nearest their mean in the same way.
+proc flat_top_registers {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match {u_part_[0-7]/*} $name] || [string match ICG* [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+proc flat_at_mean_arrival {clock} {
+    set clock_name [get_property [lindex [get_clocks $clock] 0] name]
+    set arrivals {}
+    foreach pin [flat_top_registers $clock] {
+        with_output_to_variable text {report_arrival -digits 6 $pin}
+        if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+        }
+    }
+    if {![llength $arrivals]} {
+        return [list -clock $clock]
+    }
+    set sum 0.0
+    foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set best ""
+    foreach entry $arrivals {
+        set off [expr {abs([lindex $entry 1] - $mean)}]
+        if {$best eq "" || $off < $best_off || ($off == $best_off && [get_full_name [lindex $entry 0]] < [get_full_name $best])} {
+            set best [lindex $entry 0]
+            set best_off $off
+        }
+    }
+    puts [format "flat: %s budgets count from %s, %.3f ps from the mean of %d of the top's registers" \
+        $clock_name [get_full_name $best] $best_off [llength $arrivals]]
+    return [list -clock $clock -reference_pin $best]
+}
+proc flat_replace_helper {args} {
+    if {[info procs ::at_mean_arrival] ne "" && [info procs ::flat_helper_replaced] eq ""} {
+        rename ::at_mean_arrival ::flat_helper_at_mean_arrival
+        proc ::at_mean_arrival {clock} { flat_at_mean_arrival $clock }
+        proc ::flat_helper_replaced {} {}
+    }
+}
+if {$top eq "rt_tile"} {
+    trace add execution source leave flat_replace_helper
+}
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$top eq "rt_tile"} {
+    trace remove execution source leave flat_replace_helper
+    if {[info procs ::flat_helper_replaced] eq ""} {
+        fail "the port budgets' helper was not replaced: the SDC sourced no at_mean_arrival"
+    }
+}
 set_propagated_clock [all_clocks]
 
 # Each partition's rst_n has two cycles in the top's SDC, at the pin of its timing
