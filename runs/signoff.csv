@@ -5,19 +5,19 @@ rt_part,bench_node_tests_per_cycle,3.996
 rt_part,bench_offon_cycles,6051
 rt_part,bench_window_end_ns,5994
 rt_part,bench_window_start_ns,1549
-rt_part,cell_area_um2,6826.08
+rt_part,cell_area_um2,6941.16
 rt_part,core_area_um2,26719.1
 rt_part,die_area_um2,27435.1
 rt_part,excepted_endpoints,7698
 rt_part,exceptions,5
-rt_part,hold_slack_ns,0.014817
+rt_part,hold_slack_ns,0.015329
 rt_part,multicycles,3
 rt_part,period_ns,0.909
-rt_part,power_mw,33.116
-rt_part,setup_slack_ns,0.015815
+rt_part,power_mw,33.2372
+rt_part,setup_slack_ns,0.033096
 rt_part,synth_cells,40799
 rt_part,timed_endpoints,47115
-rt_part,wire_length_um,399860
+rt_part,wire_length_um,398631
 rt_tile,bench_cycles,8119
 rt_tile,bench_leaf_share,0.113
 rt_tile,bench_node_tests_per_cycle,3.996
