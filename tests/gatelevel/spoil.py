@@ -34,14 +34,20 @@ def reconnect(text, name, pin, net):
     return text[:start] + statement + text[end:]
 
 
-def flop_behind(module, port):
-    """The flop whose output reaches a port through buffers, inverters and assigns."""
+def drivers(module):
+    """Each net's driving cell, and each assign's source."""
     driver = {}
     for cell, name, pins in module.instances:
         for pin in DRIVERS:
             if pin in pins and len(pins[pin]) == 1:
                 driver[pins[pin][0]] = (cell, name, pins)
     source = {target: origin for target, origin in module.assigns}
+    return driver, source
+
+
+def flop_behind(module, port):
+    """The flop whose output reaches a port through buffers, inverters and assigns."""
+    driver, source = drivers(module)
     net = port
     for _ in range(64):
         net = source.get(net, net)
@@ -59,12 +65,7 @@ def flop_behind(module, port):
 def test_input(module, port):
     """The gate in front of a port, its input that test_mode reaches through buffers and
     inverters, and that input's value with test_mode low."""
-    driver = {}
-    for cell, name, pins in module.instances:
-        for pin in DRIVERS:
-            if pin in pins and len(pins[pin]) == 1:
-                driver[pins[pin][0]] = (cell, name, pins)
-    source = {target: origin for target, origin in module.assigns}
+    driver, source = drivers(module)
 
     def through_buffers(net):
         inversions = 0
