@@ -127,6 +127,26 @@ proc delay_late_gates {} {
     }
 }
 
+# The cells in front of a pin, walking back through each driver's A input
+proc cells_behind {pin depth} {
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set step 0} {$step < $depth && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
 # Port registers behind clock gates
 # The sign-off command holds the port registers within 5% of the period of their mean
 # clock arrival at every corner. The extracted route clocks the registers behind the
@@ -142,18 +162,11 @@ proc even_port_gates {} {
     set pins [port_registers]
     set gates [dict create]
     foreach pin $pins {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inst [$driver getInst]
+        foreach inst [cells_behind $pin 20] {
             if {[string match ICG* [[$inst getMaster] getName]]} {
                 dict lappend gates [$inst getName] $pin
                 break
             }
-            set net [[$inst findITerm A] getNet]
         }
     }
     for {set added 0} {$added < 4} {incr added} {
@@ -227,13 +240,7 @@ proc trim_hold_cells {} {
         if {$end eq ""} {
             continue
         }
-        set net [[sta::sta_to_db_pin $end] getNet]
-        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inst [$driver getInst]
+        foreach inst [cells_behind $end 12] {
             set master [[$inst getMaster] getName]
             if {[dict exists $faster $master]} {
                 set setup [get_property $end slack_max]
@@ -244,11 +251,6 @@ proc trim_hold_cells {} {
                     incr swaps
                 }
             }
-            set input [$inst findITerm A]
-            if {$input eq "NULL"} {
-                break
-            }
-            set net [$input getNet]
         }
     }
     puts "timing eco: [llength $ends] endpoints under the setup margin, $swaps hold cells swapped for faster ones"
