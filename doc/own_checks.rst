@@ -59,7 +59,14 @@ The testbench ``tests/scan/scan_tb.sv`` holds ``scan_en`` (and ``test_mode`` in 
 tile) high, runs every clock at 10 ns, and shifts a different pseudo-random stream
 into every chain at once. Each scan output must stay unknown for exactly the chain's
 length minus one edges, because the chain starts from X, and then give the stream
-back, inverted when the chain's inversion count is odd, for 128 bits.
+back, inverted when the chain's inversion count is odd, for 128 bits. In the tile,
+``rt_pwr_en`` must also be high at every edge of the shift, since test mode holds
+the regulator on whatever the chains put into the sequencer (design review R7).
+This stands in for the scan-shift step of the bench's ``power_faults`` run on the
+final tile netlist, which the sign-off command simulates with RTL partitions
+(``signoff/pending``). On the routed tile of ``tile-route-9`` the enable was high at
+all 3,311 edges; with test mode cut from its gate (``tests/gatelevel/spoil.py ...
+test-low rt_pwr_en``) it was low at 1,967 of them and the check failed.
 
 Results, as run on the routed partition and the routed tile of run
 ``tile-route-4``:
@@ -211,11 +218,19 @@ partition pin. Without the top's SPEF, it warns that it left the partition's por
 out and that the loads of the 1,027 port nets are not joined to their drivers, and
 the session fails.
 
-The port budgets count from the registers' mean clock arrival (``at_mean_arrival``).
-In a flat session that mean covers the partitions' registers too, which arrive
-later than the top's, so the ports are timed against a later edge than in the top's
-own sign-off run. A port path that passes here can therefore still fail there, and
-the other way round.
+The port budgets count from the register nearest the registers' mean clock arrival
+(``at_mean_arrival`` of the helper that the SDC sources). At the top that mean covers
+the top's own registers, the partitions being models there. In a flat session the
+helper would take the partitions' 57,000 registers into it as well, and on
+``tile-route-12e`` the ports in ``func`` at SS then read 12.1 ps short against
++13.7 ps on the top's own timing. So in a flat session of the tile, once the SDC
+has sourced the helper, ``flow/flat_timing.tcl`` puts in its place an
+``at_mean_arrival`` that chooses among the top's registers alone, in the same way,
+and prints the register it chose; the session fails if the SDC sourced no such
+helper. In ``off`` the isolation and the stopped partition clocks come ahead of the
+port budgets in the SDC, since otherwise the helper had chosen a partition register
+whose clock the case analysis then stopped (-817 ps against an ideal clock on
+``tile-route-8``).
 
 We checked the script on the partition alone (``flat-timing-rt_part``) against the
 sign-off command's run ``rt_part_full`` on the same database. The script reads the
@@ -444,5 +459,5 @@ Not covered
 - The off/on run models the loss of VDD_RT, not the ramp of the supply, and its
   supply window is set by ``rt_pwr_en`` and power-good, not by the regulator's own
   timing.
-- Flat timing fails at SS in ``func`` and ``off`` by 93.7 ps, on the top's own
-  paths.
+- Flat timing of ``tile-route-12e``: see ``runs/closure-second-pass.rst`` and the
+  README's table for the figures of the last run.

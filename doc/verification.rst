@@ -668,10 +668,14 @@ fabric are held in reset over the shift (the gate-level failures this caused are
 command simulates the partitions as RTL, which has no chains, under the top's
 shifting flops; test mode releases their resets, so their assertions judge the
 scan data that the top's column registers pass them, and the run fails there.
-This is open (``signoff/pending``). The run checks ``rt_pwr_en``, and that no
-control output goes unknown with the clamps open, and leaves the chains
-themselves to the scan shift simulation of the netlist (``make -f checks.mk
-scan-sim``). Also not covered here:
+In the netlists the partitions' own chains shift at the same time. A [[macro]]
+model naming the partition's final netlist was tried and not used: the command
+compiled the partition's RTL all the same. The miss stays open as a ``tool:`` row
+in ``signoff/pending``, and the scan shift check stands in for it: it shifts all 35
+chains through both final netlists and holds ``rt_pwr_en`` high at every edge
+(design review R7), and fails on a copy of the tile whose ``rt_pwr_en`` gate no
+longer sees test mode (``make -f checks.mk scan-sim`` and ``scan-sim-spoilt``).
+The run also checks that no control output goes unknown with the clamps open. Also not covered here:
 power-off corruption of partition state (the RTL keeps its state while VDD_RT is
 off, so a lost ray shows only as a ray inside the tile at power-off), and the box
 tester's exact-arithmetic case, which only its unit bench runs.
