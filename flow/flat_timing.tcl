@@ -133,6 +133,13 @@ proc flat_top_registers {clock} {
     return $pins
 }
 proc flat_at_mean_arrival {clock} {
+    # The clocks are propagated first, as the SDC reads this before the session does.
+    # Ideal, every register read the same arrival, and the first by name was chosen.
+    foreach other [all_clocks] {
+        if {![$other is_virtual] && ![$other is_propagated]} {
+            set_propagated_clock $other
+        }
+    }
     set clock_name [get_property [lindex [get_clocks $clock] 0] name]
     set arrivals {}
     foreach pin [flat_top_registers $clock] {
