@@ -14,7 +14,10 @@ offon_sim = /usr/bin/time -f '%e s' -o $(2).time \
 # $(call flat_timing,ENVIRONMENT,LOG): one session of flow/flat_timing.tcl in laypnr.
 # Fails on the script's own verdict and on any warning or error of the session, except
 # LPN-0068, which only says that no LEF was read.
-flat_warnings = grep -E '^\[(WARNING|ERROR)|^Error' $(1) | grep -v 'LPN-0068'
+# STA-3440 on the partitions' rst_n: the top's two-cycle paths end at the pins of the
+# partition's timing model, which a flat session does not have; flow/flat_timing.tcl
+# sets the same exception through those pins instead.
+flat_warnings = grep -E '^\[(WARNING|ERROR)|^Error' $(1) | grep -v 'LPN-0068' | grep -v "STA-3440.*no path can end at 'u_part_0/rst_n' or at 7 more"
 flat_timing = env $(1) laypnr -threads $(CHECKS_THREADS) -no_splash -exit flow/flat_timing.tcl > $(2) 2>&1; \
 	flat_status=$$?; grep -h '^FLAT ' $(2); \
 	$(call flat_warnings,$(2)) | sed 's/\] .*/]/' | sort | uniq -c | sed 's/$$/ messages/'; \
