@@ -50,7 +50,7 @@ proc far_inputs_over {} {
 # cells in front of its clock pin, as many as its enable needs and the paths out of its
 # registers can give; the same round's hold repair then covers the paths into them.
 proc delay_late_gates {} {
-    global block timing_eco_margin partition_clock_delay_cell
+    global block timing_eco_margin partition_clock_delay_cell skewed_clock_pins
     # A BUFx4's delay on a short net at SS (ps), from the tree stage's chains
     set step 30.0
     set dbu [$block getDbUnitsPerMicron]
@@ -121,6 +121,9 @@ proc delay_late_gates {} {
         }
         foreach buffer $buffers {
             set_dont_touch $buffer
+        }
+        foreach end [get_fanout -from [sta::db_to_sta_pin [$inst findITerm GCLK]] -endpoints_only -flat] {
+            lappend skewed_clock_pins $end
         }
         puts [format "timing eco: %s enable %.1f ps, %d delay cells in front of its clock, %.1f ps to spare on the paths out" \
             $name $slack $count $spare]
@@ -256,6 +259,22 @@ proc trim_hold_cells {} {
     puts "timing eco: [llength $ends] endpoints under the setup margin, $swaps hold cells swapped for faster ones"
 }
 
+# Registers behind a gate that took delay cells
+# The delay cells open a hold window on the paths into the gate's registers, and the
+# 5% derates on the longer clock branch read wider on the sign-off command's
+# parasitics: ours read +11.7 ps of hold at SS into the column 0 ray slot, whose gate
+# took five cells, and the command's -7.3 ps (tile-route-12e). In this session the
+# clock pins of those registers carry more hold uncertainty, so that hold repair keeps
+# that much more in hand there; the constraints' own 10 ps stand everywhere else.
+set skewed_clock_pins {}
+set skewed_hold_uncertainty 30
+proc hold_skewed_registers {} {
+    global skewed_clock_pins skewed_hold_uncertainty
+    if {[llength $skewed_clock_pins]} {
+        set_clock_uncertainty -hold $skewed_hold_uncertainty $skewed_clock_pins
+    }
+}
+
 # One round: repairs, legalizing, the changed nets routed again
 proc eco_round {round} {
     global block base_dont_use hold_cells dont_use_cells timing_eco_margin timing_eco_slew_margin
@@ -272,6 +291,7 @@ proc eco_round {round} {
         even_port_gates
         delay_late_gates
     }
+    hold_skewed_registers
 
     # Repairs
     # Slew and load first, on the extracted wires that the global routes had underrated,
@@ -280,7 +300,12 @@ proc eco_round {round} {
     # then hold with the delay cells free.
     global_route -start_incremental
     set_dont_use $base_dont_use
+    # Slew and load are repaired with test_mode free: held at 0, its inverter's net is
+    # a constant with no slew to repair, and the sign-off command read 378 ps at SS on
+    # it against 320 ps behind an INVx1 (tile-route-12e).
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $timing_eco_slew_margin
+    set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin $timing_eco_margin
     unset_dont_use $hold_cells
     # Hold repair keeps the setup margin too: left to take setup down to 0 on our
@@ -288,6 +313,12 @@ proc eco_round {round} {
     # extracted again (this pass's trial database)
     repair_timing -hold -hold_margin $timing_eco_hold_margin -setup_margin $timing_eco_margin
     trim_hold_cells
+    # The hold cells of the last round get no later slew repair: some drove scan inputs
+    # at 480 ps against 320 (this pass's trial database), so slew and load are
+    # repaired once more.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $timing_eco_slew_margin
+    set_case_analysis 0 [get_ports test_mode]
     set_dont_use $dont_use_cells
 
     # Far inputs
