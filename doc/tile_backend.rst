@@ -194,7 +194,11 @@ where its last round had begun at +10.0 ps, ``tile-route-12d``). A round repairs
 SLVT offered (SLVT is barred from every earlier stage) aiming for 20 ps, and hold
 with the HB delay cells free aiming for 10 ps; unchanged cells are locked while
 the new and resized ones are legalized, and only the nets of changed cells are
-routed again. Port nets keep their buffers. Hold repair keeps the setup margin
+routed again. Port nets keep their buffers. Slew and load are repaired with
+``test_mode`` free of its case analysis, since a net held constant has no slew to
+repair and the sign-off command still limits it (an INVx1 on the test-mode
+inverter's 113 um net read 378 ps at SS there), and again after each round's hold
+cells. Hold repair keeps the setup margin
 as well, and where an endpoint still misses the setup margin its hold cells are
 swapped for the next faster ones while its hold stays above the hold margin: the
 hold cells that earlier stages put on the input ports' paths for FF had left
@@ -218,7 +222,12 @@ extracted route shows:
   subtree of about 200 to 250 ps ahead of its registers, and its enable comes
   through the dispatch's logic. Such a gate gets BUFx4 cells in front of its
   clock pin, as many as its enable needs and no more than the paths out of its
-  registers can give; gates in front of port registers are left alone.
+  registers can give, and in front of port registers only while their spread stays
+  within the aim. The registers behind such a gate carry 30 ps of hold uncertainty
+  in the stage's session instead of the constraints' 10 ps, because the derates on
+  the longer clock branch read wider on the sign-off command's parasitics: into the
+  column 0 ray slot, whose gate took five cells, ours read +11.7 ps of hold at SS
+  and the command's -7.3 ps (``tile-route-12e``).
 
 Tried in this pass and dropped: a tap of its own for the ungated port registers,
 balanced like the other groups (``tile-route-9`` to ``-11``). It clocked the output

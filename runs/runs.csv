@@ -76,3 +76,4 @@ tile-route-12b,rt_tile,3,timing ECO (hold repair keeps the setup margin),54288,-
 tile-route-12c,rt_tile,3,timing ECO (hold cells swapped for faster ones),54482,-6.4,-63.5,10.0,0,0,226781,closure-second-pass.rst
 tile-route-12d,rt_tile,3,timing ECO (three rounds),54313,-9.0,-95.7,10.1,0,0,226770,closure-second-pass.rst
 tile-route-12e,rt_tile,3,timing ECO (constraints read again each round),54608,13.7,0.0,10.1,0,0,226786,closure-second-pass.rst
+tile-route-12f,rt_tile,3,timing ECO (slew with test_mode free and after hold; hold uncertainty behind delayed gates),55302,6.1,0.0,9.7,0,0,226847,closure-second-pass.rst
