@@ -163,3 +163,39 @@ The miss stays as a ``tool:`` row. The scan shift check stands in: it shifts all
 35 chains through both final netlists and now also holds ``rt_pwr_en`` high at
 every edge (3,311 edges, pass on ``tile-route-9``), and fails with test mode cut
 from ``rt_pwr_en`` (1,967 edges low).
+
+Sign-off runs
+-------------
+
+- ``rt_part`` on ``part-finish-6``: stopped once the drop check had failed
+  (0.50157% on VDD_RT); every check that had finished by then passed.
+- ``rt_part`` on ``part-finish-7`` (``--record``): SIGNOFF PASS with 28 checks.
+  Setup +33.1 ps at SS, hold +15.3 ps at FF, drop 0.354% on VDD_RT and 0.370% on
+  VSS, power 33.2 mW, 40,799 cells synthesized, mutants 26 of 30 and 18 of 20,
+  coverage 100% of lines and branches.
+- ``rt_tile`` on ``tile-route-12e`` (``--record``): SIGNOFF FAIL with 26 checks
+  passed. Clocks pass (port skew 22.8 ps at SS), and so do crossings, DRC, LVS,
+  drop (VDD 0.645%, VDD_RT 1.108%, VSS 1.156%; with the partition 1.462% and
+  1.526%), power (278.6 mW), levels and the area goal. Setup is +9.7 ps at SS.
+  Failed: hold at SS by 7.3 ps on ``u_dispatch.in_data_q[261]`` into the column 0
+  ray slot, whose gate took five delay cells in the ECO (ours read +11.7 ps); and
+  three pins over their slew limit at SS, the test-mode inverter ``_16363_``
+  (INVx1) and the two buffers on its 113 um net, 369 to 378 ps against 320 ps.
+  ``test_mode`` is held at 0 by case analysis in the layout constraints, so the
+  net was a constant to every slew repair, and our extraction showed nothing.
+  Open: gatesim on its ``tool:`` row.
+
+The own checks pass on ``tile-route-12e`` with ``part-finish-7``: scan shift (35
+chains, ``rt_pwr_en`` high at all 3,311 edges), reset from all-X, the off/on run
+(6,103 cycles, 600 rays), flat timing in every mode and corner (func at SS
++12.2 ps setup, +11.3 ps hold), isolation, and the targets. ``make handoff-check``
+agrees on the pins and on every port at SS, and misses on one at TT and FF:
+``upd_valid`` hold, 34.6 ps on the harness against 49.5 ps flat at TT (allowed
+14.6 ps) and 23.1 against 34.6 ps at FF (allowed 11.1 ps), not yet traced.
+
+For the two failed checks the timing ECO now repairs slew with ``test_mode``
+free of its case analysis and again after each round's hold cells, and gives the
+registers behind a gate that took delay cells 30 ps of hold uncertainty in its
+session. Run on the routed database of ``tile-route-12e`` (``tile-route-12f``):
+setup +6.1 ps at SS, hold +9.7 ps at FF and +24.3 ps at SS, port skew 27.4 ps,
+no pin over its slew limit, on our extraction.
