@@ -219,16 +219,16 @@ out and that the loads of the 1,027 port nets are not joined to their drivers, a
 the session fails.
 
 The port budgets count from the register nearest the registers' mean clock arrival
-(``at_mean_arrival`` of the helper that the SDC sources). At the top that mean covers
+(``at_mean_arrival``, from the file of the sign-off command that the SDC sources). At the top that mean covers
 the top's own registers, the partitions being models there. In a flat session the
-helper would take the partitions' 57,000 registers into it as well, and on
+procedure would take the partitions' 57,000 registers into it as well, and on
 ``tile-route-12e`` the ports in ``func`` at SS then read 12.1 ps short against
 +13.7 ps on the top's own timing. So in a flat session of the tile, once the SDC
-has sourced the helper, ``flow/flat_timing.tcl`` puts in its place an
+has sourced that file, ``flow/flat_timing.tcl`` puts in its place an
 ``at_mean_arrival`` that chooses among the top's registers alone, in the same way,
 and prints the register it chose; the session fails if the SDC sourced no such
-helper. In ``off`` the isolation and the stopped partition clocks come ahead of the
-port budgets in the SDC, since otherwise the helper had chosen a partition register
+procedure. In ``off`` the isolation and the stopped partition clocks come ahead of the
+port budgets in the SDC, since otherwise the procedure had chosen a partition register
 whose clock the case analysis then stopped (-817 ps against an ideal clock on
 ``tile-route-8``).
 

@@ -115,11 +115,11 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
 # Constraints
 # The port budgets count from the registers' mean clock arrival, which needs the clocks
 # propagated before the SDC is read. At the top that mean covers the top's own
-# registers, the partitions being models there. The helper that the SDC sources would
+# registers, the partitions being models there. The procedures that the SDC sources would
 # take the partitions' registers into it in a flat session, and put the reference where
 # the input ports read 12.1 ps short at SS in func, against +13.7 ps on the top's own
 # timing of the same layout (tile-route-12e). So in a flat session of the tile, once the
-# helper is sourced, at_mean_arrival is replaced by one that chooses among the top's
+# procedures are sourced, at_mean_arrival is replaced by one that chooses among the top's
 # registers alone, the register nearest their mean in the same way.
 proc flat_top_registers {clock} {
     set pins {}
@@ -168,22 +168,22 @@ proc flat_at_mean_arrival {clock} {
         $clock_name [get_full_name $best] $best_off [llength $arrivals]]
     return [list -clock $clock -reference_pin $best]
 }
-proc flat_replace_helper {args} {
-    if {[info procs ::at_mean_arrival] ne "" && [info procs ::flat_helper_replaced] eq ""} {
-        rename ::at_mean_arrival ::flat_helper_at_mean_arrival
+proc flat_replace_reference {args} {
+    if {[info procs ::at_mean_arrival] ne "" && [info procs ::flat_reference_replaced] eq ""} {
+        rename ::at_mean_arrival ::flat_stock_at_mean_arrival
         proc ::at_mean_arrival {clock} { flat_at_mean_arrival $clock }
-        proc ::flat_helper_replaced {} {}
+        proc ::flat_reference_replaced {} {}
     }
 }
 if {$top eq "rt_tile"} {
-    trace add execution source leave flat_replace_helper
+    trace add execution source leave flat_replace_reference
 }
 set ::clock_tree_built 1
 read_sdc $sdc
 if {$top eq "rt_tile"} {
-    trace remove execution source leave flat_replace_helper
-    if {[info procs ::flat_helper_replaced] eq ""} {
-        fail "the port budgets' helper was not replaced: the SDC sourced no at_mean_arrival"
+    trace remove execution source leave flat_replace_reference
+    if {[info procs ::flat_reference_replaced] eq ""} {
+        fail "the port budgets' reference was not replaced: the SDC sourced no at_mean_arrival"
     }
 }
 set_propagated_clock [all_clocks]

@@ -141,7 +141,7 @@ Flat timing in off at SS
 Flat timing read -817 ps of setup in off at SS against an ideal clock. The session
 wrote out its constraints: the port budgets there counted from
 ``u_part_0/u_update_input.apply_distance_q[19]``, a partition register that the
-helper had taken as nearest the registers' mean while reading the SDC, before the
+procedure had taken as nearest the registers' mean while reading the SDC, before the
 case analysis further down stopped the partitions' clocks. The off-mode SDC now
 sets isolation and the stopped partition clocks ahead of the port budgets; at the
 top, where the partitions are models, nothing changes. On ``tile-route-9`` the same
