@@ -199,3 +199,9 @@ registers behind a gate that took delay cells 30 ps of hold uncertainty in its
 session. Run on the routed database of ``tile-route-12e`` (``tile-route-12f``):
 setup +6.1 ps at SS, hold +9.7 ps at FF and +24.3 ps at SS, port skew 27.4 ps,
 no pin over its slew limit, on our extraction.
+
+``signoff run --only slack,electrical,clocks`` on ``tile-route-12f`` (its own
+output folder, with the top's build pointed at that database): all three pass.
+Setup +7.5 ps at SS, hold +2.1 ps at FF and +26.9 ps at SS, no pin over its slew
+limit (worst 301 ps against 320 ps), port skew 23.6 ps at SS. This is a partial
+run (SIGNOFF PARTIAL); the whole run on ``tile-route-12f`` has not been made.

@@ -54,8 +54,8 @@ tile-route-4,rt_tile,3,routing ECO (enable copies),58228,-89.1,-3047.2,9.9,0,0,2
 part-route-3,rt_part,3,detailed route (BUFx12f outputs),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
 part-finish-3,rt_part,3,final (fillers out),51980,11.6,0.0,5.9,0,0,14987,part-route.rst
 signoff-part-3,rt_part,3,sign-off (part-finish-3),51980,16.5,0.0,6.6,0,0,14987,part-route.rst
-part-finish-4,rt_part,3,final (reset gate, 12 ps hold margin),,19.8,0.0,-0.1,0,0,,closure-reset.rst
-part-finish-5,rt_part,3,final (reset gate, 20 ps hold margin),54490,8.6,0.0,14.2,0,0,15158,closure-reset.rst
+part-finish-4,rt_part,3,final (reset gate; 12 ps hold margin),,19.8,0.0,-0.1,0,0,,closure-reset.rst
+part-finish-5,rt_part,3,final (reset gate; 20 ps hold margin),54490,8.6,0.0,14.2,0,0,15158,closure-reset.rst
 signoff-part-4,rt_part,3,sign-off (part-finish-5),54490,15.8,0.0,14.8,0,0,15158,closure-reset.rst
 tile-route-5,rt_tile,3,timing ECO (clamps under their pins),57866,-39.6,-62.2,8.8,0,0,226746,closure-timing.rst
 tile-route-6,rt_tile,3,timing ECO (fill gate on ready_q),57057,2.5,0.0,7.8,0,0,226805,closure-timing.rst
@@ -68,6 +68,7 @@ signoff-tile-3,rt_tile,3,sign-off (tile-route-8),60489,-12.6,,-0.7,0,0,227530,si
 part-finish-6,rt_part,3,final (input pin buffers),55405,22.3,0.0,13.1,0,0,15234,closure-second-pass.rst
 signoff-part-5,rt_part,3,sign-off (part-finish-6; stopped after the drop check failed at 0.502%),55405,,,,,,15234,closure-second-pass.rst
 part-finish-7,rt_part,3,final (tree buffers off rail ends),55752,24.6,0.0,14.2,0,0,15273,closure-second-pass.rst
+signoff-part-6,rt_part,3,sign-off (part-finish-7),55752,33.1,,15.3,0,0,15273,closure-second-pass.rst
 tile-route-9,rt_tile,3,timing ECO (ports' own tap),55815,-22.8,,11.2,0,0,226971,closure-second-pass.rst
 tile-route-10,rt_tile,3,timing ECO (top groups evened at SS),56183,-39.4,-8989.9,10.6,0,0,226934,closure-second-pass.rst
 tile-route-11,rt_tile,3,timing ECO (ports' tap and gate delays; views changed mid-run),56639,-30.9,-104.0,-5.8,0,0,,closure-second-pass.rst
@@ -77,3 +78,5 @@ tile-route-12c,rt_tile,3,timing ECO (hold cells swapped for faster ones),54482,-
 tile-route-12d,rt_tile,3,timing ECO (three rounds),54313,-9.0,-95.7,10.1,0,0,226770,closure-second-pass.rst
 tile-route-12e,rt_tile,3,timing ECO (constraints read again each round),54608,13.7,0.0,10.1,0,0,226786,closure-second-pass.rst
 tile-route-12f,rt_tile,3,timing ECO (slew with test_mode free and after hold; hold uncertainty behind delayed gates),55302,6.1,0.0,9.7,0,0,226847,closure-second-pass.rst
+signoff-tile-4,rt_tile,3,sign-off (tile-route-12e),54608,9.7,,-7.3,0,0,226786,closure-second-pass.rst
+signoff-tile-5,rt_tile,3,sign-off slack electrical clocks only (tile-route-12f),55302,7.5,,2.1,0,0,226847,closure-second-pass.rst
