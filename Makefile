@@ -158,9 +158,11 @@ ci:
 
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # partition and then on the tile (whose levels check reads the partition's run), and the
-# own checks on the final netlists. Every step runs; the status counts them all.
+# own checks on the final netlists, then the hand-off package and its checks. Every step
+# runs; the status counts them all. The signed layouts were built with FLOW_THREADS=8,
+# and a rebuild repeats them exactly only at that count.
 SIGNOFF_JOBS ?= 6
-OWN_SIGNOFF_CHECKS := scan-sim xcheck targets offon flat-timing
+OWN_SIGNOFF_CHECKS := scan-sim xcheck targets offon flat-timing isolation
 signoff: sram-libs
 	@failed=0; \
 	$(MAKE) --no-print-directory part-views tile-finish || failed=$$((failed + 1)); \
@@ -169,6 +171,8 @@ signoff: sram-libs
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory -f checks.mk $$check || { failed=$$((failed + 1)); echo "=== $$check failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory handoff || { failed=$$((failed + 1)); echo "=== handoff failed"; }; \
+	$(MAKE) --no-print-directory handoff-check || { failed=$$((failed + 1)); echo "=== handoff-check failed"; }; \
 	echo "sign-off: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
