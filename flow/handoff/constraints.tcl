@@ -4,6 +4,7 @@
 
 source flow/tile/settings.tcl
 source flow/common/design.tcl
+source flow/handoff/port_slack.tcl
 
 set out_dir $::env(OUT_DIR)
 set tile_dir $::env(TILE_DIR)
@@ -16,9 +17,10 @@ read_db $tile_dir/6_final.odb
 set_asap7_rc $platform_dir
 read_spef $tile_dir/6_final.spef
 
-# The functional constraints as the tile's own timing reads them, drivers and all
+# The functional constraints as the tile's own timing reads them, with the data ports'
+# drivers and the clock pins as ideal edges (port_slack.tcl says why)
 set ::clock_tree_built 1
-read_sdc constraints/rt_tile/func.sdc
+read_sdc_ideal_clock_pins constraints/rt_tile/func.sdc $out_dir $clock_pin_slew_ps
 set_propagated_clock [all_clocks]
 
 # Reference arrivals
@@ -103,15 +105,17 @@ proc parent_sdc {mode corner arrivals path} {
         }
         lappend lines $line
     }
+    set text [drivers_without_clocks [string trim [join $lines \n]] "$mode constraints"]
     set out [open $path w]
     puts $out "# rt_tile, $mode mode, $corner corner: tile ports only"
     puts $out "# Port delays count from the clock edge at the tile's clock pins. The registers that the"
     puts $out "# tile's own budgets count from sit [join [lmap {clock times} $arrivals {format "%s %.1f to %.1f ps" $clock {*}$times}] {, }]"
-    puts $out "# after it, early to late."
+    puts $out "# after it, early to late, with an edge of $::clock_pin_slew_ps ps at the pins. The clock pins"
+    puts $out "# are the parent's clock tree's to drive, so the driver of the budgets skips them."
     if {$inside} {
         puts $out "# $inside statements on objects inside the tile are left out."
     }
-    puts $out [string trim [join $lines \n]]
+    puts $out $text
     close $out
 }
 foreach mode {func shift off} {

@@ -18,7 +18,7 @@ link_design -no_black_boxes $design_top
 read_spef $tile_dir/6_final.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/rt_tile/func.sdc
+read_sdc_ideal_clock_pins constraints/rt_tile/func.sdc $out_dir $clock_pin_slew_ps
 set_propagated_clock [all_clocks]
 
 # Slacks as the tile's own timing reads them

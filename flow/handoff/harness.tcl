@@ -82,7 +82,7 @@ set_asap7_rc $platform_dir
 estimate_parasitics -placement
 
 # Timing
-read_sdc $::env(SDC)
+read_sdc_ideal_clock_pins $::env(SDC) $out_dir $clock_pin_slew_ps
 set_propagated_clock [all_clocks]
 write_port_slack $out_dir/harness_$corner.tsv {clk hclk}
 report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $out_dir/harness_${corner}_inputs.rpt
