@@ -59,9 +59,18 @@ $(TILE)/5_timing.odb: $(TILE)/stamps/timing_eco
 	@cat $(TILE)/5_timing_summary.rpt
 tile-timing-eco: $(TILE)/5_timing.odb
 
+# Port ECO: a buffer at the pin of each register-block input whose net runs far
+$(TILE)/stamps/port_eco: $(TILE)/5_timing.odb FORCE
+	$(call stamp,$@,$(TILE)/5_timing.def $(TILE_BACKEND) flow/tile/port_eco.tcl,FIRST_PASS=$(FIRST_PASS))
+$(TILE)/5_ports.odb: $(TILE)/stamps/port_eco
+	@echo "layout stage: flow/tile/port_eco.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/port_eco.tcl,$(TILE),$(TILE)/5_ports.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
+	@grep '^port eco: [0-9]* register' $(TILE)/5_ports.log
+tile-port-eco: $(TILE)/5_ports.odb
+
 # Fillers, netlist, extraction and timing at both corners, the merged GDS and a picture
-$(TILE)/stamps/finish: $(TILE)/5_timing.odb FORCE
-	$(call stamp,$@,$(TILE)/5_timing.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
+$(TILE)/stamps/finish: $(TILE)/5_ports.odb FORCE
+	$(call stamp,$@,$(TILE)/5_ports.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
 $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	@echo "layout stage: flow/tile/finish.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/finish.tcl,$(TILE),$(TILE)/6_final.log,$(TILE_ENV))
@@ -76,4 +85,4 @@ $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/6_final_picture.log 2>&1 || { rm -f $@; exit 1; }
 tile-finish: $(TILE)/6_final.odb
 
-.PHONY: tile-cts tile-route tile-eco tile-timing-eco tile-finish
+.PHONY: tile-cts tile-route tile-eco tile-timing-eco tile-port-eco tile-finish
