@@ -93,7 +93,7 @@ offon: $(CHECK_CELLS)
 # Flat timing: both levels' netlists and parasitics in one session a mode and corner
 FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift off
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 FLAT_PARTITIONS := 0 1 2 3 4 5 6 7
 FLAT_PART_NETLIST ?= build/part/6_final.v
 FLAT_PART_SPEF ?= build/part/6_final.spef

@@ -183,11 +183,11 @@ in the top. ``flow/flat_timing.tcl`` times the tile flat instead, with every
 partition as its netlist and its own parasitics, so that a path across the
 boundary is timed from register to register on both levels' wires and clock trees.
 It runs in the router's timer, one session for each mode (``func``, ``shift``,
-``off``) and corner (SS, FF), since several corners in one session mix their clock
+``off``) and corner (SS, TT, FF), since several corners in one session mix their clock
 latencies. Each session reads:
 
 - the ASAP7 Liberty of that corner for RVT, LVT and SLVT cells, and the SRAM views
-  of ``build/flow/lib``, which have one typical corner and are read in both;
+  of ``build/flow/lib``, which have one typical corner and are read in every session;
 - the partition's final netlist and the top's netlist, linked as ``rt_tile``;
 - the top's SPEF, and the partition's SPEF once for each ``u_part_k`` under that
   instance (``read_spef -path``);
@@ -250,25 +250,33 @@ shift, FF     +9,341.1           +7.1                +9,341.3, +6.6
 The ``off`` mode gives the ``func`` figures at both levels. A partition session
 takes about two seconds, and a tile session 15 to 18 seconds and 2 GB.
 
-On the routed top (run ``tile-route-4``) and the routed partition,
+On the released top (run ``tile-route-12g``) and partition (``part-finish-7``),
 ``make -f checks.mk flat-timing`` gives:
 
 ============  ============  ===========  =============================================
 mode, corner  setup (ps)    hold (ps)    verdict
 ============  ============  ===========  =============================================
-func, SS      -93.7         +19.5        fail, setup TNS -8,273 ps
-func, FF      +133.6        +7.1         pass
-shift, SS     +582.8        +19.5        pass
-shift, FF     +760.3        +7.1         pass
-off, SS       -93.7         +19.5        fail, as func
-off, FF       +133.6        +7.1         pass
+func, SS      +4.7          +24.3        pass
+func, TT      +133.7        +19.3        pass
+func, FF      +193.2        +8.3         pass
+shift, SS     +557.8        +24.3        pass
+shift, TT     +681.0        +19.3        pass
+shift, FF     +742.1        +8.3         pass
+off, SS       +4.7          +24.3        pass
+off, TT       +133.7        +19.3        pass
+off, FF       +193.2        +8.3         pass
 ============  ============  ===========  =============================================
 
-The setup misses at SS are the top's own, which its sign-off run shows too.
-Hold inside the partitions is within a picosecond of the partition's own run.
-The first run of the script on this database found the reset synchronizers'
-removal checks in ``shift`` failing by 95 ps, a mode that the flow never times;
-``shift`` now holds both resets released by case analysis.
+The ``off`` mode gives the same worst figures as ``func``; which paths set them in
+each mode was not compared. The clean rebuild of release 1.0 ran the check at SS and FF (``runs/release-1.0.rst``);
+TT was added to the check after it and run on the same databases, which that
+rebuild repeats bit for bit.
+
+On the first routed top (run ``tile-route-4``) the check had failed setup at SS in
+``func`` and ``off`` by 93.7 ps (TNS -8,273 ps), the top's own misses, which its
+sign-off run showed too. The first run of the script on that database found the
+reset synchronizers' removal checks in ``shift`` failing by 95 ps, a mode that the
+flow never times; ``shift`` now holds both resets released by case analysis.
 
 ``flat-timing-estimate`` writes stand-in parasitics from a global route of the
 top's newest database (``flow/tile/estimated_spef.tcl``) for a top that is not yet
