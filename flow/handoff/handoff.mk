@@ -27,8 +27,10 @@ handoff_hashes = manifest=$$(realpath $(2)) && cd $(1) && \
 
 .PHONY: handoff handoff-check handoff-check-spoilt
 
-# Views a corner a session, the parent's constraints, the copies and the manifest
-handoff:
+# Views a corner a session, the parent's constraints, the copies and the manifest. The
+# bump map of the tile's own build is made here if missing; another run's folder must
+# hold its own.
+handoff: $(if $(filter $(TILE),$(HANDOFF_TILE)),$(TILE)/bumps.csv)
 	@$(call handoff_inputs,$(HANDOFF_INPUTS) flow/tile/bumps.csv flow/tile/pin_order.txt constraints/rt_tile.upf)
 	@cmp -s flow/tile/bumps.csv $(HANDOFF_TILE)/bumps.csv || \
 	    { echo "handoff: flow/tile/bumps.csv is not the bump map of $(HANDOFF_TILE)"; exit 1; }
