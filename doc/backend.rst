@@ -122,39 +122,30 @@ carry the partition's own insertion delay (about 300 ps at SS, 160 ps at FF).
 Results
 -------
 
-Run part-finish-2 is the current layout (``runs/part-route.rst``). Its own
-column is timed with the layout tool's extraction, 5% derates and the
-constraints' uncertainties. The sign-off column is the sign-off command's:
-slacks from the run with ``--only slack,electrical`` on this layout
-(signoff-part-2), the rest from the first whole run (signoff-part-1,
-``runs/signoff-part-1.rst``) on part-finish-1, which differs only by the seven
-port buffers. Slacks are in ps.
+Run part-finish-7 is the released layout (``runs/closure-second-pass.rst``); the
+clean rebuild of release 1.0 repeats it cell for cell (``runs/release-1.0.rst``).
+Its own column is timed with the layout tool's extraction, 5% derates and the
+constraints' uncertainties. The sign-off column is the sign-off command's whole
+run ``rt_part`` on it (SIGNOFF PASS, 28 checks). Slacks are in ps.
 
 =================================  ================  ==============  ==============
-figure                             target            part-finish-2   sign-off
+figure                             target            part-finish-7   sign-off
 =================================  ================  ==============  ==============
-setup WNS, SS                      0 or better       +17.6           +15.1
-hold WNS, FF                       0 or better       +7.0            +7.5
-hold WNS, SS                       0 or better       +20.3           +17.2
-global route overflow              0                 0
+setup WNS, SS                      0 or better       +24.6           +33.1
+hold WNS, FF                       0 or better       +14.2           +15.3
+hold WNS, SS                       0 or better       +35.9           +35.6
 router violations                  0                 0               0
 DRC violations                     0                                 0
 LVS                                clean                             clean
-static drop                        0.5% at most                      0.485%
-power at peak load                                                   32.9 mW
-clock tree latency, SS                               296 to 320      281 (mean)
-clock skew                         40 at most        23.5 (tree)     29.5
-SRAM clock from register mean, SS  30 at most        -6 to +14
-SRAM clock from register mean, FF  30 at most        +2 to +19
-cells after the tree (taps in)     52,000 at most    51,851
-hold cells after the tree                            5,348
-core utilization, fillers out                        56.1%           56.0%
-signal wire length                                   400,941 um      401,397 um
+static drop, VDD_RT and VSS        0.5% at most                      0.354%, 0.370%
+power at peak load                                                   33.2 mW
+clock tree latency, SS                                               311 (mean)
+clock skew                         40 at most                        23.0
+cells synthesized                  78,000 at most                    40,799
+cells routed (taps in)                               55,752
+die area                           28,100 um2 at     27,435 um2      27,435 um2
+                                   most
+signal wire length                                                   398,631 um
 =================================  ================  ==============  ==============
 
-The figures rest on the SRAMs' single typical view and are estimates. Every
-check of the layout passed at sign-off. The whole run failed on the seven bare
-ports, which the routing stage now buffers, and on items of the bench (the
-gate-level runs, coverage, mutants) and the missing ``--record`` row, which
-stand in the project's list of open items. No whole sign-off run has been made
-on part-finish-2.
+The figures rest on the SRAMs' single typical view and are estimates.

@@ -29,6 +29,17 @@ target              what it does                                    output (unde
 ``tile-early``      sign-off constraint checks of the top           ``signoff/rt_tile.early``
 ``design``          sign-off lock, design and bench checks          ``signoff/*.design``
 ``ci``              all of the above, counting passes and failures
+``part-finish``     the partition's tree, routing and finish        ``part/6_final.*``
+                    (:doc:`backend`)
+``part-views``      the partition's abstract and one timing model   ``part/views/``
+                    a corner, each in a session of its own
+``tile-finish``     the top's tree, routing, routing ECO, timing    ``tile/6_final.*``
+                    ECO, port ECO and finish (:doc:`tile_backend`)
+``signoff``         both levels to GDS, the sign-off command on     ``signoff/rt_part/``,
+                    each, the own checks, the hand-off package      ``signoff/rt_tile/``,
+                    and its checks                                  ``handoff/``
+``handoff``         the hand-off package (:doc:`integration`)       ``handoff/``
+``handoff-check``   the package's manifest, pins and harness        ``handoff_check/``
 ==================  ==============================================  =========================
 
 Constraints
@@ -289,8 +300,8 @@ early sign-off, both levels       no failure        PARTIAL, no failure
 floorplan check                   no failure        67 of 67 passed
 ================================  ================  ===================
 
-The timing rests on the SRAMs' single typical view and is an estimate until
-the views are characterized at the corners. The clock tree, routing,
-extraction and the sign-off timing, power and drop runs of either level were
-not run. The top's early check judged no path into or out of the partition,
-since the partition has no timing view yet.
+These are the front end's figures as the placement run gave them; the timing
+rests on the SRAMs' single typical view and is an estimate. The partition's
+clock tree, routing and sign-off are in :doc:`backend`, the top's in
+:doc:`tile_backend`, and the released figures of both levels, from one clean
+rebuild, in ``runs/release-1.0.rst`` and the README.

@@ -121,11 +121,16 @@ register of the tile, the one nearest the mean arrival of its clock
 tile, so the exported SDCs give the same budgets against the clock pin. An input delay adds
 the reference register's arrival (late for max, early for min), and an output
 delay takes it off (early for max, late for min). At SS, for example, ``ray_valid``
-has 364 ps after the reference register, and the reference sits 807.8 to 918.3 ps
-after the ``clk`` edge, so the exported maximum input delay is 1282.3 ps.
+has 364 ps after the reference register, and the reference sits 781.6 to 888.8 ps
+after the ``clk`` edge at the pin, so the exported maximum input delay is 1252.8 ps
+(tile-route-12g).
 
-The arrivals include the BUFx4 that the constraints put in front of each input,
-``clk`` among them (about 34 ps at SS). The parent gets the whole budget only if its
+The arrivals count from an edge of 50 ps at the tile's clock pins. The tile's own
+constraints put the budgets' BUFx4 in front of every input, clocks included, but
+the buffer that drives ``clk`` and ``hclk`` is the parent's clock tree: timed into
+the routed clock net it read 14 ps less at TT than into the Liberty pin's lumped
+load, so neither the exported constraints nor the harness below count it. The
+data inputs keep the BUFx4. The parent gets the whole budget only if its
 registers on these links are clocked at the tile's reference arrival, that is
 with the tile's insertion delay balanced in its clock tree.
 
@@ -205,8 +210,12 @@ What the abstracts leave out
   exceptions with ``-through`` or ``-to`` (the ``rt_pwr_en`` bound and the
   ``clk`` to ``hclk`` crossing bounds).
 - The common-path credit on output paths described above.
-- A pin's load is one lumped capacitance. A driver into ``clk`` reads 8 to 10 ps
-  slower at SS than into the routed clock net.
+- A pin's load is one lumped capacitance. A driver reads slower into it than into
+  a long routed net behind the pin, so the clock pins are left to the parent's
+  tree, and every register-block input whose net ran over 10 um has a buffer at
+  its pin (:doc:`tile_backend`, "Routing and finish"). Clock-domain inputs with a
+  long net remain (``ray_data[42]``, 107 um to its first cell): the harness
+  reads them up to 3.6 ps better in hold at SS than flat timing does.
 - The LEF has no antenna data, so nets into the tile need their own antenna
   check at the parent.
 - The GDS has no SRAM layout, and the models no power figures.
@@ -237,22 +246,26 @@ moved 0.5 um east and with ``res_valid`` renamed, the SS model with the
 clock-to-output delays of ``nreq_valid`` raised by 50 ps, and a slack file with a
 word for a number.
 
-Results on the top's fourth routed database (the route4 snapshot of
-``build/tile`` and ``build/part``, commit 8f3e0e1 with changes in the tree) are
-below. The manifest and pin checks passed (1,156 signal pins, 112 pads), and all
-five spoilt copies were caught.
+Results on release 1.0 (tile-route-12g with part-finish-7, from the clean
+rebuild, ``runs/release-1.0.rst``) are below. The manifest and pin checks passed
+(1,156 signal pins, 112 pads), and all five spoilt copies were caught
+(``make handoff-check-spoilt``, run on the same layout in our working build).
 
 ======  ===========  ====================  ====================  ======
 corner  port checks  setup, largest        hold, largest         result
                      difference (ps)       difference (ps)
 ======  ===========  ====================  ====================  ======
-SS      2,294        -12.6 (24.5 allowed)  -10.3 (20.3 allowed)  pass
-TT      2,294        -11.1 (17.0 allowed)  -9.1 (13.6 allowed)   pass
-FF      2,294        -9.1 (12.7 allowed)   -7.4 (10.3 allowed)   pass
+SS      2,294        -5.9 (23.7 allowed)   +3.6 (21.9 allowed)   pass
+TT      2,294        -4.5 (16.7 allowed)   -4.9 (14.1 allowed)   pass
+FF      2,294        -3.8 (12.7 allowed)   -3.9 (10.9 allowed)   pass
 ======  ===========  ====================  ====================  ======
 
-The differences come mostly from the lumped pin loads: the harness clocks the
-tile 8 to 10 ps later at SS, so its inputs read that much better in setup and
-its outputs that much worse. The GDS is the tile flow's merged stream, copied,
-and no DRC or LVS was run on the package itself. The package has not been read
-by the cluster's own tools.
+Before the two changes above, on tile-route-12e, ``upd_valid`` hold missed at TT
+and FF (the harness read 14.8 and 11.4 ps less than flat timing, against 14.6 and
+11.1 allowed): the harness's clock pin, driven by the budgets' BUFx4 into the
+lumped pin load, arrived 13.6 ps later at TT than on the routed net. With the clock
+pins as ideal edges, ``hwdata`` and ``scan_in[34]`` hold missed by up to 1.1 ps
+over the 5 ps floor on tile-route-12f, for the same reason on their own long
+nets, until the port ECO buffered them at their pins. The GDS is the tile flow's
+merged stream, copied, and no DRC or LVS was run on the package itself. The
+package has not been read by the cluster's own tools.

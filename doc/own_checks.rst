@@ -250,8 +250,8 @@ shift, FF     +9,341.1           +7.1                +9,341.3, +6.6
 The ``off`` mode gives the ``func`` figures at both levels. A partition session
 takes about two seconds, and a tile session 15 to 18 seconds and 2 GB.
 
-On the released top (run ``tile-route-12g``) and partition (``part-finish-7``),
-``make -f checks.mk flat-timing`` gives:
+On the released top (run ``tile-route-12g``) and partition (``part-finish-7``), in
+the clean rebuild of release 1.0, ``make -f checks.mk flat-timing`` gives:
 
 ============  ============  ===========  =============================================
 mode, corner  setup (ps)    hold (ps)    verdict
@@ -268,9 +268,9 @@ off, FF       +193.2        +8.3         pass
 ============  ============  ===========  =============================================
 
 The ``off`` mode gives the same worst figures as ``func``; which paths set them in
-each mode was not compared. The clean rebuild of release 1.0 ran the check at SS and FF (``runs/release-1.0.rst``);
-TT was added to the check after it and run on the same databases, which that
-rebuild repeats bit for bit.
+each mode was not compared. The clean rebuild of release 1.0 ran the check at SS
+and FF within ``make signoff``; TT was added to the check after it, and all nine
+sessions were then run again on that rebuild's databases (``runs/release-1.0.rst``).
 
 On the first routed top (run ``tile-route-4``) the check had failed setup at SS in
 ``func`` and ``off`` by 93.7 ps (TNS -8,273 ps), the top's own misses, which its

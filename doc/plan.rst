@@ -123,8 +123,9 @@ As built, the partition synthesizes to about 40,800 cells at three lanes, far
 above the estimate, mostly in the box tester and the node cache (runs
 synth-lanes-3 and part-place-4). The cell counts of the requirements (26,000 a
 partition, 223,000 for the tile) were estimates. With LANES at 3, kept for four
-node tests a cycle, the partition is 40,808 cells synthesized and 54,490 routed
-(run part-finish-5), and the top 15,296 synthesized (tile-synth of the same pass).
+node tests a cycle, the partition is 40,799 cells synthesized and 55,752 routed
+(run part-finish-7, the released layout), and the top 15,288 synthesized and
+55,331 routed (tile-route-12g).
 Synthesis is held to 1.5 times the locked cell count; placed and routed counts are
 no ceiling, and the top's growth in layout is accounted for by class in
 ``runs/tile-cells.rst``. The same 53% then gives a 184.6 x 144.7 um core,

@@ -9,17 +9,22 @@ with ``timing.tcl`` after each and the shared settings in ``backend.tcl``), and
 ``flow/tile/backend.mk`` holds the make targets. Each stage restarts only when
 the content of its inputs changes, as in the partition's back end.
 
-===============  ======================================  ============================
-target           what it does                            output (under build/tile/)
-===============  ======================================  ============================
-``tile-cts``     port buffers, clock trees, partition    ``4_cts.*``
-                 branches, setup and hold repair
-``tile-route``   global route, repair, detailed route    ``5_1_grt.*``,
-                                                         ``5_2_grt_repair.*``,
-                                                         ``5_route.*``
-``tile-finish``  fillers, netlist, extraction, timing,   ``6_final.*`` (odb, def, v,
-                 merged GDS and picture                  spef, gds, png)
-===============  ======================================  ============================
+=====================  ======================================  ============================
+target                 what it does                            output (under build/tile/)
+=====================  ======================================  ============================
+``tile-cts``           port buffers, clock trees, partition    ``4_cts.*``
+                       branches, setup and hold repair
+``tile-route``         global route, repair, detailed route    ``5_1_grt.*``,
+                                                               ``5_2_grt_repair.*``,
+                                                               ``5_route.*``
+``tile-eco``           routing ECO on the router's violations  ``5_eco.*``
+``tile-timing-eco``    timing ECO in three rounds on the       ``5_timing.*``
+                       extracted route
+``tile-port-eco``      a buffer at the pin of each register-   ``5_ports.*``
+                       block input whose net runs far
+``tile-finish``        fillers, netlist, extraction, timing,   ``6_final.*`` (odb, def, v,
+                       merged GDS and picture                  spef, gds, png)
+=====================  ======================================  ============================
 
 Corners and views
 -----------------
@@ -237,6 +242,21 @@ groups at SS before balancing the top against the partitions left the gated
 groups 21 to 53 ps early on the extracted route, and the fill inputs missed by
 30 ps on hundreds of endpoints (``tile-route-10``).
 
+The port ECO stage (``make tile-port-eco``, ``flow/tile/port_eco.tcl``) comes last
+before the finish. The tree stage gives a port a buffer only where its net meets
+something other than a buffer, so an input whose first cell is a repair buffer deep
+in the strip keeps a long net at its pin. The parent's driver then sees that wire's
+resistance on the routed tile, and one lumped capacitance in the tile's Liberty
+model: the hand-off harness read ``hwdata`` and ``scan_in[34]`` up to 7.3 ps better
+in hold than the flat timing did, over the 5 ps floor of the tolerance that the
+``hclk`` ports get (``tile-route-12f``). The stage puts a BUFx4 at the pin of each
+register-block input (the AHB-Lite inputs and the ``hclk`` scan input) whose farthest
+sink lies over 10 um away, 29 of 49 on ``tile-route-12g``, legalizes them with every
+other cell locked and routes their nets again. Those inputs have over 700 ps of setup
+in hand at SS. The clock-domain inputs are left as they are: their tolerance counts
+2% of an arrival that includes the tile's insertion delay, the harness agrees with
+them, and some are short of setup at SS.
+
 Finish fills the rows with RVT and
 LVT fillers, checks that every supply pin is on a net and that VDD, VDD_RT and
 VSS are each in one piece, and writes the final database before the timing
@@ -252,25 +272,41 @@ which sign-off takes as black boxes.
 Results
 -------
 
-The runs are recorded in ``runs/tile-route.rst``; the figures below are from
-run ``tile-route-4``, the database of the top's first whole sign-off run. Slacks
-are in ps, extracted by the layout tool after the ECO.
+Run ``tile-route-12g`` is the released layout; the clean rebuild of release 1.0
+repeats it bit for bit (``runs/release-1.0.rst``). The runs before it are recorded
+in ``runs/tile-route.rst``, ``runs/closure-timing.rst`` and
+``runs/closure-second-pass.rst``. Our column is the layout tool's extraction after
+each stage; the sign-off column is the command's whole run ``rt_tile`` of the
+release (SIGNOFF OPEN, 27 passed, ``gatesim`` open on its ``tool:`` row). Slacks
+are in ps.
 
-========================================  ============  =====================
-figure                                    target        measured
-========================================  ============  =====================
-partition registers from the top's        40 at most    39.8 (after the tree)
+========================================  ============  ==============  ==============
+figure                                    target        tile-route-12g  sign-off
+========================================  ============  ==============  ==============
+setup WNS, SS                             0             +6.1            +7.5
+hold WNS, FF                              0             +9.7            +2.1
+hold WNS, SS                              0             +24.3           +26.9
+port skew, SS (FF)                        45.5 at most  27.4            23.6 (39.4)
 global route overflow                     0             0
-violations after detailed routing         0             112
-violations after the ECO                  0             0
-setup WNS, SS                             0             -89.1 (TNS -3,047)
-hold WNS, FF                              0             +9.9
-setup WNS, FF                             0             +162.0
-cells, taps in                            30,000 (top)  58,228
-========================================  ============  =====================
+violations after detailed routing                       32
+violations after the routing ECO,         0             0               0
+timing ECO rounds and port ECO
+DRC violations                            0                             0
+static drop, VDD, VDD_RT, VSS             1.9% at most                  0.646%, 1.108%,
+                                                                        1.156%
+power at peak load                                                      278.7 mW
+cells, synthesized                        45,000 at     15,288          15,288
+                                          most
+cells, routed (taps in)                                 55,331
+die area                                  312,000 um2   305,350 um2     305,350 um2
+                                          at most
+signal wire length                                                      2,021,056 um
+========================================  ============  ==============  ==============
 
-The worst setup paths run from the column registers into the far row's ray and
-fill inputs, over 160 um of M7, and from the tile's input pins (``leaf_ready``,
-``res_ready``, ``upd_valid``, ``fill_valid``) into wide registers across the
-strip. No timing ECO has been made on the routed database. The top is more
-than its planned cell count, mostly hold and repair buffers on the column data.
+The worst setup path at SS runs from the dispatch's input register into the
+column 3 ray slot, whose clock gate took delay cells in the timing ECO; the worst
+hold path at FF runs from the update router's column 2 slot into ``u_part_6``'s
+``upd_data`` pin (``runs/release-1.0-paths.txt``). Our extraction reads the worst
+hold at FF 7.6 ps better than the command's; the timing ECO keeps 10 ps of hold
+margin, and 30 ps behind a gate that took delay cells, for such differences. The top is far over its planned cell count, mostly hold and repair
+buffers on the column data; ``runs/tile-cells.rst`` accounts for it by class.

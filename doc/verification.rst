@@ -670,7 +670,8 @@ shifting flops; test mode releases their resets, so their assertions judge the
 scan data that the top's column registers pass them, and the run fails there.
 In the netlists the partitions' own chains shift at the same time. A [[macro]]
 model naming the partition's final netlist was tried and not used: the command
-compiled the partition's RTL all the same. The miss stays open as a ``tool:`` row
+compiled the partition's RTL all the same, with signoff 1.6d on the released
+layout too (``runs/release-1.0.rst``). The miss stays open as a ``tool:`` row
 in ``signoff/pending``, and the scan shift check stands in for it: it shifts all 35
 chains through both final netlists and holds ``rt_pwr_en`` high at every edge
 (design review R7), and fails on a copy of the tile whose ``rt_pwr_en`` gate no

@@ -34,4 +34,7 @@ record                          runs
 ``closure-second-pass.rst``     far-input slews, port skew, the ECO's rounds, the
                                 scan shift in gate-level runs, and their sign-off
                                 runs
+``release-1.0.rst``             the hand-off harness fixes, the port ECO, and the
+                                clean rebuild of release 1.0 with its sign-off
+                                runs, own checks and hand-off package
 ==============================  ===============================================

@@ -80,3 +80,7 @@ tile-route-12e,rt_tile,3,timing ECO (constraints read again each round),54608,13
 tile-route-12f,rt_tile,3,timing ECO (slew with test_mode free and after hold; hold uncertainty behind delayed gates),55302,6.1,0.0,9.7,0,0,226847,closure-second-pass.rst
 signoff-tile-4,rt_tile,3,sign-off (tile-route-12e),54608,9.7,,-7.3,0,0,226786,closure-second-pass.rst
 signoff-tile-5,rt_tile,3,sign-off slack electrical clocks only (tile-route-12f),55302,7.5,,2.1,0,0,226847,closure-second-pass.rst
+tile-route-12g,rt_tile,3,port ECO (a buffer at the pin of 29 register-block inputs),55331,6.1,0.0,9.7,0,0,226850,release-1.0.rst
+release-1.0,both,3,clean rebuild to GDS (part-finish-7 and tile-route-12g again; bit for bit),55331,6.1,0.0,9.7,0,0,226850,release-1.0.rst
+signoff-part-7,rt_part,3,sign-off (part-finish-7; release 1.0 rebuild),55752,33.1,,15.3,0,0,15273,release-1.0.rst
+signoff-tile-6,rt_tile,3,sign-off (tile-route-12g; release 1.0 rebuild; OPEN on gatesim),55331,7.5,,2.1,0,0,226850,release-1.0.rst

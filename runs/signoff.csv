@@ -24,17 +24,17 @@ rt_tile,bench_node_tests_per_cycle,3.996
 rt_tile,bench_offon_cycles,6051
 rt_tile,bench_window_end_ns,5994
 rt_tile,bench_window_start_ns,1549
-rt_tile,cell_area_um2,7159.98
+rt_tile,cell_area_um2,7224.4
 rt_tile,core_area_um2,60040.4
 rt_tile,die_area_um2,305350
 rt_tile,excepted_endpoints,1984
 rt_tile,exceptions,32
-rt_tile,hold_slack_ns,-0.00734
+rt_tile,hold_slack_ns,0.002127
 rt_tile,max_delays_ns,0.909
 rt_tile,multicycles,24
 rt_tile,period_ns,0.909
-rt_tile,power_mw,278.633
-rt_tile,setup_slack_ns,0.009698
+rt_tile,power_mw,278.672
+rt_tile,setup_slack_ns,0.007483
 rt_tile,synth_cells,15288
 rt_tile,timed_endpoints,55149
-rt_tile,wire_length_um,2.0204e+06
+rt_tile,wire_length_um,2.02106e+06
