@@ -456,9 +456,10 @@ fails again when ``u_part_3`` is moved up by 12 nm.
 Not covered
 -----------
 
-- The scan shift, the reset from all-X and the off/on run were run on the routed
-  tile (run ``tile-route-4``) and the routed partition; all three pass. The tile's
-  chains 32 and 33 hold 3,183 and 3,184 flops there, with the column enable copies.
+- The scan shift, the reset from all-X and the off/on run were last run on the
+  released tile (run ``tile-route-12g``) and partition, in the clean rebuild of
+  release 1.0; all three pass. The tile's chains 32 and 33 hold 3,183 and 3,184
+  flops, with the column enable copies.
 - The simulations have no cell delays, so they show logic and connectivity, not
   shift timing, which the sign-off command times in its shift mode.
 - The reset run is idle. Unknowns that appear with traffic and across the
@@ -467,5 +468,6 @@ Not covered
 - The off/on run models the loss of VDD_RT, not the ramp of the supply, and its
   supply window is set by ``rt_pwr_en`` and power-good, not by the regulator's own
   timing.
-- Flat timing of ``tile-route-12e``: see ``runs/closure-second-pass.rst`` and the
-  README's table for the figures of the last run.
+- Flat timing of the release: see the table above and ``runs/release-1.0.rst``.
+- The M4 tip check is not run by make; on the release's merged GDS it passes
+  (0 pairs, every partition on the top's tracks).

@@ -147,6 +147,13 @@ started, was run again there at c6e6019 in all nine sessions, and passed
 (func +4.7 ps setup and +24.3 ps hold at SS, +133.7 and +19.3 ps at TT, +193.2
 and +8.3 ps at FF; shift and off alike).
 
+The command's DRC of the tile drew 617 of its 3,081 windows, as it does on every
+ASAP7 die of that size (``runs/tile-drc-m4.rst``); the own M4 tip check
+(``flow/tile/check_m4_tips.py``, not run by make) was run on the rebuild's merged
+GDS and passed over the whole tile: 0 pairs under 40 nm, every partition on the
+top's tracks. The partition's DRC drew 57 of its 285 windows. At either level,
+the deck's other rules were not checked outside the drawn windows by any run.
+
 Exit criteria
 -------------
 
@@ -169,7 +176,22 @@ SLVT share, channel width, south-edge order            0% and 0.4%; 11.934 um; i
 Release bars
 ------------
 
-RELEASE_BARS_TEXT
+``signoff run signoff/rt_part.toml --release -j 6`` ran from 08:49 to 09:48 UTC in
+the project's folder, at commit b71874b with the documents of this record not yet
+committed (the partition's configuration, sources and flow were those of
+09b12c7; ``signoff/pending`` held the reworded ``gatesim`` row and
+``runs/signoff.csv`` the rebuild's figures), on our working build, whose
+partition is bit for bit the rebuild's::
+
+    SIGNOFF PASS rt_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock passed there, and the record check found every figure equal to the
+recorded one.
+
+The top's release run was not made. Its bars allow nothing open, and ``gatesim``
+is open on its ``tool:`` row, so it could only fail, and a whole run of the top
+takes two hours. Release 1.0 is made with that item named: ``rt_tile:gatesim`` in
+``signoff/pending``, with the project's scan shift check standing in.
 
 Not run or not met
 ------------------
@@ -178,6 +200,8 @@ Not run or not met
   signed off (SIGNOFF OPEN, not PASS).
 - The lock check was N/A in the clone's folder; ``signoff lock`` passes in the
   project's folder at the same commit.
+- The DRC deck drew a fifth of each die's windows (above); outside them only the
+  M4 tip rule of the tile was checked.
 - The package's GDS was not run through DRC or LVS on its own, and no tool of the
   cluster has read the package.
 - All timing rests on the SRAMs' typical-only views and is an estimate.

@@ -84,3 +84,4 @@ tile-route-12g,rt_tile,3,port ECO (a buffer at the pin of 29 register-block inpu
 release-1.0,both,3,clean rebuild to GDS (part-finish-7 and tile-route-12g again; bit for bit),55331,6.1,0.0,9.7,0,0,226850,release-1.0.rst
 signoff-part-7,rt_part,3,sign-off (part-finish-7; release 1.0 rebuild),55752,33.1,,15.3,0,0,15273,release-1.0.rst
 signoff-tile-6,rt_tile,3,sign-off (tile-route-12g; release 1.0 rebuild; OPEN on gatesim),55331,7.5,,2.1,0,0,226850,release-1.0.rst
+signoff-part-8,rt_part,3,sign-off --release (part-finish-7),55752,33.1,,15.3,0,0,15273,release-1.0.rst
