@@ -1,9 +1,11 @@
 Release 1.0: the hand-off fixes and one clean rebuild
 =====================================================
 
-Release 1.0 of ``rt_tile`` is commit 09b12c7, rebuilt once from a fresh clone with
-an empty ``build/``. This record gives the two changes made before it, the rebuild's
-run and its figures, and what was not run.
+Release 1.0 of ``rt_tile`` was built from commit 09b12c7, once, from a fresh clone
+with an empty ``build/``; the tag ``v1.0`` marks the commit that completes this
+record, whose later changes touch no layout input. This record gives the two
+changes made before the rebuild, the rebuild's run and its figures, and what was
+not run.
 
 Before the rebuild
 ------------------
@@ -33,12 +35,12 @@ Port ECO on the register block's inputs
 With ideal clock pins, ``hwdata[0]``, ``[1]``, ``[12]``, ``[24]`` and
 ``scan_in[34]`` missed hold in the harness at TT by up to 1.1 ps over their
 tolerance, and ``hwdata[0]`` and ``scan_in[34]`` at FF and ``hwdata[24]`` at SS by
-0.3 ps (``tile-route-12f``). ``hwdata[1]`` shows the cause: in flat timing the
+up to 0.3 ps (``tile-route-12f``). ``hwdata[1]`` shows the cause: in flat timing the
 BUFx4 drives 16.8 fF of routed net to a repair buffer 93.5 um from the pin in
 10.4 ps, and 16.6 ps into the lumped pin load of the model. Of the 952 inputs, 130
 reach their first cell over more than 10 um, because the tree stage buffers a port
 only where its net meets something other than a buffer. The ``hclk`` inputs get
-the tolerance's 5 ps floor, since their arrivals are short; the ``clk`` inputs'
+a tolerance at or near its 5 ps floor, since their arrivals are short; the ``clk`` inputs'
 tolerance counts 2% of arrivals that include the tile's insertion delay, and they
 all passed.
 
