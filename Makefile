@@ -145,7 +145,7 @@ design: sram-libs
 	exit $$status
 
 # Each CI check runs even when an earlier one failed; the status counts them all.
-CI_CHECKS := design part-place part-picture part-check part-equiv part-early tile-early tile-timing tile-check
+CI_CHECKS := design check-scope part-place part-picture part-check part-equiv part-early tile-early tile-timing tile-check
 ci:
 	@passed=0; failed=0; \
 	for target in $(CI_CHECKS); do \

@@ -34,7 +34,7 @@ gate_verdict = grep -hE '^(PASS|FAIL|unknown|STATUS|cycle|SCAN|XCHECK)' $(1); \
 .PHONY: own-checks scan-sim xcheck targets scan-sim-spoilt xcheck-spoilt targets-spoilt \
 	$(addprefix scan-sim-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
 	offon offon-spoilt flat-timing flat-timing-rt_tile flat-timing-rt_part flat-timing-estimate flat-timing-spoilt \
-	isolation isolation-spoilt
+	isolation isolation-spoilt check-scope check-scope-spoilt
 
 own-checks: scan-sim xcheck targets offon flat-timing isolation
 
@@ -254,3 +254,43 @@ isolation-spoilt:
 	@rm -f $(ISOLATION_SPOILT)/flipped.def
 	@grep -h '^FAIL' $(ISOLATION_SPOILT)/flipped.log
 	@$(call must_fail,clamp on the ground rail,$(call isolation_caught,$(ISOLATION_SPOILT)/flipped.log,'FAIL  DEF: .* sits on VSS rail'))
+
+# Scope of the partition's checks in RTL: live from a reset until scan_en rises, and
+# again from the next reset on. check-scope raises cache_inv with a ray in the node
+# cache during and after a shift, where no check may fire, then runs rays after a reset.
+# check-scope-spoilt raises it in functional operation and after the reset that ends a
+# shift, where the node cache's check must stop the run as its first error.
+SCOPE := $(CHECKS)/scope
+SCOPE_SOURCES := $(shell cat tests/unit/scope/files.f 2>/dev/null)
+SCOPE_SPOILT_ARGS ?=
+
+$(SCOPE)/obj/sim: tests/unit/scope/files.f $(SCOPE_SOURCES)
+	@mkdir -p $(SCOPE)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_check_scope \
+	    -f tests/unit/scope/files.f --Mdir $(SCOPE)/obj -o sim > $(SCOPE)/build.log 2>&1 \
+	    || { tail -n 20 $(SCOPE)/build.log; exit 1; }
+
+# $(call scope_run,CASE,LOG,PLUSARGS): one case of the harness, at most 10 s; its exit
+# status goes to LOG.rc and its wall time to LOG.time
+scope_run = /usr/bin/time -f '%e s' -o $(2).time timeout 10 $(SCOPE)/obj/sim +case=$(1) $(3) > $(2) 2>&1; \
+	echo $$? > $(2).rc; grep -hE '^(cycle|rays|BENCH|ERROR)|%(Error|Fatal)' $(2); echo "$(1): exit $$(cat $(2).rc), $$(tail -n 1 $(2).time)"
+
+# Line of the node cache's invalidation check, and whether LOG is a failed run whose
+# first error is that check, at the edge of the harness's own cache_inv
+SCOPE_CHECK_LINE = $(shell grep -n 'assert (entry_used == 8.d0 && !t_valid && !c_valid);' rtl/part/rt_node_cache.v | cut -d: -f1)
+scope_caught = [ "$$(cat $(1).rc)" != 0 ] && grep -m 1 -B 1 -E '%(Error|Fatal)|^ERROR|BENCH (PASS|FAIL)' $(1) | tr '\n' ' ' \
+	| grep -qE '^cycle [0-9]+: cache_inv .* \[[0-9]+\] %Error: rt_node_cache.v:$(SCOPE_CHECK_LINE): Assertion failed in tb_check_scope.dut.u_node_cache:'
+
+check-scope: $(SCOPE)/obj/sim
+	@$(call scope_run,inv_in_shift,$(SCOPE)/inv_in_shift.log)
+	@[ "$$(cat $(SCOPE)/inv_in_shift.log.rc)" = 0 ] \
+	    && [ "$$(grep -v '^- ' $(SCOPE)/inv_in_shift.log | tail -n 1)" = 'BENCH PASS' ] \
+	    && ! grep -qE '%(Error|Fatal)|Assertion failed|^ERROR|BENCH FAIL' $(SCOPE)/inv_in_shift.log
+
+check-scope-spoilt: $(SCOPE)/obj/sim
+	@rm -rf $(SCOPE)/spoilt && mkdir -p $(SCOPE)/spoilt
+	@[ "$(words $(SCOPE_CHECK_LINE))" = 1 ] || { echo "node cache invalidation check not found in rt_node_cache.v"; exit 1; }
+	@$(call scope_run,inv_busy,$(SCOPE)/spoilt/inv_busy.log,$(SCOPE_SPOILT_ARGS))
+	@$(call must_fail,cache_inv with a ray in the node cache,! { $(call scope_caught,$(SCOPE)/spoilt/inv_busy.log); })
+	@$(call scope_run,inv_after_shift,$(SCOPE)/spoilt/inv_after_shift.log,$(SCOPE_SPOILT_ARGS))
+	@$(call must_fail,the same after a shift and a reset,! { $(call scope_caught,$(SCOPE)/spoilt/inv_after_shift.log); })

@@ -219,3 +219,20 @@ our own work added the D rows. Each row names the test or run that covers it;
        locked count, and the top's growth in layout is accounted for by class.
      - tile-place-13 and tile-place-15; ``runs/tile-cells.rst``; 15,288
        cells synthesized and 55,331 routed in release 1.0 (tile-route-12g).
+   * - D6
+     - In the scan-shift step of ``power_faults`` on the final tile netlist,
+       the partitions (simulated as RTL, as the sign-off command does for a
+       hardened block at the top) run on the top's chain data with their resets
+       released by test mode. Their checks judged that data as functional
+       state: the node cache's check that ``cache_inv`` comes only with an idle
+       cache fired 6 to 18 cycles into the 200-cycle shift, from every start.
+     - minor
+     - Every check in the partition is live from the partition's reset until
+       its ``scan_en`` rises, and off from then until the next reset. No check
+       changed in functional operation, and synthesis keeps none of the scope
+       logic: both levels' netlists are bit for bit those of release 1.0.
+     - The sign-off command's ``gatesim`` at both levels from all four starts
+       (``runs/check-scope.rst``); ``make -f checks.mk check-scope`` and
+       ``check-scope-spoilt`` (the check still fires on ``cache_inv`` with a
+       ray in the node cache, before a shift and after the reset that ends
+       one).

@@ -546,7 +546,13 @@ partition, first bench                      23 of 30      18 of 20
 partition, bench with the first new tests   24 of 30      18 of 20
 partition, bench of commit d977a4d          25 of 30      18 of 20
 partition, this bench                       27 of 30      18 of 20
+tile, with the checks scoped to function    29 of 30      18 of 20
+partition, with the checks scoped           26 of 30      18 of 20
 ==========================================  ============  ============
+
+The last two rows are the runs ``rt_tile.scope`` and ``rt_part.scope`` of the
+sign-off command (``--only bench,gatesim,mutants,coverage``) on the RTL of
+release 1.1. The scope logic adds expressions to the draw, which moved it.
 
 No partition check counts the update input's ``advance`` (tile change 1), which
 they proved equivalent or set aside. The last tile row and the last two partition
@@ -657,26 +663,54 @@ partition                     seeds 1 to 3            pass
 tile top with stand-ins       all tests               pass
 ============================  ======================  ==========
 
+Scan shift at the top
+---------------------
+
+On the final tile netlist the sign-off command simulates each partition as its
+RTL, as it does for any hardened block at the top. In the scan-shift step of
+``power_faults`` the top's chains shift through its column registers, and test
+mode holds the partitions' resets released, so the RTL partitions run on chain
+data for 200 cycles while in the netlists their own chains shift. Their checks
+state properties of functional operation, and at first they judged that data:
+the node cache's check that ``cache_inv`` comes only with an idle cache fired 6
+to 18 cycles into the shift, from every start (design review D6,
+``runs/gatesim-power-faults.rst``).
+
+Every check in the partition is now live from the partition's reset until its
+``scan_en`` rises, and off from then until the next reset. The power-up that
+follows the shift resets the partitions before anything reads their state, and
+from that reset on the checks are live again. In functional operation
+``scan_en`` stays low, so no check changed there. Synthesis keeps none of the
+scope logic, and both levels' netlists are bit for bit those of release 1.0.
+
+On the final tile netlist the step therefore checks the top: its chains shift
+with the core and the fabric held in reset, ``rt_pwr_en`` stays high and
+power-good does not fall, no control output goes unknown with the clamps open,
+and after the next power-up every ray completes as the scoreboard expects. The
+sign-off command's ``gatesim`` passes every run at both levels from all four
+starts (three random and all ones) with the scoped checks
+(``runs/check-scope.rst``). The partitions' own
+chains are shifted by the scan shift check on both final netlists (``make -f
+checks.mk scan-sim``).
+
+``make -f checks.mk check-scope`` runs the harness ``tests/unit/scope`` on the
+partition's RTL. It raises ``cache_inv`` with a ray in the node cache in the
+first cycle of a shift, in its middle and after ``scan_en`` falls, where no
+check may fire, then resets the partition and runs eight rays to completion.
+``check-scope-spoilt`` raises the same ``cache_inv`` in functional operation,
+and again after a shift and the reset that ends it, and passes only when the
+node cache's check stops each run as its first error. In both cases the ray
+is parked on a miss with its fill held back, so a lookup in flight is not the
+moment tested.
+
 Not covered
 -----------
 
-The RTL has no scan chains, so on the RTL the scan shift in ``power_faults``
-disturbs no register. On the final partition netlist it fills the partitions'
-flops with scan data, and the open clamps pass their valids, so the core and the
-fabric are held in reset over the shift (the gate-level failures this caused are in
-``runs/gatesim-power-faults.rst``). On the final tile netlist the sign-off
-command simulates the partitions as RTL, which has no chains, under the top's
-shifting flops; test mode releases their resets, so their assertions judge the
-scan data that the top's column registers pass them, and the run fails there.
-In the netlists the partitions' own chains shift at the same time. A [[macro]]
-model naming the partition's final netlist was tried and not used: the command
-compiled the partition's RTL all the same, with signoff 1.6d on the released
-layout too (``runs/release-1.0.rst``). The miss stays open as a ``tool:`` row
-in ``signoff/pending``, and the scan shift check stands in for it: it shifts all 35
-chains through both final netlists and holds ``rt_pwr_en`` high at every edge
-(design review R7), and fails on a copy of the tile whose ``rt_pwr_en`` gate no
-longer sees test mode (``make -f checks.mk scan-sim`` and ``scan-sim-spoilt``).
-The run also checks that no control output goes unknown with the clamps open. Also not covered here:
-power-off corruption of partition state (the RTL keeps its state while VDD_RT is
-off, so a lost ray shows only as a ray inside the tile at power-off), and the box
-tester's exact-arithmetic case, which only its unit bench runs.
+The sign-off command's runs at the top do not shift the partitions' own chains,
+since it runs the partitions there as RTL. The scan shift check shifts them on
+both final netlists instead, and it fails on a copy of the tile whose
+``rt_pwr_en`` gate no longer sees test mode (design review R7, ``make -f
+checks.mk scan-sim-spoilt``). Also not covered here: power-off corruption of
+partition state (the RTL keeps its state while VDD_RT is off, so a lost ray
+shows only as a ray inside the tile at power-off), and the box tester's
+exact-arithmetic case, which only its unit bench runs.

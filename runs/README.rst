@@ -37,4 +37,6 @@ record                          runs
 ``release-1.0.rst``             the hand-off harness fixes, the port ECO, and the
                                 clean rebuild of release 1.0 with its sign-off
                                 runs, own checks and hand-off package
+``check-scope.rst``             the partition's checks scoped to functional
+                                operation, and the gate-level runs that judged it
 ==============================  ===============================================

@@ -11,6 +11,7 @@ module rt_box_tester #(
 ) (
   input                   clk,
   input                   rst_n,
+  input                   checks_off,
   input                   scan_en,
 
   // stage D: raw SRAM data, registered here
@@ -56,7 +57,7 @@ module rt_box_tester #(
 
   // nodes at least GROUPS cycles apart
   always @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (rst_n && !checks_off && in_valid) begin
       assert (!dr_valid_q && !(GROUPS > 2 && t1_valid_q));
     end
   end

@@ -8,6 +8,7 @@ module rt_nc_hit_queue #(
 ) (
   input         clk,
   input         rst_n,
+  input         checks_off,
   input         scan_en,
 
   input         push_valid,
@@ -163,7 +164,7 @@ module rt_nc_hit_queue #(
 
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(push_queue && used[write_ptr] && !(take_queue && read_ptr == write_ptr)));
     end
   end
@@ -171,7 +172,7 @@ module rt_nc_hit_queue #(
   genvar g;
   generate
     for (g = 1; g < GAP; g = g + 1) begin : g_spacing
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) x_valid_q |-> !$past(x_valid_q, g));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) x_valid_q |-> !$past(x_valid_q, g));
     end
   endgenerate
 

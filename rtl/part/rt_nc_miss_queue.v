@@ -7,6 +7,7 @@
 module rt_nc_miss_queue (
   input          clk,
   input          rst_n,
+  input          checks_off,
 
   // compare at C
   input  [25:0]  c_line,
@@ -186,7 +187,7 @@ module rt_nc_miss_queue (
 
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(alloc_valid && !free_any));
       assert (!(fill_done && !fill_live));
     end

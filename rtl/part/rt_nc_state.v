@@ -6,6 +6,7 @@
 module rt_nc_state (
   input          clk,
   input          rst_n,
+  input          checks_off,
   input          cache_inv,
 
   input  [6:0]   t_set,
@@ -141,7 +142,7 @@ module rt_nc_state (
   // checks: a way is never allocated and filled in one cycle, and the merged bits at
   // C are those of the flops
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(upd_valid && upd_alloc && fill_valid && upd_set == fill_set && upd_way == fill_way));
       if (c_active) begin
         assert (c_valid == {valid_1[c_set], valid_0[c_set]});

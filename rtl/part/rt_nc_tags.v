@@ -7,6 +7,7 @@
 module rt_nc_tags (
   input         clk,
   input         rst_n,
+  input         checks_off,
 
   input         lookup_valid,
   input  [6:0]  lookup_set,
@@ -85,7 +86,7 @@ module rt_nc_tags (
 
   // The scheduler holds its pick for us, so no lookup can meet a write.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(w2_valid && lookup_valid));
     end
   end

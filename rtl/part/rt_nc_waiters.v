@@ -6,6 +6,7 @@
 module rt_nc_waiters (
   input         clk,
   input         rst_n,
+  input         checks_off,
 
   input         c_done,
   input  [5:0]  c_slot,
@@ -106,14 +107,14 @@ module rt_nc_waiters (
 
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(c_done && release_valid && c_slot == release_slot));
     end
   end
 
   generate
     for (k = 0; k < 64; k = k + 1) begin : g_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) parked[k] |-> entry_miss[entry[k]]);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) parked[k] |-> entry_miss[entry[k]]);
     end
   endgenerate
 

@@ -10,6 +10,7 @@ module rt_node_cache #(
 ) (
   input          clk,
   input          rst_n,
+  input          checks_off,
   input          scan_en,
   input          cache_inv,
 
@@ -123,6 +124,7 @@ module rt_node_cache #(
   rt_nc_tags u_tags (
     .clk          (clk),
     .rst_n        (rst_n),
+    .checks_off   (checks_off),
     .lookup_valid (lookup_valid),
     .lookup_set   (lookup_state[6:0]),
     .t_set        (t_state[6:0]),
@@ -144,6 +146,7 @@ module rt_node_cache #(
   rt_nc_state u_state (
     .clk          (clk),
     .rst_n        (rst_n),
+    .checks_off   (checks_off),
     .cache_inv    (cache_inv),
     .t_set        (t_state[6:0]),
     .c_active     (c_valid),
@@ -176,6 +179,7 @@ module rt_node_cache #(
   rt_nc_miss_queue u_miss_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .checks_off    (checks_off),
     .c_line        (c_line),
     .c_match       (c_match),
     .c_busy        (c_busy),
@@ -237,6 +241,7 @@ module rt_node_cache #(
   rt_nc_waiters u_waiters (
     .clk           (clk),
     .rst_n         (rst_n),
+    .checks_off    (checks_off),
     .c_done        (c_valid),
     .c_slot        (c_slot),
     .c_park        (park),
@@ -264,6 +269,7 @@ module rt_node_cache #(
   ) u_hit_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .checks_off    (checks_off),
     .scan_en       (scan_en),
     .push_valid    (hit),
     .push_data     ({c_state, hit_way, c_slot}),
@@ -383,7 +389,7 @@ module rt_node_cache #(
 
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       if (cache_inv) begin
         assert (entry_used == 8'd0 && !t_valid && !c_valid);
       end
@@ -396,16 +402,16 @@ module rt_node_cache #(
   end
 
   // every pending way has exactly one miss entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(pending_flat) == $countones(entry_miss));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) $countones(pending_flat) == $countones(entry_miss));
 
   genvar e;
   genvar f;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
         entry_miss[e] |-> pending_flat[entry_way_set[8 * e + 7:8 * e]]);
       for (f = e + 1; f < 8; f = f + 1) begin : g_pair
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
           !(entry_used[e] && entry_used[f] && entry_way_set[8 * e + 7:8 * e] == entry_way_set[8 * f + 7:8 * f]));
       end
     end

@@ -72,6 +72,25 @@ module rt_part #(
     .Y (reset_n)
   );
 
+  // Scope of the checks. Every check in the partition states a property of functional
+  // operation. It is live from the partition's reset until scan_en rises, and off from
+  // then until the next reset: in scan shift the flops hold chain data, and the
+  // power-up after a shift resets them before anything reads them. checks_off falls
+  // with reset_n, so the reset that ends a shift is checked again. Only assertions read
+  // checks_off, so synthesis keeps none of this (as rt_step_check).
+  reg  checks_shifted_q;
+  wire checks_off;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_shifted_q <= 1'b0;
+    end else if (scan_en) begin
+      checks_shifted_q <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset_n & (scan_en | checks_shifted_q);
+
   // The handshakes are ANDed with reset_n_q, so they are low from the first edge of
   // a reset on, as the units are by the second edge at the latest.
   wire unit_ray_ready;
@@ -122,6 +141,7 @@ module rt_part #(
   ) u_scheduler (
     .clk          (clk),
     .rst_n        (reset_n),
+    .checks_off   (checks_off),
     .ready_set    (ready_set),
     .ready_kill   (ready_kill),
     .hold_pick    (hold_pick),
@@ -201,6 +221,7 @@ module rt_part #(
   ) u_node_cache (
     .clk           (clk),
     .rst_n         (reset_n),
+    .checks_off    (checks_off),
     .scan_en       (scan_en),
     .cache_inv     (cache_inv),
     .lookup_valid  (lookup_valid_q),
@@ -312,6 +333,7 @@ module rt_part #(
   ) u_box_tester (
     .clk       (clk),
     .rst_n     (reset_n),
+    .checks_off (checks_off),
     .scan_en   (scan_en),
     .in_valid  (test_valid_q),
     .in_node   (node_data),
@@ -524,6 +546,7 @@ module rt_part #(
   rt_step_check u_step_check (
     .clk         (clk),
     .rst_n       (reset_n),
+    .checks_off  (checks_off),
     .pick_grant  (pick_grant),
     .step_valid  (step_valid),
     .step_slot   (step_slot),
@@ -550,6 +573,6 @@ module rt_part #(
 
   // rst_n stays low for at least two edges, as the two-cycle path through u_reset_gate
   // needs
-  assert property (@(posedge clk) $fell(rst_n) |=> !rst_n);
+  assert property (@(posedge clk) disable iff (checks_off !== 1'b0) $fell(rst_n) |=> !rst_n);
 
 endmodule

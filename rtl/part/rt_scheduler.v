@@ -7,6 +7,7 @@ module rt_scheduler #(
 ) (
   input         clk,
   input         rst_n,
+  input         checks_off,
 
   input  [63:0] ready_set,
   input  [63:0] ready_kill,
@@ -84,7 +85,7 @@ module rt_scheduler #(
 
   // credits never exceed the hit queue
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (credit_q <= CREDITS);
     end
   end

@@ -3,6 +3,7 @@
 module rt_step_check (
   input        clk,
   input        rst_n,
+  input        checks_off,
   input [63:0] pick_grant,
   input        step_valid,
   input [5:0]  step_slot,
@@ -38,7 +39,7 @@ module rt_step_check (
       end
 
       always @(posedge clk) begin
-        if (rst_n & running) begin
+        if (rst_n && !checks_off && running) begin
           assert (age <= 5'd20);
         end
       end

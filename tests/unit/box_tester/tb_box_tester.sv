@@ -23,6 +23,7 @@ module tb_box_tester #(
   rt_box_tester #(.LANES(LANES), .SIDE_W(64)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_off (1'b0),
     .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_node   (in_node),

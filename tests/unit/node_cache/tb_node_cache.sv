@@ -44,6 +44,7 @@ module tb_node_cache;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .checks_off    (1'b0),
     .scan_en       (1'b0),
     .cache_inv     (cache_inv),
     .lookup_valid  (lookup_valid),

@@ -1,5 +1,6 @@
 tests/unit/part/part_test_pkg.sv
 sim/models/ICGx1_ASAP7_75t_R.v
+sim/models/AND2x2_ASAP7_75t_R.v
 sim/models/fakeram7_64x256.v
 sim/models/fakeram7_128x64.v
 sim/models/fakeram_256x128.v

@@ -1,5 +1,6 @@
 tests/unit/part/part_test_pkg.sv
 sim/models/ICGx1_ASAP7_75t_R.v
+sim/models/AND2x2_ASAP7_75t_R.v
 sim/models/fakeram7_64x256.v
 sim/models/fakeregfile_64x64.v
 rtl/common/rt_clock_gate.v

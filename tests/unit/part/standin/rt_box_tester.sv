@@ -6,6 +6,7 @@ module rt_box_tester #(
 ) (
   input                   clk,
   input                   rst_n,
+  input                   checks_off,
   input                   scan_en,
 
   input                   in_valid,

@@ -7,6 +7,7 @@ module rt_node_cache #(
 ) (
   input          clk,
   input          rst_n,
+  input          checks_off,
   input          scan_en,
   input          cache_inv,
 
