@@ -2,7 +2,9 @@
 # scan, placement) and eqcheck (equivalence). The project's Makefile calls these
 # with $(call ...) and knows no tool by name.
 
-FLOW_THREADS ?= 4
+# The signed layouts were built at 8 threads, and the router and placer repeat a
+# result exactly only at the same count.
+FLOW_THREADS ?= 8
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_CELL_LIBS := $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
