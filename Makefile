@@ -42,7 +42,8 @@ help:
 	@echo "make tile-early    top: sign-off constraint checks on the synthesized netlist"
 	@echo "make design        both levels: sign-off lock, design and bench"
 	@echo "make ci            all of the above, as CI runs it"
-	@echo "make signoff       both levels to GDS, the sign-off command on each, own checks"
+	@echo "make signoff       both levels to GDS, the sign-off command on each, own checks,"
+	@echo "                   hand-off package; fails unless both verdicts are SIGNOFF PASS"
 	@echo "make model         Murphi models of the miss, fill and credit rules (not in CI)"
 	@echo "make versions      versions of the implementation tools"
 
@@ -159,24 +160,49 @@ ci:
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # partition and then on the tile (whose levels check reads the partition's run), and the
 # own checks on the final netlists, then the hand-off package and its checks. Every step
-# runs; the status counts them all. The signed layouts were built with FLOW_THREADS=8,
-# and a rebuild repeats them exactly only at that count.
+# runs; the status counts them all. A level counts as failed unless its verdict line is
+# SIGNOFF PASS, since SIGNOFF OPEN exits 0.
 SIGNOFF_JOBS ?= 6
-OWN_SIGNOFF_CHECKS := scan-sim xcheck targets offon flat-timing isolation
+SIGNOFF_LEVELS := rt_part rt_tile
+OWN_SIGNOFF_CHECKS := scan-sim xcheck targets offon flat-timing isolation m4-tips
 signoff: sram-libs
-	@failed=0; \
+	@mkdir -p $(SIGNOFF_OUT); failed=0; \
 	$(MAKE) --no-print-directory part-views tile-finish || failed=$$((failed + 1)); \
-	signoff run signoff/rt_part.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rt_part || failed=$$((failed + 1)); \
-	signoff run signoff/rt_tile.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rt_tile || failed=$$((failed + 1)); \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level 2>&1 \
+	        | tee $(SIGNOFF_OUT)/$$level.log; \
+	done; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory -f checks.mk $$check || { failed=$$((failed + 1)); echo "=== $$check failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { failed=$$((failed + 1)); echo "=== handoff failed"; }; \
 	$(MAKE) --no-print-directory handoff-check || { failed=$$((failed + 1)); echo "=== handoff-check failed"; }; \
+	verdicts=$$($(MAKE) --no-print-directory -s signoff-verdicts); echo "$$verdicts"; \
+	failed=$$((failed + $$(echo "$$verdicts" | grep -vc ': SIGNOFF PASS'))); \
 	echo "sign-off: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci signoff
+# Each level's verdict line, one line a level; fails unless every one is SIGNOFF PASS.
+# signoff-verdicts-spoilt gives it a tile whose run ended SIGNOFF OPEN.
+signoff-verdicts:
+	@failed=0; for level in $(SIGNOFF_LEVELS); do \
+	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log 2>/dev/null | grep '^SIGNOFF '); \
+	    echo "$$level: $${verdict:-no verdict line}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; [ $$failed -eq 0 ]
+
+VERDICTS_SPOILT := $(BUILD)/checks/spoilt/verdicts
+signoff-verdicts-spoilt:
+	@rm -rf $(VERDICTS_SPOILT) && mkdir -p $(VERDICTS_SPOILT)
+	@printf 'PASS  slack\nSIGNOFF PASS rt_part (signed off)\n' > $(VERDICTS_SPOILT)/rt_part.log
+	@printf 'OPEN  gatesim\nSIGNOFF OPEN rt_tile (not signed off): 27 passed\n' > $(VERDICTS_SPOILT)/rt_tile.log
+	@if $(MAKE) --no-print-directory -s signoff-verdicts SIGNOFF_OUT=$(VERDICTS_SPOILT) > $(VERDICTS_SPOILT)/out.txt; \
+	then echo "tile at SIGNOFF OPEN: not caught"; exit 1; fi
+	@cat $(VERDICTS_SPOILT)/out.txt
+	@[ "$$(grep -vc ': SIGNOFF PASS' $(VERDICTS_SPOILT)/out.txt)" = 1 ] && echo "tile at SIGNOFF OPEN: caught, counted as 1 failed step"
+
+.PHONY: versions sram-libs part-synth part-floorplan part-scan part-place part-picture part-equiv part-check tile-synth part-early tile-early design ci signoff \
+	signoff-verdicts signoff-verdicts-spoilt
 
 # Protocol models, outside CI: needs the rumur package
 model:

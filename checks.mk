@@ -36,7 +36,7 @@ gate_verdict = grep -hE '^(PASS|FAIL|unknown|STATUS|cycle|SCAN|XCHECK)' $(1); \
 	offon offon-spoilt flat-timing flat-timing-rt_tile flat-timing-rt_part flat-timing-estimate flat-timing-spoilt \
 	isolation isolation-spoilt check-scope check-scope-spoilt
 
-own-checks: scan-sim xcheck targets offon flat-timing isolation
+own-checks: scan-sim xcheck targets offon flat-timing isolation m4-tips
 
 $(CHECK_CELLS): tests/gatelevel/cell_models.py
 	@mkdir -p $(CHECKS)
@@ -254,6 +254,32 @@ isolation-spoilt:
 	@rm -f $(ISOLATION_SPOILT)/flipped.def
 	@grep -h '^FAIL' $(ISOLATION_SPOILT)/flipped.log
 	@$(call must_fail,clamp on the ground rail,$(call isolation_caught,$(ISOLATION_SPOILT)/flipped.log,'FAIL  DEF: .* sits on VSS rail'))
+
+# M4 tips over the whole merged tile GDS, beside the sign-off DRC's sampled windows
+M4_TIPS := $(CHECKS)/m4_tips
+M4_TIPS_GDS ?= build/tile/6_final.gds
+M4_TIPS_DEFS ?= build/tile/6_final.def build/part/6_final.def
+
+m4-tips:
+	@rm -rf $(M4_TIPS) && mkdir -p $(M4_TIPS)
+	set -o pipefail; python3 flow/tile/check_m4_tips.py $(M4_TIPS_GDS) $(M4_TIPS_DEFS) | tee $(M4_TIPS)/check.log
+
+# A top M4 stub 30 nm past a wire's end, and one partition moved 12 nm off its tracks
+M4_TIPS_SPOILT := $(SPOILT)/m4_tips
+
+m4-tips-spoilt:
+	@rm -rf $(M4_TIPS_SPOILT) && mkdir -p $(M4_TIPS_SPOILT)
+	python3 flow/tile/spoil_m4_tips.py tip $(M4_TIPS_GDS) $(M4_TIPS_SPOILT)/tip.gds
+	-python3 flow/tile/check_m4_tips.py $(M4_TIPS_SPOILT)/tip.gds $(M4_TIPS_DEFS) > $(M4_TIPS_SPOILT)/tip.log 2>&1
+	@grep -h '^FAIL' $(M4_TIPS_SPOILT)/tip.log
+	@$(call must_fail,M4 stub 30 nm from a wire end,! grep -q '^FAIL  1 M4 pairs under 40 nm' $(M4_TIPS_SPOILT)/tip.log)
+	python3 flow/tile/spoil_m4_tips.py shift $(M4_TIPS_GDS) $(M4_TIPS_SPOILT)/shift.gds
+	-python3 flow/tile/check_m4_tips.py $(M4_TIPS_SPOILT)/shift.gds $(M4_TIPS_DEFS) > $(M4_TIPS_SPOILT)/shift.log 2>&1
+	@grep -h '^FAIL' $(M4_TIPS_SPOILT)/shift.log
+	@$(call must_fail,partition 12 nm off its tracks,! grep -q '^FAIL  .*M4 [0-9]* off its 48 step' $(M4_TIPS_SPOILT)/shift.log)
+	@rm -f $(M4_TIPS_SPOILT)/*.gds
+
+.PHONY: m4-tips m4-tips-spoilt
 
 # Scope of the partition's checks in RTL: live from a reset until scan_en rises, and
 # again from the next reset on. check-scope raises cache_inv with a ray in the node

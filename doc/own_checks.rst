@@ -6,8 +6,8 @@ requirements ("Verification and sign-off") and of the architecture ("Power inten
 scan and clock gating", "Floorplan", "Budgets") are outside what it measures, and
 these checks cover them: a scan shift through every chain, a run from all-X in which
 no control output stays unknown after reset, the off/on run on the final netlists,
-flat timing across both levels, and the utilization, channel, pin order, SLVT and
-IR-split targets.
+flat timing across both levels, the utilization, channel, pin order, SLVT and
+IR-split targets, and one DRC rule over the whole merged tile.
 
 The two simulations run on the final netlist of each level, in the four-state
 simulator, with the kit's cell models and without their timing. The tile's
@@ -23,7 +23,8 @@ target            what it runs
 ``offon``         the testbench's off/on run on the final netlists
 ``flat-timing``   ``flow/flat_timing.tcl`` on the tile, every mode and corner
 ``isolation``     ``flow/check_isolation.py`` on the tile's netlist and DEF
-``own-checks``    all six
+``m4-tips``       ``flow/tile/check_m4_tips.py`` on the merged tile GDS
+``own-checks``    all seven
 ``*-spoilt``      each check on a spoilt copy of its input, which must fail
 ================  ============================================================
 
@@ -441,13 +442,18 @@ judges. ``flow/tile/check_m4_tips.py`` holds one rule over the whole merged GDS:
 M4 shapes that face each other along a track must be 40 nm apart (M4.S.2). It
 names each pair by where it lies (in which partition and at which SRAM's pin
 edge, between a top wire and a partition, or among the top's wires), and it checks
-that every partition, as placed, puts its M3 to M7 tracks on the top's. It is not
-run by make::
-
-    python3 flow/tile/check_m4_tips.py build/tile/6_final.gds build/tile/6_final.def build/part/6_final.def
+that every partition, as placed, puts its M3 to M7 tracks on the top's. ``make -f
+checks.mk m4-tips`` runs it on the final GDS and DEFs, and ``make signoff`` runs it
+with the other own checks.
 
 It takes about 45 seconds and fails on any pair, on any origin off the tracks, and
-when the GDS, the DEFs or the partition's instances cannot be read. On the GDS of
+when the GDS, the DEFs or the partition's instances cannot be read.
+``m4-tips-spoilt`` runs it on two spoilt copies of the merged GDS, written by
+``flow/tile/spoil_m4_tips.py``: one with a 0.2 um M4 stub 30 nm past the end of a
+top wire, which it reports as one pair, and one with a partition moved 12 nm
+north, which it reports as off the M4 and M6 tracks and at no place of the DEF.
+Both fail on the final layouts that the check itself passes (0 pairs, every
+partition on the tracks, ``runs/check-scope.rst``'s build). Earlier, on the GDS of
 run ``tile-route-4`` it fails with 320 pairs, 40 in each partition, all at the pin
 edges of the data SRAM ``g_data[0]`` and the tag SRAM (``runs/tile-drc-m4.rst``).
 It passes on the same GDS with the partition's vias at those edges taken out, and

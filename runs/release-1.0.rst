@@ -2,8 +2,10 @@ Release 1.0: the hand-off fixes and one clean rebuild
 =====================================================
 
 Release 1.0 of ``rt_tile`` was built from commit 09b12c7, once, from a fresh clone
-with an empty ``build/``; the tag ``v1.0`` marks the commit that completes this
-record, whose later changes touch no layout input. This record gives the two
+with an empty ``build/``. This record was completed at commit b2b0c44, whose
+changes since 09b12c7 touch no layout input. (An annotated tag ``v1.0`` was made in
+the working repository, but the landed repository holds its branch alone, so no
+clone has it; the release is named by its commit.) This record gives the two
 changes made before the rebuild, the rebuild's run and its figures, and what was
 not run.
 
