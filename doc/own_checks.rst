@@ -463,8 +463,8 @@ Not covered
 -----------
 
 - The scan shift, the reset from all-X and the off/on run were last run on the
-  released tile (run ``tile-route-12g``) and partition, in the clean rebuild of
-  release 1.0; all three pass. The tile's chains 32 and 33 hold 3,183 and 3,184
+  released tile and partition, in the clean rebuild of release 1.1 (the layouts
+  of ``tile-route-12g`` and ``part-finish-7`` built again); all three pass. The tile's chains 32 and 33 hold 3,183 and 3,184
   flops, with the column enable copies.
 - The simulations have no cell delays, so they show logic and connectivity, not
   shift timing, which the sign-off command times in its shift mode.

@@ -39,4 +39,6 @@ record                          runs
                                 runs, own checks and hand-off package
 ``check-scope.rst``             the partition's checks scoped to functional
                                 operation, and the gate-level runs that judged it
+``release-1.1.rst``             the clean rebuild of release 1.1 with its sign-off
+                                runs, own checks and hand-off package
 ==============================  ===============================================

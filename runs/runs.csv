@@ -85,3 +85,8 @@ release-1.0,both,3,clean rebuild to GDS (part-finish-7 and tile-route-12g again;
 signoff-part-7,rt_part,3,sign-off (part-finish-7; release 1.0 rebuild),55752,33.1,,15.3,0,0,15273,release-1.0.rst
 signoff-tile-6,rt_tile,3,sign-off (tile-route-12g; release 1.0 rebuild; OPEN on gatesim),55331,7.5,,2.1,0,0,226850,release-1.0.rst
 signoff-part-8,rt_part,3,sign-off --release (part-finish-7),55752,33.1,,15.3,0,0,15273,release-1.0.rst
+signoff-part-scope,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (checks scoped to functional operation; gatesim 24 of 24)",,,,,,,,check-scope.rst
+signoff-tile-scope,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (checks scoped to functional operation; gatesim 24 of 24)",,,,,,,,check-scope.rst
+release-1.1,both,3,clean rebuild to GDS at 01b6d7a (netlists bit for bit those of release 1.0),55331,6.1,0.0,9.7,0,0,226850,release-1.1.rst
+signoff-part-9,rt_part,3,sign-off (release 1.1 rebuild; PASS with the lock judged),55752,33.1,,15.3,0,0,15273,release-1.1.rst
+signoff-tile-7,rt_tile,3,sign-off (release 1.1 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.1.rst
