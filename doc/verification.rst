@@ -552,7 +552,7 @@ partition, with the checks scoped           26 of 30      18 of 20
 
 The last two rows are the runs ``rt_tile.scope`` and ``rt_part.scope`` of the
 sign-off command (``--only bench,gatesim,mutants,coverage``) on the RTL of
-release 1.1. The scope logic adds expressions to the draw, which moved it.
+release 1.1. The scope logic adds expressions, which can move the draw.
 
 No partition check counts the update input's ``advance`` (tile change 1), which
 they proved equivalent or set aside. The last tile row and the last two partition

@@ -58,7 +58,8 @@ Every ``gatesim`` item passes on the synthesized and the final netlist from
 three random starts and all ones, ``power_faults`` included at the top. The
 command printed that nothing fails under the pending row ``rt_tile:gatesim``,
 and the row is removed. In release 1.0 the mutant figures were 26 and 18 at the
-partition and 28 and 18 at the top; the new expressions moved the draw. The
+partition and 28 and 18 at the top. The new expressions can move the draw, and
+release 1.0's draw was not kept to compare. The
 partition's survivors of the ``all`` draw are the credit freed by an issue in
 the same cycle (``credit_issue`` stuck at 0, which only delays a pick), an index
 bit of one waiter's entry, the reset gate's flop input stuck at 1, and the tag

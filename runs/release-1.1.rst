@@ -92,7 +92,8 @@ gatesim        pass     24 of 24: every run on the synthesized and the final
 
 At the partition every figure equals release 1.0's: setup +33.1 ps at SS, hold
 +15.3 ps at FF, die 27,435 um2, drop 0.370% at most, 33.2 mW, mutants 26 of 30
-and 18 of 20 (the draw moved with the new expressions, and the count did not),
+and 18 of 20 (the new expressions can move the draw; release 1.0's draw was
+not kept to compare),
 coverage 100%, ``gatesim`` 24 of 24. It has one check more than in release
 1.0's rebuild, the lock, which judged here.
 
