@@ -190,8 +190,16 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        wait on a line above it and then look the line up one after another, with
        a fill latency of 4 and then 5 cycles to move the error fill against the
        lookups. A ray that finds the stale way valid takes the wrong node and
-       misses its leaf.
-     - R2, R3, R14 (stale fills); credit exhaustion; error fills
+       misses its leaf. Then, in partition 7, a ray waits alone in slot 60 on a
+       line held back by the L1 while slots 0 to 59 wait on the lines of the
+       set's other way and of two other sets, and three rays on a third line of
+       the set find both ways taken and retry. The lone ray, woken by its fill,
+       must hit when it replays: the line may not be requested again before its
+       leaf reference, nor the third line while both ways wait. Every slot of the
+       partition is then in use and the leaf-done updates come 1,000 cycles late,
+       so every slot's result waits for its leaf count.
+     - R2, R3, R14 (stale fills); credit exhaustion; error fills; a woken ray's
+       replay hits
    * - ``updates``
      - Cases ``updates`` and ``first_hit`` with the table, random end-ray updates
        and updates with wrong check bits. Then a ray over two leaves: with both
@@ -199,7 +207,8 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        leaf reference (17 cycles), and the last leaf-done is then swept from 0
        cycles to 8 cycles past that time, one cycle a step. An end-ray update is
        swept from 0 to 40 cycles after the first leaf, two cycles a step, while
-       the next node's fill is held, and the slot's next ray follows. Both an
+       the next node's fill is held, and the slot's next ray follows. Both sweeps
+       send eight rays a step, which dispatch hands one to each partition. Both an
        update taken with the ray parked on its miss (after the node request) and
        one taken before the request must occur. The row scene checks that hits
        prune far leaves. Updates to free slots close the run.
@@ -211,7 +220,8 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        level from 0 to 13; rays parallel to a slab and outside it, with t_max and
        the other far bounds at +inf, which must hit none of six boxes; rays
        400 to 624 planes from a node whose frame lies at 2^20, along each axis,
-       with planes 1/64 and 4 apart and t_max a tenth past the entry; and rays
+       with planes 1/64 and 4 apart and t_max a tenth past the entry, so that
+       every partition takes every axis at every distance; and rays
        one ulp (2^-3) above or below the same frame along each axis, with planes
        2^-11 to 2^-13 apart (256 to 1,024 planes out) and the other axes on the
        leaf's low face. Every such ray must reference its leaf.
@@ -365,23 +375,23 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - a leaf reference waited through 15 of the 40-cycle lows (18 in four
        states)
    * - ``misses``
-     - 32,361
-     - pass, 7.9 s
-     - pass, 8.9 s
+     - 34,713
+     - pass, 9.6 s
+     - pass, 9.2 s
      - 2,404 node requests, 6 error fills, 15 stale fills, at most 16 requests
        outstanding in the first part; 206 rays end on an error fill in all
    * - ``updates``
-     - 12,768
-     - pass, 2.3 s
-     - pass, 6.9 s
-     - leaf-done swept 0 to 25 cycles; end-ray updates taken 11 times parked
-       and 10 times before the request
+     - 13,166
+     - pass, 4.9 s
+     - pass, 5.6 s
+     - leaf-done swept 0 to 25 cycles; end-ray updates taken 88 times parked
+       and 80 times before the request, eight rays a step
    * - ``deep``
-     - 6,812
-     - pass, 1.2 s
-     - pass, 6.0 s
+     - 7,466
+     - pass, 2.2 s
+     - pass, 4.5 s
      - 24 rays end with trail overflow, 35 are rejected; every far-frame ray
-       referenced its leaf
+       referenced its leaf, in every partition at every axis and distance
    * - ``power``
      - 12,836
      - pass, 2.5 s
@@ -400,8 +410,12 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - pass, 3.5 s
      -
 
-The Verilator runs take 23.3 s together and the four-state runs 53.1 s. Most of
-the increase is the error-fill scene of ``misses``. Cycle counts are Verilator's;
+The rows of ``misses``, ``updates`` and ``deep`` come from the bench with the
+tests for the surviving mutants (``runs/mutant-tests.rst``), run after release
+1.1 with ``make bench`` and ``make bench-4state`` (2 and 3 threads) beside other
+work; the other rows are from the earlier snapshot. In that snapshot the
+Verilator runs took 23.3 s together and the four-state runs 53.1 s, most of the
+increase being the error-fill scene of ``misses``. Cycle counts are Verilator's;
 the four-state runs differ by a few percent because the two simulators draw
 different random sequences. The sign-off command's lock, design and bench checks
 also passed with this bench and RTL, where the workload gave 3.996 node tests a
@@ -412,7 +426,9 @@ reference for leaf-done delays of 0 to 6 cycles, so there it waits for the final
 child select. From a delay of 6 cycles on it comes 12 cycles after the delay, so
 it waits for the leaf-done update. The sweep therefore crosses the point where
 the final child select and the last leaf-done meet, with about 6 cycles on the
-early side and 19 on the late side.
+early side and 19 on the late side. With eight rays a step, the latest of the
+eight comes 18 or 19 cycles after the last leaf reference for delays of 0 to 6
+cycles, and 12 cycles after the delay from 7 cycles on.
 
 Earlier snapshots of this bench showed three misses, and none of them shows in
 these runs:
@@ -548,6 +564,8 @@ partition, bench of commit d977a4d          25 of 30      18 of 20
 partition, this bench                       27 of 30      18 of 20
 tile, with the checks scoped to function    29 of 30      18 of 20
 partition, with the checks scoped           26 of 30      18 of 20
+tile, scoped, with the survivor tests       30 of 30      20 of 20
+partition, scoped, with the survivor tests  27 of 30      18 of 20
 ==========================================  ============  ============
 
 The last two rows are the runs ``rt_tile.scope`` and ``rt_part.scope`` of the
@@ -573,6 +591,55 @@ the power sequencer set out of reset passed ``power_faults``, because that run o
 waited for the error to appear. The run now also requires STATUS to show no error
 before power-up and the error no sooner than 4,096 cycles after ``rt_pwr_en``
 rises. The tile's check on this bench catches that change in ``power_faults``.
+
+Tests for the survivors of the scoped draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw of the runs ``rt_tile.scope`` and ``rt_part.scope`` left three tile
+changes and six partition changes alive. The bench of the last two rows of the
+table above adds tests for four of them, made after release 1.1 on its RTL
+(``runs/mutant-tests.rst``). The runs ``rt_tile.mut`` and ``rt_part.mut`` of the
+sign-off command (``--only bench,gatesim,mutants,coverage``) made the same draw
+and gave those rows.
+
+=====  ======================================  ==================================
+draw   change                                  test, and the run that caught it
+=====  ======================================  ==================================
+tile   partition 3, z axis: bit 9 of the       ``deep``: the far-frame rays now
+6      difference in the 16-place              give every partition every axis at
+       normalizing step                        every distance. Caught in ``deep``
+tile   partition 3: a retry on every miss      ``updates``: the end-ray sweep runs
+102    (``!can_alloc`` stuck at 1 in           in every partition, not only in
+       ``retry_q``)                            partition 0. Caught in ``updates``
+tile   partition 7, leaf count:                ``misses``: every slot of partition
+106    ``~leaf_down`` inverted                 7 waits for late leaf-done updates
+                                               (the leaf-done sweep of ``updates``
+                                               now also runs in every partition).
+                                               Caught in ``misses``
+part   waiter table: slot 60 owes entry 3      ``misses``: a ray alone in slot 60
+13     by the entry number of slot 28          on miss entry 3, woken by its fill,
+                                               must hit when it replays. The line
+                                               may not be requested again before
+                                               the ray's leaf reference (the node
+                                               cache's section "Woken rays").
+                                               Caught in ``misses``
+=====  ======================================  ==================================
+
+Five partition changes still survive, and no test for them was found. Each acts
+only on timing or on values that no port shows:
+
+- 8, the scheduler: a credit returned at issue no longer serves that pick. It
+  delays a pick by one cycle, which the issue spacing hides.
+- 16, the reset gate: ``reset_n_q`` stuck at 1 at the gate's flop pin. The units
+  then follow the incoming ``rst_n`` alone, which comes from a register of the
+  top, and leave reset one edge earlier. The handshakes keep their own gating by
+  ``reset_n_q``, so no port shows that edge.
+- 24, the tag SRAM always enabled. The extra reads come in cycles whose tag word is
+  never compared.
+- 91, the request register loading a line while no entry wants a request.
+  ``nreq_data`` changes only while ``nreq_valid`` is low.
+- 107, way 1 not marked pending at allocation. Its miss entry still keeps it from
+  victim choice, and lookups join that entry.
 
 Coverage
 --------

@@ -48,6 +48,11 @@ module rt_tb_l1 #(
   longint last_request_cycle = 0;
   longint request_cycle_of [int];
   longint fill_cycle_of [int];
+  // the same by partition and line ({partition, line}), with the miss slot of the last request
+  int     part_requests [longint];
+  int     part_miss_slot [longint];
+  longint part_request_cycle [longint];
+  longint part_fill_cycle [longint];
 
   // The L1 shares rst_n with the tile, so its offer drops as soon as rst_n falls.
   logic fill_offer;
@@ -106,6 +111,7 @@ module rt_tb_l1 #(
     if (nreq_valid === 1'b1) begin
       automatic int line = int'(nreq_data[25:0]);
       automatic int key = int'(nreq_data[31:29]) * 8 + int'(nreq_data[28:26]);
+      automatic longint part_line = {32'(nreq_data[31:29]), 32'(line)};
       if (core_outputs_reset) fail("node request while rst_n is low");
       if ($isunknown(nreq_data)) fail($sformatf("node request data unknown: %h", nreq_data));
       trace($sformatf("node request line %0h partition %0d slot %0d", line, key / 8, key % 8));
@@ -129,6 +135,10 @@ module rt_tb_l1 #(
       count_requests++;
       last_request_cycle = cycle;
       request_cycle_of[line] = cycle;
+      if (!part_requests.exists(part_line)) part_requests[part_line] = 0;
+      part_requests[part_line]++;
+      part_miss_slot[part_line] = key % 8;
+      part_request_cycle[part_line] = cycle;
     end else if (nreq_valid !== 1'b0 && !core_reset_active) begin
       fail("nreq_valid unknown");
     end
@@ -155,6 +165,7 @@ module rt_tb_l1 #(
         line_live.delete({32'(key / 8), 32'(current_req[25:0])});
         live_in_part[key / 8]--;
         fill_cycle_of[int'(current_req[25:0])] = cycle;
+        part_fill_cycle[{32'(key / 8), 32'(current_req[25:0])}] = cycle;
       end
       if (fill_data[513:512] != 2'b00) begin
         error_fills++;

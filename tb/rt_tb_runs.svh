@@ -452,6 +452,97 @@
     l1.hold_line_until.delete();
     wait_links_quiet(2000);
     check_counters();
+
+    // A ray woken by a fill must hit when it replays, so its way is kept from victim
+    // choice until then. Slots 0 to 59 of one partition wait on the lines of directions
+    // 0 to 2, which the L1 holds back, so the ray of direction 3 waits alone in slot 60
+    // and miss slot 3, in the set's other way. Three rays of direction 4, the third line
+    // of that set, then find both ways taken and retry until that ray has replayed, so
+    // its line is not requested again before its leaf reference. Every slot of the
+    // partition is then in use, and the leaf-done updates come 1,000 cycles late, after
+    // each ray has run out of nodes, so every slot's result waits for its leaf count.
+    // The other three lines stay held until the retrying rays have run out of nodes
+    // too, as the 60 rays behind them would otherwise delay their last steps.
+    begin
+      int part = 7;
+      int held_id = -1;
+      int retry_ids [3];
+      longint key [5];
+      root = scene_held_way();
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_rays_done(5000);
+      dispatch_on(root, 8'(1 << part));
+      l1.latency_min = 4;
+      l1.latency_max = 8;
+      foreach (key[k]) begin
+        int id = next_bench_id();
+        key[k] = {32'(part), 32'(scene_held[k])};
+        void'(bench_ray(id, ray_held(k, 1'b1), root));
+        queue_ray(id);
+      end
+      disp.enable = 1'b1;
+      wait_rays_done(3000);
+      foreach (key[k]) begin
+        if (l1.part_requests.exists(key[k])) fail($sformatf("a ray beside line %0h requested it", scene_held[k]));
+      end
+
+      for (int k = 0; k < 4; k++) l1.hold_line_until[scene_held[k]] = 64'h7fff_ffff_ffff;
+      foreach (scene_held_leaf[k]) prim.line_delay[scene_held_leaf[k]] = 1000;
+      for (int k = 0; k < 4; k++) begin
+        longint start = cycle;
+        for (int r = 0; r < ((k < 3) ? 20 : 1); r++) begin
+          int id = next_bench_id();
+          void'(bench_ray(id, ray_held(k, 1'b0), root));
+          queue_ray(id);
+          held_id = id;
+        end
+        while (!l1.part_requests.exists(key[k]) && cycle - start < 2000) @(posedge clk);
+      end
+      if (!l1.part_requests.exists(key[3]) || l1.part_miss_slot[key[3]] != 3) begin
+        fail($sformatf("line %0h of the lone ray was not requested with miss slot 3", scene_held[3]));
+      end
+      foreach (retry_ids[r]) begin
+        retry_ids[r] = next_bench_id();
+        void'(bench_ray(retry_ids[r], ray_held(4, 1'b0), root));
+        queue_ray(retry_ids[r]);
+      end
+      while (ray_queue.size() > 0 || disp.current >= 0) @(posedge clk);
+      clocks(100);
+      if (l1.part_requests.exists(key[4])) fail($sformatf("line %0h requested while both ways of its set wait", scene_held[4]));
+
+      // The ray comes back to the node after its leaf step, when the retrying rays may
+      // have taken the way, so a second request is only wrong before the leaf reference.
+      l1.hold_line_until[scene_held[3]] = cycle;
+      begin
+        longint start = cycle;
+        while (!prim.last_leaf_cycle.exists(held_id) && cycle - start < 2000) begin
+          @(posedge clk);
+          if (l1.part_requests[key[3]] > 1) begin
+            fail($sformatf("line %0h requested again before the ray woken by its fill referenced its leaf", scene_held[3]));
+            break;
+          end
+        end
+      end
+      begin
+        longint start = cycle;
+        while (cycle - start < 2000) begin
+          int left = 0;
+          foreach (retry_ids[r]) if (!prim.last_leaf_cycle.exists(retry_ids[r])) left++;
+          if (left == 0) break;
+          @(posedge clk);
+        end
+      end
+      clocks(150);
+      l1.hold_line_until.delete();
+      wait_rays_done(5000);
+      wait_links_quiet(2000);
+      prim.line_delay.delete();
+      if (!ray_slot.exists(held_id) || ray_slot[held_id] != part * 64 + 60) begin
+        fail($sformatf("the lone ray %0h did not run in slot 60 of partition %0d", held_id, part));
+      end
+    end
+    check_counters();
   endtask
 
   // -------------------------------------------------------------------------
@@ -522,72 +613,93 @@
     dispatch_on(root);
     prim.delay_min = 0;
     prim.delay_max = 0;
+    // Eight rays at each delay, which dispatch hands to the partitions in turn, so every
+    // partition's leaf count is seen to hold its result.
     begin
       int finish = -1;
       string sweep = "";
+      bit [7:0] reached = 8'h00;
       for (int d = -1; d <= finish + 8; d++) begin
-        int id = next_bench_id();
+        int ids [8];
+        int latest = 0;
         prim.line_delay[scene_last_line] = (d < 0) ? 0 : d;
-        void'(bench_ray(id, ray_plus_x(), root));
-        queue_ray(id);
+        foreach (ids[r]) begin
+          ids[r] = next_bench_id();
+          void'(bench_ray(ids[r], ray_plus_x(), root));
+          queue_ray(ids[r]);
+        end
         disp.enable = 1'b1;
         wait_rays_done(2000);
         wait_links_quiet(500);
-        if (ray_state[id] != ST_DONE || !prim.last_leaf_cycle.exists(id)) begin
-          fail($sformatf("ray %0h of the leaf-done sweep did not finish", id));
-          break;
+        foreach (ids[r]) begin
+          int id = ids[r];
+          if (ray_state[id] != ST_DONE || !prim.last_leaf_cycle.exists(id)) begin
+            fail($sformatf("ray %0h of the leaf-done sweep did not finish", id));
+          end else begin
+            if (int'(ray_result_cycle[id] - prim.last_leaf_cycle[id]) > latest) latest = int'(ray_result_cycle[id] - prim.last_leaf_cycle[id]);
+            reached[ray_slot[id] / 64] = 1'b1;
+          end
         end
         if (d < 0) begin
-          finish = int'(ray_result_cycle[id] - prim.last_leaf_cycle[id]);
+          finish = latest;
           if (finish > 40) fail($sformatf("result %0d cycles after the last leaf reference with its leaf-done at once", finish));
         end else begin
-          sweep = {sweep, $sformatf(" %0d:%0d", d, ray_result_cycle[id] - prim.last_leaf_cycle[id])};
+          sweep = {sweep, $sformatf(" %0d:%0d", d, latest)};
         end
       end
       info($sformatf("leaf-done sweep: result %0d cycles after the last leaf reference when done at once", finish));
-      info($sformatf("leaf-done sweep, delay:result after the last leaf reference:%s", sweep));
+      info($sformatf("leaf-done sweep, delay:latest result after the last leaf reference:%s", sweep));
+      if (reached != 8'hff) fail($sformatf("leaf-done sweep reached partitions %08b only", reached));
     end
     prim.line_delay.delete();
 
-    // end-ray update while the step is in flight or the ray is parked on a miss; an
-    // update taken before the far line's node request leaves the tile counts as in flight
+    // End-ray update while the step is in flight or the ray is parked on a miss, in every
+    // partition; an update taken before the far line's node request leaves the tile
+    // counts as in flight.
     root = scene_leaf_then_far();
     prim.end_ray_percent = 100;
     for (int d = 0; d <= 40; d += 2) begin
-      int id = next_bench_id();
-      int next = next_bench_id();
+      int ids [8];
+      int nexts [8];
       longint start;
       disp.enable = 1'b0;
       dispatch_off();
       wait_rays_done(5000);
       wait_links_quiet(2000);
-      dispatch_on(root, 8'h01);
+      dispatch_on(root);
       start = cycle;
       prim.delay_min = d;
       prim.delay_max = d;
       l1.hold_line_until[scene_far_line] = 64'h7fff_ffff_ffff;
-      void'(bench_ray(id, ray_plus_x(), root));
-      void'(bench_ray(next, ray_minus_x(), root));
-      queue_ray(id);
+      foreach (ids[r]) begin
+        ids[r] = next_bench_id();
+        nexts[r] = next_bench_id();
+        void'(bench_ray(ids[r], ray_plus_x(), root));
+        void'(bench_ray(nexts[r], ray_minus_x(), root));
+        queue_ray(ids[r]);
+      end
       disp.enable = 1'b1;
       while (!(l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start)
-             && ray_state[id] != ST_DONE && cycle - start < 2000) @(posedge clk);
+             && rays_in_flight() + ray_queue.size() > 0 && cycle - start < 2000) @(posedge clk);
       l1.hold_line_until[scene_far_line] = cycle + 120;
-      while (ray_state[id] != ST_DONE && cycle - start < 3000) @(posedge clk);
+      while (rays_in_flight() + ray_queue.size() > 0 && cycle - start < 3000) @(posedge clk);
       prim.end_ray_percent = 0;
-      queue_ray(next);
-      if (!ray_end_taken[id]) begin
-        fail($sformatf("ray %0h took no end-ray update (end-ray delay %0d)", id, d));
-      end else if (l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start
-                   && l1.request_cycle_of[scene_far_line] < ray_end_cycle[id]) begin
-        end_parked++;
-      end else begin
-        end_in_flight++;
-      end
-      if (l1.request_cycle_of.exists(scene_far_line) && l1.request_cycle_of[scene_far_line] >= start) begin
-        if (!l1.fill_cycle_of.exists(scene_far_line) || l1.fill_cycle_of[scene_far_line] < start
-            || l1.fill_cycle_of[scene_far_line] > ray_result_cycle[id]) begin
-          fail($sformatf("ray %0h sent its result while its miss on line %0h was live (end-ray delay %0d)", id, scene_far_line, d));
+      foreach (ids[r]) begin
+        int id = ids[r];
+        longint key = {32'(ray_slot.exists(id) ? ray_slot[id] / 64 : 0), 32'(scene_far_line)};
+        bit requested = l1.part_request_cycle.exists(key) && l1.part_request_cycle[key] >= start;
+        queue_ray(nexts[r]);
+        if (!ray_end_taken[id]) begin
+          fail($sformatf("ray %0h took no end-ray update (end-ray delay %0d)", id, d));
+        end else if (requested && l1.part_request_cycle[key] < ray_end_cycle[id]) begin
+          end_parked++;
+        end else begin
+          end_in_flight++;
+        end
+        if (requested) begin
+          if (!l1.part_fill_cycle.exists(key) || l1.part_fill_cycle[key] < start || l1.part_fill_cycle[key] > ray_result_cycle[id]) begin
+            fail($sformatf("ray %0h sent its result while its miss on line %0h was live (end-ray delay %0d)", id, scene_far_line, d));
+          end
         end
       end
       wait_rays_done(3000);
@@ -709,14 +821,19 @@
     // entry, so an origin moved by a few percent misses the leaf.
     for (int exponent = -6; exponent <= 2; exponent += 8) begin
       int leaves = count_leaves;
+      int pair_of [int];
+      bit [23:0] pairs [8];
       root = scene_far_frame(exponent);
       disp.enable = 1'b0;
       dispatch_off();
       dispatch_on(root);
+      // Dispatch hands the rays to the partitions in turn, so ray r takes its axis from
+      // r / 8 and its distance from r / 24, and every partition gets every axis at every
+      // distance.
       for (int r = 0; r < 192; r++) begin
         int id = next_bench_id();
-        int axis = r % 3;
-        real distance = 400.0 + 32.0 * real'((r / 3) % 8);
+        int axis = (r / 8) % 3;
+        real distance = 400.0 + 32.0 * real'((r / 24) % 8);
         real o [3];
         bit [31:0] recip [3];
         for (int a = 0; a < 3; a++) begin
@@ -728,11 +845,17 @@
         void'(bench_ray(id, ray_raw(o[0], o[1], o[2], recip[0], recip[1], recip[2],
                                     f32(1.1 * (distance - 192.0) * pow2(exponent))), root));
         queue_ray(id);
+        pair_of[id] = r / 8;
       end
       disp.enable = 1'b1;
       wait_rays_done(5000);
       wait_links_quiet(1000);
       if (count_leaves - leaves != 192) fail($sformatf("rays far from the frame made %0d leaf references, expected 192", count_leaves - leaves));
+      foreach (pairs[p]) pairs[p] = '0;
+      foreach (pair_of[id]) if (ray_slot[id] >= 0) pairs[ray_slot[id] / 64][pair_of[id]] = 1'b1;
+      foreach (pairs[p]) begin
+        if (pairs[p] != '1) fail($sformatf("partition %0d referenced the leaf for %0d of the 24 axis and distance pairs", p, $countones(pairs[p])));
+      end
     end
 
     // Origins one ulp (2^-3) above or below a frame at 2^20, with planes 2^-11 to 2^-13

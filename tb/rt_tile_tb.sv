@@ -541,6 +541,69 @@ module rt_tile_tb;
     return root;
   endfunction
 
+  // Five lines behind one root, one for each of the directions +x, -x, +y, -y and +z,
+  // each under a gate node of its own: scene_held[0], [3] and [4] share a cache set, [1]
+  // and [2] lie in other sets. A ray along the direction from (50, 40, 50) or (40, 50, 50)
+  // reaches the line and its leaf; from (50, 60, 50) or (60, 50, 50) it passes the gate
+  // beside the line's box and loads only the root and the gate.
+  int scene_held [5];
+  int scene_held_leaf [5];
+  function automatic int scene_held_way();
+    int root = alloc_lines(1);
+    int base = alloc_lines(6);
+    int area = alloc_lines(3 * 128);
+    real low [5][3];
+    real high [5][3];
+    scene_held[0] = area;
+    scene_held[1] = area + 1;
+    scene_held[2] = area + 2;
+    scene_held[3] = area + 128;
+    scene_held[4] = area + 256;
+    for (int k = 0; k < 5; k++) begin
+      for (int a = 0; a < 3; a++) begin
+        low[k][a] = 30.0;
+        high[k][a] = 70.0;
+      end
+    end
+    // the gate boxes along each direction
+    low[0][0] = 100.0;
+    high[0][0] = 140.0;
+    low[1][0] = 0.0;
+    high[1][0] = 20.0;
+    low[2][1] = 100.0;
+    high[2][1] = 140.0;
+    low[3][1] = 0.0;
+    high[3][1] = 20.0;
+    low[4][2] = 100.0;
+    high[4][2] = 140.0;
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, base, 0);
+    for (int k = 0; k < 5; k++) begin
+      int leaf_base = alloc_lines(6);
+      // the line's own box keeps the lower half of the side axis
+      int side = (k < 2) ? 1 : 0;
+      real gate_high = high[k][side];
+      make_child(root, k, 1, 0, low[k][0], high[k][0], low[k][1], high[k][1], low[k][2], high[k][2]);
+      high[k][side] = 48.0;
+      make_node(base + k, 0.0, 0.0, 0.0, 0, 0, 0, scene_held[k], root);
+      make_child(base + k, 0, 1, 0, low[k][0], high[k][0], low[k][1], high[k][1], low[k][2], high[k][2]);
+      scene_held_leaf[k] = leaf_base;
+      make_node(scene_held[k], 0.0, 0.0, 0.0, 0, 0, 0, leaf_base, base + k);
+      make_child(scene_held[k], 0, 2, 1, low[k][0], high[k][0], low[k][1], high[k][1], low[k][2], high[k][2]);
+      high[k][side] = gate_high;
+    end
+    return root;
+  endfunction
+
+  // axis ray of scene_held_way along direction k, on the line's side or beside it
+  function automatic bit [287:0] ray_held(int k, bit beside);
+    real o [3] = '{50.0, 50.0, 50.0};
+    real d [3] = '{0.0, 0.0, 0.0};
+    int side = (k < 2) ? 1 : 0;
+    o[side] = beside ? 60.0 : 40.0;
+    d[(k < 2) ? 0 : (k < 4) ? 1 : 2] = (k == 1 || k == 3) ? -1.0 : 1.0;
+    return make_ray(o[0], o[1], o[2], d[0], d[1], d[2], 0.0, 1000.0, 8'h0);
+  endfunction
+
   int bench_id = 'hf00000;
 
   function automatic int next_bench_id();
