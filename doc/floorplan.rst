@@ -314,10 +314,13 @@ and fails unless that copy fails:
    FAIL  far row, channel between columns 0 and 1: 12.484 um (at most 12)
    FAIL  south-edge pins west to east in the file's order (1 out of order, first ['ray_data[1]'])
 
-Not yet run
------------
+Not run for these figures
+-------------------------
 
-Clock tree, detailed routing and sign-off of the top were not run, nor any
-drop analysis of the grid. The partition's timing model comes from its placed
-database with ideal clocks and the SRAMs' single typical view, so every figure
-above is an estimate.
+The figures of this document come from the floorplan and placement runs named
+beside them. For those runs the clock tree, detailed routing and sign-off of the
+top were not run, nor any drop analysis of the grid, and the partition's timing
+model came from its placed database with ideal clocks. All of these were run
+later: the top's back end is in ``doc/tile_backend.rst`` and the signed-off
+figures are in the release records (``runs/release-1.1.rst``). Every timing
+figure still rests on the SRAMs' single typical view and is an estimate.

@@ -5,7 +5,7 @@ Release 1.1 of ``rt_tile`` was built from commit 01b6d7a, once, from a fresh clo
 with an empty ``build/``, in a folder beside the locked limits as the project's
 own folder is, so that the lock check judged. This record gives the changes
 since release 1.0, the rebuild's run and its figures at both levels against
-release 1.0's, and what was not run.
+release 1.0's, the release bars run in the same clone, and what was not run.
 
 Changes since release 1.0
 -------------------------
@@ -128,14 +128,47 @@ the top 3 hours 2 minutes against 1 hour 58) because other work shared the
 machine's cores. The ``record`` checks left ``runs/signoff.csv`` unchanged: every
 figure they wrote equals the one that release 1.0 recorded.
 
+Release bars
+------------
+
+The release bars ran next in the same clone, on the rebuild's ``build/`` with no
+stage redone, one level after the other (21 and 22 December 2026)::
+
+    signoff run signoff/rt_part.toml --release -j 6 --out build/signoff/rt_part.release
+    signoff run signoff/rt_tile.toml --release -j 6 --out build/signoff/rt_tile.release
+
+The partition's ran from 22:23 to 23:55 UTC::
+
+    SIGNOFF PASS rt_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that passed in the rebuild's run passed again with the same number of
+items, and every one of its 108 figures equals that run's except the RTL
+simulation time (24.01 s here, 23.97 s there). The ``record`` check, not
+applicable in a run with ``--record``, passed here: 21 items, every recorded
+figure measured and within its tolerance of ``runs/signoff.csv``. The lock check
+passed (2 of 2).
+
+The top's ran from 23:56 to 02:28 UTC::
+
+    SIGNOFF PASS rt_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Here too every check passed again with the same number of items, and every one of
+its 119 figures equals the rebuild's run except the RTL simulation time (24.64 s
+here, 24.06 s there). The ``record`` check passed with 22 items, the lock check
+with 2 of 2, and the ``levels`` check read the partition's passing run of the
+rebuild (``build/signoff/rt_part``). Neither run changed a committed file in the
+clone. The machine ran a CI run and two ``--only`` runs of a later bench beside
+these runs for part of their time.
+
 Exit criteria
 -------------
 
 =====================================================  ====================================
 criterion                                              figure
 =====================================================  ====================================
-both levels close in func, shift and off with the      rt_part and rt_tile SIGNOFF PASS;
-UPF applied                                            flat timing passes in every mode and
+both levels close in func, shift and off with the      rt_part and rt_tile SIGNOFF PASS,
+UPF applied                                            and SIGNOFF PASS with --release;
+                                                       flat timing passes in every mode and
                                                        corner
 off/on four-state run on the final netlists            pass: 6,103 cycles, one off/on
                                                        cycle, no unknown past a clamp,
@@ -148,10 +181,6 @@ SLVT share, channel width, south-edge order            0% and 0.4%; 11.934 um; i
 Not run or not met
 ------------------
 
-- The release bars, ``signoff run --release`` on ``rt_part`` and then on
-  ``rt_tile`` in the same clone, were not run in this record's session: the clean
-  rebuild took 5 hours 17 minutes and the two runs take about three more. They
-  are to be made in the clone's ``build/``, and added here with their verdicts.
 - The DRC deck drew a fifth of each die's windows (617 of 3,081 at the top, 57 of
   285 in the partition). Outside them only the tile's M4 tip rule was checked.
 - The package's GDS was not run through DRC or LVS on its own, and no tool of the
@@ -159,6 +188,7 @@ Not run or not met
 - All timing rests on the SRAMs' typical-only views and is an estimate.
 - The partition's mutant draw leaves four survivors in its 30 (26 caught) and two
   in its 20, and the top's one and two; none of them has a better test in this
-  release's bench (``runs/check-scope.rst``).
+  release's bench (``runs/check-scope.rst``). The bench of commit c83c625, after
+  this release, has tests for four of them (``runs/mutant-tests.rst``).
 - The port ECO stage still repeats 12 lines of the timing ECO stage (release
   1.0's record).

@@ -90,5 +90,7 @@ signoff-tile-scope,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (ch
 release-1.1,both,3,clean rebuild to GDS at 01b6d7a (netlists bit for bit those of release 1.0),55331,6.1,0.0,9.7,0,0,226850,release-1.1.rst
 signoff-part-9,rt_part,3,sign-off (release 1.1 rebuild; PASS with the lock judged),55752,33.1,,15.3,0,0,15273,release-1.1.rst
 signoff-tile-7,rt_tile,3,sign-off (release 1.1 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.1.rst
+signoff-part-10,rt_part,3,sign-off --release (release 1.1 rebuild; PASS),55752,33.1,,15.3,0,0,15273,release-1.1.rst
+signoff-tile-8,rt_tile,3,sign-off --release (release 1.1 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.1.rst
 signoff-tile-mut,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (tests for the scoped draw's survivors; mutants 30 of 30 and 20 of 20)",,,,,,,,mutant-tests.rst
 signoff-part-mut,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (tests for the scoped draw's survivors; mutants 27 of 30 and 18 of 20)",,,,,,,,mutant-tests.rst
