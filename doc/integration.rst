@@ -187,9 +187,15 @@ clamped to its idle value inside the top, and the top's output registers finish
 the handshakes they hold, so ``res_valid``, ``leaf_valid`` and ``nreq_valid`` can
 stay high until taken. No tile port floats or goes unknown. The regulator must
 drop ``rt_pwr_good`` at least 4 ``clk`` cycles before VDD_RT leaves its range. If
-power-good falls while the tile is on, the rays inside the partitions are lost,
-and ``fill_ready`` and ``upd_ready`` stay high until every fill and update still
-owed has been taken and dropped.
+power-good falls while the tile is on, the rays inside the partitions are lost.
+Fills and updates still owed are then taken and dropped. ``fill_ready`` and
+``upd_ready`` are not held low by the isolation meanwhile, and take them at the
+rates of the throughput table (:doc:`top`, "Throughput"). Power-up waits until no
+fill is owed, no leaf reference is owed an update, the leaf, node request, update,
+fill and ray column registers are empty, and the half-tile and output registers of
+leaf references and node requests are empty. A leaf reference of a dead partition
+held at the pins is offered until it is taken, and power-up also waits for its
+leaf-done update.
 
 Bumps and supplies
 ~~~~~~~~~~~~~~~~~~

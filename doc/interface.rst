@@ -138,6 +138,9 @@ bits     field          use
 63       first hit      the ray's flag 24
 =======  =============  ================================================
 
+A ray has at most 15 leaf references without their leaf-done update, so each must
+be answered without waiting for later references of the same ray.
+
 Update
 ~~~~~~
 
@@ -160,7 +163,8 @@ with the first-hit flag ends the ray (end code 1). The ray's result waits until
 every leaf reference has had its leaf-done update. A first-hit ray can run out of
 nodes (end code 0) while leaf references are still outstanding, and a hit taken
 for it before its result is sent then changes the end code to 1. Any other end
-code is kept once set, so the first one wins.
+code is kept once set, so the first one wins. An update with both the hit and the
+end-ray bit ends a first-hit ray with end code 1.
 
 Node request
 ~~~~~~~~~~~~
@@ -206,7 +210,8 @@ bits       field
 407:120    six child boxes, child i in 120 + 48i upward: low x, high x, low y,
            high y, low z, high z, each an unsigned 8-bit plane
 439:408    child base pointer (64-byte aligned; child i is at base + 64i)
-471:440    parent pointer (0 at the root)
+471:440    parent pointer; 0 marks the root, so a node at address 0 must not
+           have an internal child
 507:472    child i in 472 + 6i upward: type in 1:0 (0 empty, 1 internal, 2 leaf,
            3 empty), primitive count in 5:2
 511:508    reserved, ignored
@@ -229,13 +234,15 @@ offset  name         access  fields
 ======  ===========  ======  ================================================
 0x00    CTRL         RW      0: dispatch enable; 1: tile on; 15:8: partition
                              enables; other bits read 0
-0x04    ROOT         RW      31:6: root node pointer; 5:0 read 0
+0x04    ROOT         RW      31:6: root node pointer (0 marks the root, so
+                             a node at address 0 must not have an
+                             internal child); 5:0 read 0
 0x08    STATUS       RO      2:0: power state; 3: tile idle; 4: power-good
                              time-out error; 5: power-good lost error;
                              6: dispatch running; 7: root capture pending;
-                             15:8: partition idle
+                             15:8: partition idle; other bits read 0
 0x0C    CLEAR        WO      6:0: clear counter 0x10 + 4n; 8: clear both
-                             errors
+                             errors; other bits are ignored
 0x10    RAYS         RO      rays taken
 0x14    RESULTS      RO      results sent
 0x18    NODE_TESTS   RO      nodes tested, all partitions
@@ -248,8 +255,9 @@ offset  name         access  fields
 
 Power states in STATUS: 0 off, 1 power-up, 2 reset, 3 on, 4 drain, 5 isolate,
 6 power-down. Counters are 32 bits and wrap. Reads of STATUS and the counters
-return shadow copies that the core side refreshes; a change on the core side
-shows within 16 ``hclk`` cycles.
+return shadow copies that the core side refreshes, so a change on the core side
+shows within 10 ``hclk`` cycles (:doc:`top`, "Register block and crossings", has
+the refresh).
 
 Operation
 ---------
@@ -257,10 +265,23 @@ Operation
 Dispatch starts when the dispatch enable rises while the tile is on. The core
 first waits until no ray and no miss is outstanding anywhere in the tile, clears
 every partition's node cache, then takes the root pointer held for it and starts
-to accept rays. The pointer that is taken is the one written before the enable was
-written to 1 (STATUS bit 7 is high until the core has it). A later ROOT write, or
-an ``hresetn``, changes nothing until the next rising enable. Clearing the
-dispatch enable stops new rays at once; rays in flight finish.
+to accept rays. Clearing the dispatch enable stops new rays at once; rays in
+flight finish.
+
+A rising enable captures ROOT into the held pointer only while STATUS bit 7 (root
+capture pending) is clear, and sets bit 7. Bit 7 clears only when a start takes the
+held pointer, that is when the enable is set while the tile is on and stays set
+until the tile is quiet, or at ``rst_n``. Until then every start takes the held
+pointer, whatever ROOT holds, and neither a ROOT write nor an ``hresetn`` changes
+it. After a start that was abandoned (the enable cleared before the start
+completed), or an ``hresetn`` that followed the enable, software gets a new root
+in one of two ways. It lets a start complete with the tile on (no ray needs to be
+offered), clears the enable, writes ROOT and sets the enable again. Or it resets
+the core.
+
+With the dispatch enable still set through a tile-off and tile-on, or through a
+loss of power-good, rays are taken again once the tile is on, with the same root
+pointer and no new start. STATUS bit 6 reads 0 while the tile is not on.
 
 The tile on bit starts power-up from off, and clearing it starts power-down,
 which first drains the tile (see the architecture of the power sequencer in
@@ -273,9 +294,10 @@ Resets
 ------
 
 ``rst_n`` resets the whole core side: partitions, the top's links, credits, the
-power sequencer (to off), counters and shadows. The L1's request and response
-state for this tile and the primitive unit's state for this tile must be reset by
-the same ``rst_n``. ``hresetn`` resets only the register block: CTRL returns to 0,
+power sequencer (to off), counters and shadows. The shadows reset to 0, so STATUS
+and the counters read 0 until the first refresh after ``rst_n`` ends. The L1's
+request and response state for this tile and the primitive unit's state for this
+tile must be reset by the same ``rst_n``. ``hresetn`` resets only the register block: CTRL returns to 0,
 so the core sees dispatch and tile on fall and drains and powers down. No port
 takes a transfer while the logic behind it is in reset, and every port takes one
 in the first cycle after its reset ends when its state allows.

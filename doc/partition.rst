@@ -37,7 +37,8 @@ port            dir  bits  use
 ``nreq_*``      out  29    line 25:0, miss slot 28:26
 ``fill_*``      in   517   line data 511:0, response 513:512, miss slot
                            516:514
-``idle``        out  1     no slot in use, no miss live, input registers empty
+``idle``        out  1     no slot in use, no miss live, input registers
+                           empty; low in reset
 ``ev_*``        out  1     one-cycle event pulses: node tested, miss allocated,
                            fill dropped, update dropped
 ==============  ===  ====  ====================================================

@@ -234,8 +234,8 @@ Some cases follow from this:
   0, so the core sees the enable fall and stops dispatch (and powers down, since tile
   on falls too).
 - A start that is abandoned because the enable fell leaves pending set, and the next
-  start takes the same pointer. Software that wants a new root after an abandoned
-  start waits for STATUS bit 7 to clear.
+  start takes the same pointer. The interface specification ("Operation") gives the
+  way to a new root after that.
 - After a core reset alone with the enable still set, the core sees a new rising
   edge once it is powered up, and takes the holding register again.
 - ``root_line`` stays steady from one start to the next, across power cycles.
@@ -294,15 +294,21 @@ Rules beyond the table:
   clamps close, the clocks stop, the partition reset is asserted, ``rt_pwr_en`` falls,
   the lost error (STATUS bit 5) is set, the rays-in-flight counts are cleared, and the
   sequencer goes to power-down. Rays inside the partitions at that moment are lost.
+  A ray in the top's input register is kept and dispatched after the next power-up;
+  rays in the column registers are lost.
 
 The power-good synchronizer and the register before the clamps take three cycles,
 so the regulator must drop ``rt_pwr_good`` at least 4 ``clk`` cycles before VDD_RT
 leaves its range. The integration notes have to carry this.
 
 After a loss the tile drops what is still owed to it. Until no fill is owed, no leaf
-reference is owed an update, and the leaf, node request, update, fill and ray column
-registers are empty, ``fill_ready`` and ``upd_ready`` stay up, and fills and updates
-are taken and dropped. Column registers that hold a fill, an update or a ray for a
+reference is owed an update, the leaf, node request, update, fill and ray column
+registers are empty, and the half-tile and output registers of leaf references and
+node requests are empty, fills and updates are taken and dropped. ``fill_ready`` and
+``upd_ready`` are not held low by the isolation meanwhile, and take fills and updates
+at the rates of the `Throughput`_ table. A leaf reference of a dead partition held at
+the pins is offered until it is taken, and power-up also waits for its leaf-done
+update. Column registers that hold a fill, an update or a ray for a
 dead partition are emptied. Dropped fills and updates are counted in FILL_DROPS and
 UPD_DROPS. Power-up waits until this is done. The output registers finish the
 handshakes that they hold.
@@ -335,8 +341,7 @@ off                                          D + 260, once power-good is low
 ===========================================  ===============================  ==========
 
 In the testbench's access test (g = 400), STATUS read 1, 2 and 3 at cycles 299, 701
-and 723 after reset, and 6 and 0 at cycles 1266 and 1525. Each read lags the change
-by up to 10 ``hclk`` cycles, the shadow refresh.
+and 723 after reset, and 6 and 0 at cycles 1266 and 1525.
 
 With an idle tile, drain lasts about 5 cycles. With rays in flight it lasts until the
 last result has left the output register, which can be long if ``res_ready`` is held
@@ -458,8 +463,7 @@ counters and status (239 bits)    ``clk`` to      held: loaded with the acknowle
 The shadows refresh in a loop. The register block flips the snapshot request, the
 core loads its held copy and answers, and the register block copies the held copy
 into the shadows once the answer is through its synchronizer and asks again. A round
-takes about 4 ``hclk`` cycles, so a change on the core side shows in STATUS and the
-counters within 10 ``hclk`` cycles. A CLEAR write takes effect on the core side 2 to 3
+takes 3 to 4 ``hclk`` cycles. A CLEAR write takes effect on the core side 2 to 3
 ``clk`` cycles later. The two held crossings need a path constraint (a maximum delay
 well under two ``clk`` periods) rather than a false path.
 
