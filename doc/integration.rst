@@ -148,15 +148,27 @@ budgets but no arcs. Statements on pins inside the tile, such as the off mode's
 case analysis on the clamps and the partition clock gates, are left out of the
 exported files, and each file's header counts them.
 
-The tile's own timing credits the common part of the clock tree between the
-launching register and the reference register to every output path: up to 101 ps
-at SS, 64 ps at TT and 23 ps at FF. The parent captures in its own registers and
-gets no such credit. At SS the tile's own timing meets every output budget, but
-a parent sees ``nreq_data`` at -37.6 ps, ``nreq_valid`` at -16.6 ps and
-``fill_ready`` at -2.8 ps. The inputs that miss at SS (``fill_valid`` -68.0 ps,
-``leaf_ready`` -63.2 ps, ``upd_valid`` -37.1 ps, ``res_ready`` -11.4 ps in the
-harness, and a few bits of ``fill_data`` and ``upd_data``) miss in the tile's own
-timing too and are among its open setup misses.
+The tile's own timing credits every port path with the part of the clock tree that
+its register shares with the reference register: up to 91.2 ps at SS, 66.3 ps at TT
+and 51.2 ps at FF. A parent captures and launches in its own registers and gets no
+such credit, so the hand-off check below times each port without it and fails on a
+negative slack. The tile's parent ECO (:doc:`tile_backend`) swaps cells on the paths
+that were under 10 ps at SS for their SLVT twins. On the released layout no port has
+negative slack as a parent times it, in any mode or corner:
+
+======  ==========================================  ==========================================
+corner  least setup slack (ps), harness and flat    least hold slack (ps), harness and flat
+======  ==========================================  ==========================================
+SS      +10.3 (``nreq_valid``), +10.5               +38.2 (``fill_valid``), +39.7
+        (``ray_data[48]``)
+TT      +128.6 (``nreq_valid``), +131.8             +26.5 (``fill_data[335]``), +27.9
+FF      +193.7 (``fill_data[517]``), +194.8         +8.6 (``fill_data[335]``), +10.0
+======  ==========================================  ==========================================
+
+The harness times the functional mode. In the off and shift modes, which have no
+model, flat timing without the credit gives the same least slacks for the ports that
+they time, except setup in shift mode, which has a 10 ns clock. These figures are
+from ``make handoff-check`` on tile-route-13.
 
 Resets and asynchronous pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,17 +257,22 @@ file or line that it cannot read:
   arrival where that is larger. The flat slacks are read without common-path
   credit, which the parent cannot have. Clocks, resets and the regulator pins
   are left out.
+- Parent's view: no port's setup or hold slack is negative, in the harness or in
+  the flat timing without common-path credit, at SS, TT and FF. The off and
+  shift modes are judged on the flat timing alone.
 
 ``make handoff-check-spoilt`` shows each check failing on spoilt copies: a
 manifest with another hash for ``pin_order.txt``, the abstract with ``ray_valid``
 moved 0.5 um east and with ``res_valid`` renamed, the SS model with the
-clock-to-output delays of ``nreq_valid`` raised by 50 ps, and a slack file with a
-word for a number.
+clock-to-output delays of ``nreq_valid`` raised by 50 ps, a slack file with a
+word for a number, ``res_valid`` at -1 ps of setup in both the harness and the flat
+timing, and ``fill_ready`` at -1 ps in the off mode's flat timing.
 
-Results on release 1.0 (tile-route-12g with part-finish-7, from the clean
-rebuild, ``runs/release-1.0.rst``) are below. The manifest and pin checks passed
-(1,156 signal pins, 112 pads), and all five spoilt copies were caught
-(``make handoff-check-spoilt``, run on the same layout in our working build).
+Results on tile-route-13 with part-finish-7, in our working build, are below. The
+manifest and pin checks passed (1,156 signal pins, 112 pads), no port had negative
+slack in the parent's view in any mode, and all seven spoilt copies were caught
+(``make handoff-check-spoilt``). The largest differences are those of release 1.0,
+since the parent ECO changed no path that sets one.
 
 ======  ===========  ====================  ====================  ======
 corner  port checks  setup, largest        hold, largest         result

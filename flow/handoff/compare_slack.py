@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Port slacks of the parent harness against the flat timing of the routed tile.
 
-    compare_slack.py CORNER FLAT.tsv FLAT_NOCRPR.tsv HARNESS.tsv
+    compare_slack.py CORNER/MODE FLAT.tsv FLAT_NOCRPR.tsv [HARNESS.tsv]
 
 Each port's setup and hold slack in the harness must be within 5 ps, or 2% of the
 flat path's data arrival time where that is larger, of the flat slack without
-common-path credit. Exits 1 on a mismatch, a port missing from either side, a missing
-file or a line that it cannot read.
+common-path credit, and neither may be negative: both are the parent's view, in which
+the tile's budgets count from a clock arrival that the parent's own registers share
+no tree with. Exits 1 on a mismatch, a negative slack, a port missing from either
+side, a missing file or a line that it cannot read. Without a harness (the modes
+that have no timing model) only the flat slacks without common-path credit are
+judged, and none may be negative.
 """
 
 import collections
@@ -55,16 +59,52 @@ def interface(port):
     return port.split("[")[0]
 
 
+def flat_only(corner, plain):
+    """Negative slacks of the flat timing without common-path credit"""
+    least = collections.OrderedDict()
+    negative = []
+    checked = 0
+    for port in sorted(plain, key=lambda name: (interface(name), name)):
+        if interface(port) in UNCOMPARED:
+            continue
+        for check, index in (("setup", 0), ("hold", 2)):
+            slack = plain[port][1][index]
+            if slack is None:
+                continue
+            checked += 1
+            key = (interface(port), check)
+            if key not in least or slack < least[key][1]:
+                least[key] = (port, slack)
+            if slack < 0:
+                negative.append(f"{port} {check}: {slack:.1f} ps in the flat timing")
+    print(f"{corner}: least slack a port group in the parent's view, flat timing without common-path credit (ps)")
+    print(f"{'interface':12s} {'check':6s} {'port':16s} {'flat':>8s}")
+    for (name, check), (port, slack) in least.items():
+        print(f"{name:12s} {check:6s} {port:16s} {slack:8.1f}")
+    for miss in negative[:40]:
+        print(f"NEGATIVE  {corner}: {miss}")
+    if len(negative) > 40:
+        print(f"NEGATIVE  {corner}: {len(negative) - 40} more")
+    if not checked:
+        print(f"FAIL  {corner}: no port timed")
+        return 1
+    print(f"FLAT {'FAIL' if negative else 'PASS'} {corner}: {checked} port checks, {len(negative)} negative")
+    return 1 if negative else 0
+
+
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (4, 5):
         print(__doc__.strip())
         return 1
     corner = sys.argv[1]
     try:
-        flat, plain, harness = (read(path) for path in sys.argv[2:5])
+        flat, plain = (read(path) for path in sys.argv[2:4])
+        harness = read(sys.argv[4]) if len(sys.argv) == 5 else None
     except (OSError, Unreadable) as error:
         print(f"FAIL  {corner}: cannot read the slacks: {error}")
         return 1
+    if harness is None:
+        return flat_only(corner, plain)
 
     failures = []
     if set(flat) != set(plain) or set(flat) != set(harness):
@@ -77,6 +117,8 @@ def main():
     worst = collections.OrderedDict()
     credit = collections.defaultdict(float)
     compared = 0
+    negative = []
+    least = collections.OrderedDict()
     for port in sorted(set(flat) & set(plain) & set(harness), key=lambda name: (interface(name), name)):
         if interface(port) in UNCOMPARED:
             continue
@@ -95,6 +137,12 @@ def main():
                                     f"({reference} against {found})")
                 continue
             compared += 1
+            key = (interface(port), check)
+            if key not in least or found < least[key][1]:
+                least[key] = (port, found, reference)
+            for view, slack in (("harness", found), ("flat", reference)):
+                if slack < 0:
+                    negative.append(f"{port} {check}: {slack:.1f} ps in the {view} timing")
             difference = found - reference
             tolerance = max(FLOOR_PS, SHARE * abs(arrival))
             key = (interface(port), check)
@@ -109,6 +157,16 @@ def main():
     for (name, check), (port, difference, tolerance, reference, found) in worst.items():
         print(f"{name:12s} {check:6s} {port:16s} {reference:8.1f} {found:8.1f} {difference:+7.1f} {tolerance:8.1f} "
               f"{credit[(name, check)]:7.1f}")
+    print(f"{corner}: least slack a port group in the parent's view (ps)")
+    print(f"{'interface':12s} {'check':6s} {'port':16s} {'harness':>8s} {'flat':>8s}")
+    for (name, check), (port, found, reference) in least.items():
+        print(f"{name:12s} {check:6s} {port:16s} {found:8.1f} {reference:8.1f}")
+    for miss in negative[:40]:
+        print(f"NEGATIVE  {corner}: {miss}")
+    if len(negative) > 40:
+        print(f"NEGATIVE  {corner}: {len(negative) - 40} more")
+    if negative:
+        failures.append(f"{len(negative)} negative slacks in the parent's view")
     for failure in failures[:20]:
         print(f"FAIL  {corner}: {failure}")
     if len(failures) > 20:

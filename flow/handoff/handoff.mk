@@ -59,9 +59,10 @@ handoff: $(if $(filter $(TILE),$(HANDOFF_TILE)),$(TILE)/bumps.csv)
 	cp flow/tile/bumps.csv flow/tile/pin_order.txt $(HANDOFF)/
 	python3 flow/handoff/manifest.py $(HANDOFF) flow/handoff/notes.tsv $(HANDOFF_TILE) $(HANDOFF_PART)
 
-# The manifest's hashes, the pins against the final DEF and the pin order, and the
-# harness against flat timing at every corner. Every step runs; the status counts them
-# all.
+# The manifest's hashes, the pins against the final DEF and the pin order, the harness
+# against flat timing at every corner, and no negative slack in the parent's view of
+# any mode. Only the functional mode has a timing model, so the shift and off modes are
+# judged on flat timing alone. Every step runs; the status counts them all.
 handoff-check:
 	@$(call handoff_inputs,$(HANDOFF)/manifest.tsv $(HANDOFF)/rt_tile.lef $(HANDOFF)/bumps.csv $(HANDOFF_TILE)/6_final.def \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rt_tile_$(corner).lib $(HANDOFF)/rt_tile_func_$(corner).sdc))
@@ -72,30 +73,39 @@ handoff-check:
 	python3 flow/handoff/check_pins.py $(HANDOFF)/rt_tile.lef $(HANDOFF_TILE)/6_final.def flow/tile/pin_order.txt \
 	    $(HANDOFF)/bumps.csv > $(HANDOFF_CHECK)/pins.log || failed=$$((failed + 1)); \
 	grep -v '^PASS' $(HANDOFF_CHECK)/pins.log; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    ( $(call layout_stage,flow/handoff/flat_ports.tcl,$(HANDOFF_CHECK),$(HANDOFF_CHECK)/flat_$$corner.log,$(HANDOFF_ENV) CORNER=$$corner) ) \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    run=$${mode}_$$corner; \
+	    ( $(call layout_stage,flow/handoff/flat_ports.tcl,$(HANDOFF_CHECK),$(HANDOFF_CHECK)/flat_$$run.log,$(HANDOFF_ENV) MODE=$$mode CORNER=$$corner) ) \
 	        || { failed=$$((failed + 1)); continue; }; \
-	    ( $(call layout_stage,flow/handoff/harness.tcl,$(HANDOFF_CHECK)/harness,$(HANDOFF_CHECK)/harness_$$corner.log,LEF=$(HANDOFF)/rt_tile.lef \
-	        LIB=$(HANDOFF)/rt_tile_$$corner.lib SDC=$(HANDOFF)/rt_tile_func_$$corner.sdc CORNER=$$corner) ) \
+	    if [ $$mode != func ]; then \
+	        python3 flow/handoff/compare_slack.py $$corner/$$mode $(HANDOFF_CHECK)/flat_$$run.tsv $(HANDOFF_CHECK)/flat_$${run}_nocrpr.tsv \
+	            | tee $(HANDOFF_CHECK)/compare_$$run.log; \
+	        [ $${PIPESTATUS[0]} = 0 ] || failed=$$((failed + 1)); \
+	        continue; \
+	    fi; \
+	    ( $(call layout_stage,flow/handoff/harness.tcl,$(HANDOFF_CHECK)/harness,$(HANDOFF_CHECK)/harness_$$run.log,LEF=$(HANDOFF)/rt_tile.lef \
+	        LIB=$(HANDOFF)/rt_tile_$$corner.lib SDC=$(HANDOFF)/rt_tile_$$run.sdc MODE=$$mode CORNER=$$corner) ) \
 	        || { failed=$$((failed + 1)); continue; }; \
-	    python3 flow/handoff/compare_slack.py $$corner $(HANDOFF_CHECK)/flat_$$corner.tsv $(HANDOFF_CHECK)/flat_$${corner}_nocrpr.tsv \
-	        $(HANDOFF_CHECK)/harness/harness_$$corner.tsv | tee $(HANDOFF_CHECK)/compare_$$corner.log; \
+	    python3 flow/handoff/compare_slack.py $$corner/$$mode $(HANDOFF_CHECK)/flat_$$run.tsv $(HANDOFF_CHECK)/flat_$${run}_nocrpr.tsv \
+	        $(HANDOFF_CHECK)/harness/harness_$$run.tsv | tee $(HANDOFF_CHECK)/compare_$$run.log; \
 	    [ $${PIPESTATUS[0]} = 0 ] || failed=$$((failed + 1)); \
-	done; \
+	done; done; \
 	echo "handoff-check: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
 # Each check on a spoilt copy: a manifest hash changed, a pin moved by half a micron, a
-# pin renamed, the
-# clock-to-output delays of nreq_valid raised by 50 ps in the slow model, and a slack
-# file with a word for a number
+# pin renamed, the clock-to-output delays of nreq_valid raised by 50 ps in the slow
+# model, a slack file with a word for a number, and res_valid's setup slack set to
+# -1 ps in both the harness and the flat timing, which agree, and fill_ready at -1 ps in
+# the off mode's flat timing
 HANDOFF_SPOILT := $(HANDOFF_CHECK)/spoilt
 
 # $(call handoff_must_fail,WHAT,COMMAND)
 handoff_must_fail = if $(2); then echo "$(1): not caught"; exit 1; else echo "$(1): caught"; fi
 
 handoff-check-spoilt:
-	@$(call handoff_inputs,$(HANDOFF)/rt_tile.lef $(HANDOFF)/rt_tile_SS.lib $(HANDOFF_CHECK)/flat_SS.tsv $(HANDOFF_CHECK)/flat_SS_nocrpr.tsv)
+	@$(call handoff_inputs,$(HANDOFF)/rt_tile.lef $(HANDOFF)/rt_tile_SS.lib $(HANDOFF_CHECK)/flat_func_SS.tsv $(HANDOFF_CHECK)/flat_func_SS_nocrpr.tsv \
+	    $(HANDOFF_CHECK)/harness/harness_func_SS.tsv)
 	@rm -rf $(HANDOFF_SPOILT) && mkdir -p $(HANDOFF_SPOILT)
 	sed 's/^\(pin_order.txt\t[0-9]*\t\)[0-9a-f]*/\10000000000000000000000000000000000000000000000000000000000000000/' $(HANDOFF)/manifest.tsv > $(HANDOFF_SPOILT)/manifest.tsv
 	@$(call handoff_must_fail,pin_order.txt with another hash,( $(call handoff_hashes,$(HANDOFF),$(HANDOFF_SPOILT)/manifest.tsv) ))
@@ -109,11 +119,20 @@ handoff-check-spoilt:
 	    status=$$?; grep '^FAIL' $(HANDOFF_SPOILT)/renamed.log; [ $$status = 0 ])
 	python3 flow/handoff/spoil.py delay $(HANDOFF)/rt_tile_SS.lib $(HANDOFF_SPOILT)/rt_tile_SS.lib nreq_valid 50
 	@$(call layout_stage,flow/handoff/harness.tcl,$(HANDOFF_SPOILT),$(HANDOFF_SPOILT)/harness_SS.log,LEF=$(HANDOFF)/rt_tile.lef \
-	    LIB=$(HANDOFF_SPOILT)/rt_tile_SS.lib SDC=$(HANDOFF)/rt_tile_func_SS.sdc CORNER=SS)
-	@$(call handoff_must_fail,nreq_valid 50 ps slower,python3 flow/handoff/compare_slack.py SS $(HANDOFF_CHECK)/flat_SS.tsv \
-	    $(HANDOFF_CHECK)/flat_SS_nocrpr.tsv $(HANDOFF_SPOILT)/harness_SS.tsv > $(HANDOFF_SPOILT)/compare_SS.log; \
+	    LIB=$(HANDOFF_SPOILT)/rt_tile_SS.lib SDC=$(HANDOFF)/rt_tile_func_SS.sdc MODE=func CORNER=SS)
+	@$(call handoff_must_fail,nreq_valid 50 ps slower,python3 flow/handoff/compare_slack.py SS $(HANDOFF_CHECK)/flat_func_SS.tsv \
+	    $(HANDOFF_CHECK)/flat_func_SS_nocrpr.tsv $(HANDOFF_SPOILT)/harness_func_SS.tsv > $(HANDOFF_SPOILT)/compare_SS.log; \
 	    status=$$?; grep -E '^(FAIL|HARNESS)' $(HANDOFF_SPOILT)/compare_SS.log; [ $$status = 0 ])
-	sed 's/^\(ray_valid\tinput\t\)[^\t]*/\1late/' $(HANDOFF_SPOILT)/harness_SS.tsv > $(HANDOFF_SPOILT)/unreadable.tsv
-	@$(call handoff_must_fail,a slack that is not a number,python3 flow/handoff/compare_slack.py SS $(HANDOFF_CHECK)/flat_SS.tsv \
-	    $(HANDOFF_CHECK)/flat_SS_nocrpr.tsv $(HANDOFF_SPOILT)/unreadable.tsv > $(HANDOFF_SPOILT)/unreadable.log; \
+	sed 's/^\(ray_valid\tinput\t\)[^\t]*/\1late/' $(HANDOFF_SPOILT)/harness_func_SS.tsv > $(HANDOFF_SPOILT)/unreadable.tsv
+	@$(call handoff_must_fail,a slack that is not a number,python3 flow/handoff/compare_slack.py SS $(HANDOFF_CHECK)/flat_func_SS.tsv \
+	    $(HANDOFF_CHECK)/flat_func_SS_nocrpr.tsv $(HANDOFF_SPOILT)/unreadable.tsv > $(HANDOFF_SPOILT)/unreadable.log; \
 	    status=$$?; grep -E '^(FAIL|HARNESS)' $(HANDOFF_SPOILT)/unreadable.log; [ $$status = 0 ])
+	sed 's/^\(res_valid\toutput\t\)[^\t]*/\1-1.00/' $(HANDOFF_CHECK)/flat_func_SS_nocrpr.tsv > $(HANDOFF_SPOILT)/negative_flat.tsv
+	sed 's/^\(res_valid\toutput\t\)[^\t]*/\1-1.00/' $(HANDOFF_CHECK)/harness/harness_func_SS.tsv > $(HANDOFF_SPOILT)/negative_harness.tsv
+	@$(call handoff_must_fail,res_valid at -1 ps in both views,python3 flow/handoff/compare_slack.py SS $(HANDOFF_CHECK)/flat_func_SS.tsv \
+	    $(HANDOFF_SPOILT)/negative_flat.tsv $(HANDOFF_SPOILT)/negative_harness.tsv > $(HANDOFF_SPOILT)/negative.log; \
+	    status=$$?; grep -E '^(NEGATIVE|HARNESS)' $(HANDOFF_SPOILT)/negative.log; [ $$status = 0 ])
+	sed 's/^\(fill_ready\toutput\t\)[^\t]*/\1-1.00/' $(HANDOFF_CHECK)/flat_off_SS_nocrpr.tsv > $(HANDOFF_SPOILT)/negative_off.tsv
+	@$(call handoff_must_fail,fill_ready at -1 ps in the off mode,python3 flow/handoff/compare_slack.py SS/off $(HANDOFF_CHECK)/flat_off_SS.tsv \
+	    $(HANDOFF_SPOILT)/negative_off.tsv > $(HANDOFF_SPOILT)/negative_off.log; \
+	    status=$$?; grep -E '^(NEGATIVE|FLAT)' $(HANDOFF_SPOILT)/negative_off.log; [ $$status = 0 ])

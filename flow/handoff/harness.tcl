@@ -1,7 +1,7 @@
 # Parent harness: the tile's abstract and timing model as one macro in a parent outline,
 # its ports wired straight to parent ports below the tile's south edge, timed in the
-# functional mode at one corner
-#   with LEF, LIB, SDC, CORNER and OUT_DIR in the environment
+# mode of SDC at one corner
+#   with LEF, LIB, SDC, MODE, CORNER and OUT_DIR in the environment
 
 source flow/tile/settings.tcl
 source flow/common/design.tcl
@@ -9,6 +9,7 @@ source flow/handoff/port_slack.tcl
 
 set out_dir $::env(OUT_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 file mkdir $out_dir
 # Parent outline around the tile: a strip of 1 um under it, and at its sides and top
 # 5.184 um, a multiple of the M3, M5 and M7 pitches, so that its pins stay on track.
@@ -84,6 +85,6 @@ estimate_parasitics -placement
 # Timing
 read_sdc_ideal_clock_pins $::env(SDC) $out_dir $clock_pin_slew_ps
 set_propagated_clock [all_clocks]
-write_port_slack $out_dir/harness_$corner.tsv {clk hclk}
-report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $out_dir/harness_${corner}_inputs.rpt
-report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $out_dir/harness_${corner}_outputs.rpt
+write_port_slack $out_dir/harness_${mode}_$corner.tsv {clk hclk}
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $out_dir/harness_${mode}_${corner}_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $out_dir/harness_${mode}_${corner}_outputs.rpt
