@@ -34,12 +34,14 @@ target              what it does                                    output (unde
 ``part-views``      the partition's abstract and one timing model   ``part/views/``
                     a corner, each in a session of its own
 ``tile-finish``     the top's tree, routing, routing ECO, timing    ``tile/6_final.*``
-                    ECO, port ECO and finish (:doc:`tile_backend`)
+                    ECO, port ECO, parent ECO and finish
+                    (:doc:`tile_backend`)
 ``signoff``         both levels to GDS, the sign-off command on     ``signoff/rt_part/``,
                     each, the own checks, the hand-off package      ``signoff/rt_tile/``,
                     and its checks                                  ``handoff/``
 ``handoff``         the hand-off package (:doc:`integration`)       ``handoff/``
-``handoff-check``   the package's manifest, pins and harness        ``handoff_check/``
+``handoff-check``   the package's manifest, pins, harness and the   ``handoff_check/``
+                    parent's view of every port
 ==================  ==============================================  =========================
 
 Constraints

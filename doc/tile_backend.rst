@@ -22,6 +22,8 @@ target                 what it does                            output (under bui
                        extracted route
 ``tile-port-eco``      a buffer at the pin of each register-   ``5_ports.*``
                        block input whose net runs far
+``tile-parent-eco``    SLVT twins on the port paths that a     ``5_parent.*``
+                       parent times short of setup
 ``tile-finish``        fillers, netlist, extraction, timing,   ``6_final.*`` (odb, def, v,
                        merged GDS and picture                  spef, gds, png)
 =====================  ======================================  ============================
@@ -256,6 +258,21 @@ other cell locked and routes their nets again. Those inputs have over 700 ps of 
 in hand at SS. The clock-domain inputs are left as they are: their tolerance counts
 2% of an arrival that includes the tile's insertion delay, the harness agrees with
 them, and some are short of setup at SS.
+
+The parent ECO stage (``make tile-parent-eco``, ``flow/tile/parent_eco.tcl``)
+follows it. The port budgets count from one register inside the tile, so the tile's
+own timing credits a port path with the part of the clock tree that its register
+shares with that reference, up to 75 ps at SS on the outputs. A parent captures and
+launches in its own registers and gets no such credit, so it sees each port's slack
+without it (:doc:`integration`, "Port budgets"). On ``tile-route-12g`` that left
+``nreq_valid`` at +3.6 ps of setup at SS in flat timing and -0.1 ps in the hand-off
+harness, and ``fill_ready`` at +7.0 and +2.5 ps. The stage times the functional
+constraints without common-path credit at SS and, for each port under 10 ps, swaps
+the cells on its worst path for their SLVT twins, one at a time from the end of the
+path. A swap stays only if the port gains and no endpoint behind the cell drops below
+the timing ECO's hold margin of 10 ps at FF, or below its own hold where that was
+already less. A twin has the same footprint and pins, so no cell moves and no net is
+routed again. The swaps are listed in ``5_parent.log``.
 
 Finish fills the rows with RVT and
 LVT fillers, checks that every supply pin is on a net and that VDD, VDD_RT and

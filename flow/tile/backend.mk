@@ -68,9 +68,18 @@ $(TILE)/5_ports.odb: $(TILE)/stamps/port_eco
 	@grep '^port eco: [0-9]* register' $(TILE)/5_ports.log
 tile-port-eco: $(TILE)/5_ports.odb
 
+# Parent ECO: threshold swaps on the port paths that a parent times short of setup
+$(TILE)/stamps/parent_eco: $(TILE)/5_ports.odb FORCE
+	$(call stamp,$@,$(TILE)/5_ports.def $(TILE_BACKEND) flow/tile/parent_eco.tcl flow/handoff/port_slack.tcl constraints/rt_tile/func.sdc,FIRST_PASS=$(FIRST_PASS))
+$(TILE)/5_parent.odb: $(TILE)/stamps/parent_eco
+	@echo "layout stage: flow/tile/parent_eco.tcl -> $(TILE)"
+	@$(call tile_backend_stage,flow/tile/parent_eco.tcl,$(TILE),$(TILE)/5_parent.log,$(TILE_ENV) FIRST_PASS=$(FIRST_PASS))
+	@grep '^parent eco: ' $(TILE)/5_parent.log
+tile-parent-eco: $(TILE)/5_parent.odb
+
 # Fillers, netlist, extraction and timing at both corners, the merged GDS and a picture
-$(TILE)/stamps/finish: $(TILE)/5_ports.odb FORCE
-	$(call stamp,$@,$(TILE)/5_ports.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
+$(TILE)/stamps/finish: $(TILE)/5_parent.odb FORCE
+	$(call stamp,$@,$(TILE)/5_parent.def $(TILE_BACKEND) flow/tile/finish.tcl flow/tile/stream.py flow/tile/picture.tcl $(PART)/6_final.gds)
 $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	@echo "layout stage: flow/tile/finish.tcl -> $(TILE)"
 	@$(call tile_backend_stage,flow/tile/finish.tcl,$(TILE),$(TILE)/6_final.log,$(TILE_ENV))
@@ -85,4 +94,4 @@ $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/6_final_picture.log 2>&1 || { rm -f $@; exit 1; }
 tile-finish: $(TILE)/6_final.odb
 
-.PHONY: tile-cts tile-route tile-eco tile-timing-eco tile-port-eco tile-finish
+.PHONY: tile-cts tile-route tile-eco tile-timing-eco tile-port-eco tile-parent-eco tile-finish

@@ -7,7 +7,7 @@ source flow/tile/backend.tcl
 
 set out_dir $::env(OUT_DIR)
 read_corners
-read_db $out_dir/5_ports.odb
+read_db $out_dir/5_parent.odb
 set_asap7_rc $platform_dir
 set block [ord::get_db_block]
 
