@@ -25,7 +25,7 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Four credits from pick to data read (hit) or compare (miss), a queue of
        four; a credit freed by a read serves the pick of the same cycle.
      - RTL assertions (queue overflow, hit step over 20) in every bench run;
-       ``workload`` at 3.99; Murphi runs ``pipeline_queue`` and
+       ``workload`` at 3.98; Murphi runs ``pipeline_queue`` and
        ``pipeline_fill_first``.
    * - R2
      - Valid, pending and LRU in the one-port tag SRAM word are rewritten whole
@@ -124,7 +124,7 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Four node tests a cycle need at most one leaf hand-off in four.
      - minor
      - The workload prints the hand-off share.
-     - ``workload`` (``leaf_share`` 0.11).
+     - ``workload`` (``leaf_share`` 0.14).
    * - R14
      - A core reset alone restarts the credit count while old credits return,
        and old fills land on reused miss slots.
@@ -200,7 +200,7 @@ our own work added the D rows. Each row names the test or run that covers it;
      - Three lanes kept, because two cap the tile at 2.67 node tests a cycle,
        below the four that the requirements ask for; the core grows to
        184.6 x 144.7 um (runs ``synth-lanes.rst``).
-     - ``workload`` at 3.99; partition placement and routing runs.
+     - ``workload`` at 3.98; partition placement and routing runs.
    * - D4
      - Wires of 500 to 600 um across the strip from the far columns to the
        shared output registers missed the cycle by up to 418 ps.

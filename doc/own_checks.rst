@@ -158,22 +158,24 @@ power-down and two power-ups, a run in which the clamps never saw an unknown inp
 and one in which fewer than 90% of the flop outputs were unknown after power-up.
 
 The run below used the routed top's netlist ``build/tile/6_final.v`` (run
-``tile-route-4``) and the partition's ``build/part/6_final.v``:
+``tile-route-13``) and the partition's ``build/part/6_final.v`` (run
+``part-finish-7``), with the workload case that keeps the caches missing
+(``runs/peak-load.rst``):
 
 ====================================  ============================================
 item                                  as run
 ====================================  ============================================
-run length                            6,103 cycles
-VDD_RT down (``rt_pwr_en`` falls)     cycle 3,806
-VDD_RT up again                       cycle 4,574
-cycles with X at the clamp inputs     1,215
+run length                            5,955 cycles
+VDD_RT down (``rt_pwr_en`` falls)     cycle 3,851
+VDD_RT up again                       cycle 4,612
+cycles with X at the clamp inputs     1,208
 flop outputs unknown after power-up   114,080 of 114,080 (7,130 flops, 8
                                       partitions, two power-ups)
 rays, results                         600 taken, 600 results, none lost
-leaf references, node requests        1,511 and 1,438
+leaf references, node requests        1,653 and 1,088
 unknown outputs                       none
 verdict                               ``BENCH PASS``, ``OFFON PASS``
-wall time                             8.8 s on three threads
+wall time                             9.2 s on three threads
 ====================================  ============================================
 
 Flat timing

@@ -190,8 +190,8 @@ in bits 23:16.
 ==============  ====  ========================================================
 case            no.   use
 ==============  ====  ========================================================
-``workload``    1     peak load: the node lines fit the node caches and enough
-                      rays give a steady window at four node tests a cycle
+``workload``    1     peak load: more node lines than a node cache holds, and
+                      enough rays for a steady window at four node tests a cycle
 ``misses``      2     a scene of several thousand node lines, so that the caches
                       miss often
 ``deep``        3     a chain of nodes 28 levels deep: rays that overflow the
@@ -205,10 +205,14 @@ case            no.   use
                       (mixed with the first-hit flag), among ordinary rays
 ==============  ====  ========================================================
 
-The workload's lines are placed so that no cache set (line bits 6:0) holds more
-than two node lines, so after warm-up every lookup hits. Its 27,653 node tests
-take about 6,900 cycles at four a cycle, and with 512 rays in flight that leaves
-a steady window well over 2,000 cycles.
+The workload is a wall of 2,200 small primitives, 14 by 12 by 6 units, facing the
+camera. Its 329 node lines are more than the 256 lines of a node cache, and 64 of
+the 128 cache sets (line bits 6:0) hold three or four of them. The rays go out row
+by row, as a dispatcher sends primary rays, so the lines in use move across the
+wall with the rows. Every partition therefore keeps missing at about the same rate
+through the run, while the upper levels of the tree stay in its cache. The 26,356
+node tests take about 6,600 cycles at four a cycle, and with 512 rays in flight
+that leaves a steady window of several thousand cycles.
 
 Figures of the cases as generated. Depth is the deepest node below the root,
 leaves are the leaf children in the tree, and node tests and references are
@@ -218,7 +222,7 @@ those without hits.
 case          nodes  depth  leaves  rays   tests   tests  references  share
                                            a ray
 ============  =====  =====  ======  =====  ======  =====  ==========  ========
-workload      194    4      524     1280   27,653  21.6   3,073       1 in 9.0
+workload      329    4      936     1280   26,356  20.6   3,690       1 in 7.1
 misses        3,145  6      8,599   256    27,412  107.1  3,388       1 in 8.1
 deep          28     27     70      64     1,922   30.0   100         1 in 19
 refit_a       55     3      172     256    3,111   12.2   335         1 in 9.3

@@ -93,7 +93,7 @@ Rays
 
 A ray taken at the pins goes into the input register. The input register takes a
 ray only when it is empty, so ``ray_ready`` is a flop and the tile accepts at most one
-ray every two cycles. The workload needs about 0.15 rays a cycle, so rays keep this
+ray every two cycles. The workload needs about 0.2 rays a cycle, so rays keep this
 simple input register. From the input register the ray goes round-robin to a
 partition that is enabled in CTRL, has fewer than 64 rays in flight and whose column
 is free. A ray that is already in the input register goes to any partition when

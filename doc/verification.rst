@@ -145,12 +145,16 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
      - covers
    * - ``workload``
      - Case ``workload`` on all eight partitions, every slot busy, the primitive
-       unit answering without hits. The fill bus is busy while the caches warm.
-       The steady window opens when every partition is full and no node request
-       has come for 100 cycles, and closes when the rays in flight fall below
-       seven eighths of their peak. NODE_TESTS is sampled at both ends of the
-       window (the cycle of a change in the shadow dates the value).
-     - R1, R13, D1; throughput goal; activity for power
+       unit answering without hits. The case has more node lines than a node
+       cache holds, so every partition keeps missing through the run. The steady
+       window opens when every partition is full (at least 504 of the 512 slots
+       in use), or at cycle 6,000 if that never happens, and closes when the
+       rays in flight fall below seven eighths of their peak. A window shorter than
+       1,000 cycles fails the run. NODE_TESTS is sampled at both ends of the
+       window (the cycle of a change in the shadow dates the value), and the
+       fills taken at the pins (``fill_valid`` and ``fill_ready`` high at a
+       ``clk`` edge) are counted between the same two samples.
+     - R1, R13, D1; throughput goal; fill bus busy; activity for power
    * - ``offon``
      - 600 rays of ``workload``; after 1,500 cycles the tile is turned off and on
        again, and every ray must return exactly once.
@@ -284,12 +288,15 @@ that rounds the wrong way fails wherever a lower-set leaf is lost (P2).
 Figures
 -------
 
-The workload run prints ``FIGURE node_tests_per_cycle`` and ``FIGURE leaf_share``
-over its steady window, ``FIGURE cycles`` for the whole run, and
-``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` so that the power run can
-take its activity from the window. The goal is at least 3.95 node tests a cycle,
-and the leaf share must stay at or under 0.25. The off/on run prints
-``FIGURE offon_cycles``.
+The workload run prints ``FIGURE node_tests_per_cycle``, ``FIGURE fills_per_cycle``
+and ``FIGURE leaf_share`` over its steady window, ``FIGURE cycles`` for the whole
+run, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` so that the power
+run can take its activity from the window. The goal is at least 3.95 node tests a
+cycle, and the leaf share must stay at or under 0.25. Peak load also needs a busy
+fill bus, so the run fails below 0.2 fills a cycle. That is a fifth of what the
+pins take, and a case whose node lines all fit the caches stays below it once the
+caches are warm, because only the first use of each line misses. The off/on run
+prints ``FIGURE offon_cycles``.
 
 Design review coverage
 ----------------------
@@ -348,15 +355,17 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - four-state
      - notes
    * - ``workload``
-     - 8,119
-     - pass, 3.0 s
-     - pass, 5.5 s
-     - 3.996 node tests a cycle over a window of 4,884 cycles, leaf share 0.113
-       (3.991 over 4,956 cycles and 0.113 in four states)
+     - 7,996
+     - pass, 2.1 s
+     - pass, 2.7 s
+     - 3.984 node tests and 0.280 fills a cycle over a window of 4,750 cycles
+       (1,439 to 5,762 ns), leaf share 0.140 (3.980, 0.278 and 0.139 over
+       4,816 cycles in four states). Seeds 2 and 3: 3.979 and 3.972 node
+       tests, 0.279 and 0.282 fills a cycle, leaf share 0.140 and 0.141
    * - ``offon``
-     - 6,051
+     - 6,081
      - pass, 1.2 s
-     - pass, 3.5 s
+     - pass, 2.0 s
      - 600 rays, each returned once
    * - ``core_reset``
      - 4,097
@@ -366,13 +375,13 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
    * - ``fabric_reset``
      - 8,007
      - pass, 1.3 s
-     - pass, 5.7 s
+     - pass, 1.9 s
      -
    * - ``backpressure``
      - 4,883
      - pass, 1.1 s
-     - pass, 4.7 s
-     - a leaf reference waited through 15 of the 40-cycle lows (18 in four
+     - pass, 1.5 s
+     - a leaf reference waited through 16 of the 40-cycle lows (17 in four
        states)
    * - ``misses``
      - 34,713
@@ -410,16 +419,20 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - pass, 3.5 s
      -
 
-The rows of ``misses``, ``updates`` and ``deep`` come from the bench with the
-tests for the surviving mutants (``runs/mutant-tests.rst``), run after release
-1.1 with ``make bench`` and ``make bench-4state`` (2 and 3 threads) beside other
-work; the other rows are from the earlier snapshot. In that snapshot the
-Verilator runs took 23.3 s together and the four-state runs 53.1 s, most of the
-increase being the error-fill scene of ``misses``. Cycle counts are Verilator's;
-the four-state runs differ by a few percent because the two simulators draw
-different random sequences. The sign-off command's lock, design and bench checks
-also passed with this bench and RTL, where the workload gave 3.996 node tests a
-cycle.
+The rows of ``workload``, ``offon``, ``fabric_reset`` and ``backpressure``, the
+runs that use the workload case, come from ``make bench`` and the four-state runs
+of those four with this bench and workload case (3 threads, seeds 2 and 3 of
+``workload`` in Verilator only, ``runs/peak-load.rst``). Every run of
+``make bench`` passed there. The rows of ``misses``, ``updates`` and ``deep`` come
+from the bench with the tests for the surviving mutants
+(``runs/mutant-tests.rst``), run after release 1.1 with ``make bench`` and
+``make bench-4state`` (2 and 3 threads) beside other work. The other rows are
+from the earlier snapshot, in which the Verilator runs took 23.3 s together and
+the four-state runs 53.1 s, most of the increase being the error-fill scene of
+``misses``. Cycle counts are Verilator's; the four-state runs differ by a few
+percent because the two simulators draw different random sequences. The sign-off
+command's lock, design and bench checks passed with this RTL and the earlier
+snapshot's bench, and have not been run with the workload case of the rows above.
 
 In the leaf-done sweep the result comes 17 or 18 cycles after the last leaf
 reference for leaf-done delays of 0 to 6 cycles, so there it waits for the final

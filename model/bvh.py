@@ -117,25 +117,18 @@ def walk(root):
 
 # line placement
 
-def place(root, base_line, rng, gap_share=0.0, set_limit=None, sets=128):
+def place(root, base_line, rng, gap_share=0.0):
     """Give every node and leaf a line, breadth first, each node's children in
-    one cluster. Some clusters get empty slots between children. With a set
-    limit, a cluster moves up until no cache set holds more node lines than that."""
+    one cluster. Some clusters get empty slots between children."""
     root.line = base_line
     free = base_line + 1
     kinds = {base_line: KIND_NODE}
-    per_set = {base_line % sets: 1}
     for item in walk(root):
         count = len(item.children)
         if count < 6 and rng.random() < gap_share:
             item.slots = sorted(rng.sample(range(6), count))
         else:
             item.slots = list(range(count))
-        inner = [slot for child, slot in zip(item.children, item.slots) if isinstance(child, Wide)]
-        while set_limit and any(per_set.get((free + slot) % sets, 0) >= set_limit for slot in inner):
-            free += 1
-        for slot in inner:
-            per_set[(free + slot) % sets] = per_set.get((free + slot) % sets, 0) + 1
         item.cluster = free
         for child, slot in zip(item.children, item.slots):
             child.line = free + slot

@@ -31,6 +31,12 @@ def cloud(rng, count, extent, size):
             for _ in range(count)]
 
 
+def slab(rng, count, half, size):
+    """Like a cloud, in a box of half sizes half (x, y, z)."""
+    return [speck([rng.uniform(-h, h) for h in half], rng, size * 0.3, size)
+            for _ in range(count)]
+
+
 # rays
 
 def make_ray(ray_id, flags, origin, direction, t_min=0.0, t_max=1000.0):
@@ -51,7 +57,7 @@ def clean(direction):
     return [0.0 if abs(c / length) < 1e-4 else c / length for c in direction]
 
 
-def camera_rays(rng, number, first, eye, target, width, height, fov):
+def camera_rays(rng, number, first, eye, target, width, height, fov, shuffle=True):
     forward = [target[a] - eye[a] for a in range(3)]
     length = math.sqrt(sum(c * c for c in forward))
     forward = [c / length for c in forward]
@@ -69,28 +75,34 @@ def camera_rays(rng, number, first, eye, target, width, height, fov):
             direction = clean([forward[a] + u * right[a] + v * up[a] for a in range(3)])
             flags = rng.randrange(16) << 4
             rays.append(make_ray(first + len(rays), flags, eye, direction))
-    rng.shuffle(rays)
+    if shuffle:
+        rng.shuffle(rays)
     return rays[:number]
 
 
 # scenes
 
 class Scene:
-    def __init__(self, name, number, root, base_line, rng, gap_share, set_limit=None):
+    def __init__(self, name, number, root, base_line, rng, gap_share):
         self.name, self.number, self.root = name, number, root
         self.base_line = base_line
-        self.kinds = bvh.place(root, base_line, rng, gap_share, set_limit)
+        self.kinds = bvh.place(root, base_line, rng, gap_share)
         self.words = bvh.encode_tree(root)
 
 
 def workload():
     rng = random.Random(101)
-    boxes = cloud(rng, 1200, 8.0, 0.16)
-    root = bvh.build(boxes, 3, rng)
 
-    # two node lines a cache set at most, so that the scene stays in a node cache
-    scene = Scene("workload", 1, root, 1 << 16, rng, 0.2, set_limit=2)
-    rays = camera_rays(rng, 1280, 1 << 16, (0.0, 1.0, -30.0), (0.0, 0.0, 0.0), 40, 32, 0.2)
+    # a wall facing the camera, 329 node lines, more than a node cache holds
+    boxes = slab(rng, 2200, (7.0, 6.0, 3.0), 0.16)
+    root = bvh.build(boxes, 3, rng)
+    scene = Scene("workload", 1, root, 1 << 16, rng, 0.2)
+
+    # Rays go out row by row, as a dispatcher sends primary rays. The lines in use move
+    # across the wall with the rows, so every partition keeps missing at about the same
+    # rate while the upper levels of the tree stay cached.
+    rays = camera_rays(rng, 1280, 1 << 16, (0.0, 1.0, -30.0), (0.0, 0.0, 0.0), 40, 32, 0.2,
+                       shuffle=False)
     return scene, rays
 
 

@@ -45,7 +45,6 @@ module rt_tb_l1 #(
   int  fills_total = 0;
   int  error_fills = 0;
   int  stale_fills = 0;
-  longint last_request_cycle = 0;
   longint request_cycle_of [int];
   longint fill_cycle_of [int];
   // the same by partition and line ({partition, line}), with the miss slot of the last request
@@ -133,7 +132,6 @@ module rt_tb_l1 #(
       r_data.push_back(nreq_data);
       requests_total++;
       count_requests++;
-      last_request_cycle = cycle;
       request_cycle_of[line] = cycle;
       if (!part_requests.exists(part_line)) part_requests[part_line] = 0;
       part_requests[part_line]++;

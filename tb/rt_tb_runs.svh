@@ -17,9 +17,12 @@
     bit [31:0] v1;
     int leaves0;
     int leaves1;
+    int fills0;
+    int fills1;
     int peak = 0;
     real rate;
     real share;
+    real fill_rate;
     watchdog_cycles = 40000;
     if (!load_case("workload")) return;
     apply_table = 1'b0;
@@ -53,14 +56,16 @@
       join_none
     end
 
-    // window opens once every partition is full and the fill bus has calmed down
-    while (!(in_flight_now() >= ((case_ray_ids.size() < 512) ? case_ray_ids.size() : 512) - 8
-             && cycle - l1.last_request_cycle > 20) && cycle < 6000) begin
+    // Window opens once every partition is full. The caches hold the upper levels of the
+    // tree by then, and the case keeps missing at a steady rate after that.
+    while (!(in_flight_now() >= ((case_ray_ids.size() < 512) ? case_ray_ids.size() : 512) - 8)
+           && cycle < 6000) begin
       @(posedge clk);
       if (in_flight_now() > peak) peak = in_flight_now();
     end
     sample_counter(NODE_TESTS, c0, v0);
     leaves0 = count_leaves;
+    fills0 = l1.fills_total;
     $display("FIGURE window_start_ns %0d", longint'($realtime));
 
     // and closes when the tile starts to run out of rays
@@ -70,22 +75,28 @@
     end
     sample_counter(NODE_TESTS, c1, v1);
     leaves1 = count_leaves;
+    fills1 = l1.fills_total;
     $display("FIGURE window_end_ns %0d", longint'($realtime));
 
     rate = real'(v1 - v0) / real'(c1 - c0);
+    fill_rate = real'(fills1 - fills0) / real'(c1 - c0);
     share = (v1 == v0) ? 1.0 : real'(leaves1 - leaves0) / real'(v1 - v0);
-    info($sformatf("steady window: %0d cycles, %0d node tests, %0d leaf references, peak %0d rays in flight",
-                   c1 - c0, v1 - v0, leaves1 - leaves0, peak));
+    info($sformatf("steady window: %0d cycles, %0d node tests, %0d leaf references, %0d fills, peak %0d rays in flight",
+                   c1 - c0, v1 - v0, leaves1 - leaves0, fills1 - fills0, peak));
     if (c1 - c0 < 1000) fail($sformatf("steady window of %0d cycles is too short to measure", c1 - c0));
 
     wait_rays_done(30000);
     wait_links_quiet(2000);
     check_counters();
     $display("FIGURE node_tests_per_cycle %0.3f", rate);
+    $display("FIGURE fills_per_cycle %0.3f", fill_rate);
     $display("FIGURE leaf_share %0.3f", share);
     $display("FIGURE cycles %0d", cycle);
     if (share > 0.25) fail($sformatf("leaf share %0.3f is above 0.25", share));
     if (rate < 3.95) fail($sformatf("node tests per cycle %0.3f is below the goal of 3.95", rate));
+    // A scene that fits the caches leaves about 0.13 fills a cycle in the window, from the
+    // first use of each line, so a busy fill bus must clearly exceed that.
+    if (fill_rate < 0.2) fail($sformatf("fills per cycle %0.3f is below 0.2, so the fill bus is not busy", fill_rate));
   endtask
 
   // -------------------------------------------------------------------------
