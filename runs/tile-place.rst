@@ -8,40 +8,40 @@ derates, 30 ps setup uncertainty). The target is a setup WNS no worse than
 -45 ps and at most 30,000 placed cells in the top, taps aside. Cells in
 ``runs.csv`` count every instance (4,966 taps and the eight partitions in).
 
-============  ========  ==========  ===========  =======  ======================
-run           WNS ps    TNS ps      cells, taps  repair   change
-                                    aside        buffers
-============  ========  ==========  ===========  =======  ======================
-tile-place-2  -1,004.4  -75,449     33,648       17,075   first flow, new RTL
-tile-place-3  -657.7    -110,882    37,818       19,312   constraints, clamps,
-                                                          clock pin, fences
-tile-place-4  -766.3    -364,747    38,051       8,897    no noise cures
-                                                          (12,700 inverters)
-tile-place-5  -450.3    -55,030     36,613       18,070   no fences
-tile-place-6  -367.1    -52,622     37,631       19,128   clamp fences only
-tile-place-7  -411.7    -6,423      39,626       20,950   column registers and
-                                                          handshakes, fences
-tile-place-8  -231.9    -921        36,359       17,694   no repair inside
-                                                          global placement
-tile-place-9  -273.0    -8,344      36,144       17,467   column cones fenced
-tile-place-10 -418.1    -3,721      36,079       17,382   wire length limit
-tile-place-11 -58.5     -153        35,641       20,402   half-tile registers,
-                                                          event sums, column
-                                                          copies without reset,
-                                                          complement registers
-tile-place-12 -367.2    -2,407      35,746       20,344   own synchronizer for
-                                                          ``nreq_valid``, core
-                                                          reset fenced at pin
-tile-place-13 -18.5     -33         35,451       20,258   result takes and
-                                                          enables registered,
-                                                          all rst_n
-                                                          synchronizers at pin
-tile-place-14 -25.8     -40         35,308       20,104   wire length limit
-                                                          180 um (not kept)
-tile-place-15 -8.7      -9          37,134       17,610   column registers
-                                                          holding true data
-                                                          (not kept)
-============  ========  ==========  ===========  =======  ======================
+=============  ========  ==========  ===========  =======  ======================
+run            WNS ps    TNS ps      cells, taps  repair   change
+                                     aside        buffers
+=============  ========  ==========  ===========  =======  ======================
+tile-place-2   -1,004.4  -75,449     33,648       17,075   first flow, new RTL
+tile-place-3   -657.7    -110,882    37,818       19,312   constraints, clamps,
+                                                           clock pin, fences
+tile-place-4   -766.3    -364,747    38,051       8,897    no noise cures
+                                                           (12,700 inverters)
+tile-place-5   -450.3    -55,030     36,613       18,070   no fences
+tile-place-6   -367.1    -52,622     37,631       19,128   clamp fences only
+tile-place-7   -411.7    -6,423      39,626       20,950   column registers and
+                                                           handshakes, fences
+tile-place-8   -231.9    -921        36,359       17,694   no repair inside
+                                                           global placement
+tile-place-9   -273.0    -8,344      36,144       17,467   column cones fenced
+tile-place-10  -418.1    -3,721      36,079       17,382   wire length limit
+tile-place-11  -58.5     -153        35,641       20,402   half-tile registers,
+                                                           event sums, column
+                                                           copies without reset,
+                                                           complement registers
+tile-place-12  -367.2    -2,407      35,746       20,344   own synchronizer for
+                                                           ``nreq_valid``, core
+                                                           reset fenced at pin
+tile-place-13  -18.5     -33         35,451       20,258   result takes and
+                                                           enables registered,
+                                                           all rst_n
+                                                           synchronizers at pin
+tile-place-14  -25.8     -40         35,308       20,104   wire length limit
+                                                           180 um (not kept)
+tile-place-15  -8.7      -9          37,134       17,610   column registers
+                                                           holding true data
+                                                           (not kept)
+=============  ========  ==========  ===========  =======  ======================
 
 tile-place-2. The flow of tile-place-1 (see the floorplan document) on the
 current RTL and partition: tile 787.500 x 387.720 um, 1,156 pins 0.675 um

@@ -155,21 +155,21 @@ took the wires off the 90 nets involved and routed them again: no violation was
 left after one round, in 23 s. This is the database of the first whole sign-off
 of the top.
 
-==========================================  ===========  ===========  ===========  ===========
-figure                                      tile-cts-8   tile-route-2 tile-route-3 tile-route-4
-==========================================  ===========  ===========  ===========  ===========
-setup WNS, SS, after the tree, ps           -601.1       -658.4       -289.4       -220.1
-hold WNS, FF, after the tree, ps            -116.0       -46.4        -28.5        -57.1
-partition registers from the top's, ps      123.6        70.4         44.7         39.8
-setup WNS, SS, at global route, ps                       -399.2       -162.7       -117.6
-hold WNS, at global route, ps                            -130.9       +2.9         +5.6
-detailed route violations                                268,129      203          112
-violations after the ECO                                                           0
-setup WNS, SS, extracted, ps                                                       -89.1
-setup TNS, SS, extracted, ps                                                       -3,047
-hold WNS, FF, extracted, ps                                                        +9.9
-cells, taps in                              45,930       54,146       52,690       58,228
-==========================================  ===========  ===========  ===========  ===========
+==========================================  ============  ============  ============  ============
+figure                                      tile-cts-8    tile-route-2  tile-route-3  tile-route-4
+==========================================  ============  ============  ============  ============
+setup WNS, SS, after the tree, ps           -601.1        -658.4        -289.4        -220.1
+hold WNS, FF, after the tree, ps            -116.0        -46.4         -28.5         -57.1
+partition registers from the top's, ps      123.6         70.4          44.7          39.8
+setup WNS, SS, at global route, ps                        -399.2        -162.7        -117.6
+hold WNS, at global route, ps                             -130.9        +2.9          +5.6
+detailed route violations                                 268,129       203           112
+violations after the ECO                                                              0
+setup WNS, SS, extracted, ps                                                          -89.1
+setup TNS, SS, extracted, ps                                                          -3,047
+hold WNS, FF, extracted, ps                                                           +9.9
+cells, taps in                              45,930        54,146        52,690        58,228
+==========================================  ============  ============  ============  ============
 
 Flat timing of both final netlists (``make -f checks.mk flat-timing``) agrees:
 func and off at SS miss setup by 93.7 ps (TNS -8,273 ps) and pass hold; FF

@@ -59,6 +59,13 @@ def interface(port):
     return port.split("[")[0]
 
 
+def print_negative(corner, negative):
+    for miss in negative[:40]:
+        print(f"NEGATIVE  {corner}: {miss}")
+    if len(negative) > 40:
+        print(f"NEGATIVE  {corner}: {len(negative) - 40} more")
+
+
 def flat_only(corner, plain):
     """Negative slacks of the flat timing without common-path credit"""
     least = collections.OrderedDict()
@@ -81,10 +88,7 @@ def flat_only(corner, plain):
     print(f"{'interface':12s} {'check':6s} {'port':16s} {'flat':>8s}")
     for (name, check), (port, slack) in least.items():
         print(f"{name:12s} {check:6s} {port:16s} {slack:8.1f}")
-    for miss in negative[:40]:
-        print(f"NEGATIVE  {corner}: {miss}")
-    if len(negative) > 40:
-        print(f"NEGATIVE  {corner}: {len(negative) - 40} more")
+    print_negative(corner, negative)
     if not checked:
         print(f"FAIL  {corner}: no port timed")
         return 1
@@ -161,10 +165,7 @@ def main():
     print(f"{'interface':12s} {'check':6s} {'port':16s} {'harness':>8s} {'flat':>8s}")
     for (name, check), (port, found, reference) in least.items():
         print(f"{name:12s} {check:6s} {port:16s} {found:8.1f} {reference:8.1f}")
-    for miss in negative[:40]:
-        print(f"NEGATIVE  {corner}: {miss}")
-    if len(negative) > 40:
-        print(f"NEGATIVE  {corner}: {len(negative) - 40} more")
+    print_negative(corner, negative)
     if negative:
         failures.append(f"{len(negative)} negative slacks in the parent's view")
     for failure in failures[:20]:
