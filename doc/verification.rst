@@ -201,9 +201,15 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        must hit when it replays: the line may not be requested again before its
        leaf reference, nor the third line while both ways wait. Every slot of the
        partition is then in use and the leaf-done updates come 1,000 cycles late,
-       so every slot's result waits for its leaf count.
+       so every slot's result waits for its leaf count. Finally, in partition 3,
+       slots 0 to 42 wait on two lines that the L1 holds back, and a ray alone in
+       slot 43 waits on a third line in miss slot 2 until its fill. Once that ray
+       has replayed, a ray in slot 44 misses on a fourth line, which must take miss
+       slot 2 again. With every ray back the partition must read idle in STATUS,
+       and eight rays on eight other held lines must have all eight miss slots of
+       the partition outstanding.
      - R2, R3, R14 (stale fills); credit exhaustion; error fills; a woken ray's
-       replay hits
+       replay hits; a miss entry is free again once its woken rays have replayed
    * - ``updates``
      - Cases ``updates`` and ``first_hit`` with the table, random end-ray updates
        and updates with wrong check bits. Then a ray over two leaves: with both
@@ -384,11 +390,12 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - a leaf reference waited through 16 of the 40-cycle lows (17 in four
        states)
    * - ``misses``
-     - 34,713
-     - pass, 9.6 s
-     - pass, 9.2 s
+     - 36,251
+     - pass, 9.5 s
+     - pass, 3.7 s
      - 2,404 node requests, 6 error fills, 15 stale fills, at most 16 requests
-       outstanding in the first part; 206 rays end on an error fill in all
+       outstanding in the first part; 206 rays end on an error fill in all;
+       eight requests outstanding in partition 3 after 73 cycles
    * - ``updates``
      - 13,166
      - pass, 4.9 s
@@ -423,16 +430,19 @@ The rows of ``workload``, ``offon``, ``fabric_reset`` and ``backpressure``, the
 runs that use the workload case, come from ``make bench`` and the four-state runs
 of those four with this bench and workload case (3 threads, seeds 2 and 3 of
 ``workload`` in Verilator only, ``runs/peak-load.rst``). Every run of
-``make bench`` passed there. The rows of ``misses``, ``updates`` and ``deep`` come
-from the bench with the tests for the surviving mutants
-(``runs/mutant-tests.rst``), run after release 1.1 with ``make bench`` and
-``make bench-4state`` (2 and 3 threads) beside other work. The other rows are
-from the earlier snapshot, in which the Verilator runs took 23.3 s together and
-the four-state runs 53.1 s, most of the increase being the error-fill scene of
-``misses``. Cycle counts are Verilator's; the four-state runs differ by a few
-percent because the two simulators draw different random sequences. The sign-off
-command's lock, design and bench checks passed with this RTL and the earlier
-snapshot's bench, and have not been run with the workload case of the rows above.
+``make bench`` passed there. The rows of ``updates`` and ``deep`` come from the
+bench with the tests for the surviving mutants (``runs/mutant-tests.rst``), run
+after release 1.1 with ``make bench`` and ``make bench-4state`` (2 and 3 threads)
+beside other work. The row of ``misses`` comes from ``make bench`` and
+``make bench-4state`` (2 threads) with the test for tile change 9 (see "Tests for
+the survivors of the scoped draw"), in which every run passed in both
+simulators. The other rows are from the earlier snapshot, in which the Verilator
+runs took 23.3 s together and the four-state runs 53.1 s, most of the increase
+being the error-fill scene of ``misses``. Cycle counts are Verilator's; the
+four-state runs differ by a few percent because the two simulators draw
+different random sequences. The sign-off command's lock, design and bench checks
+passed with this RTL and the earlier snapshot's bench, and have not been run with
+the workload case of the rows above.
 
 In the leaf-done sweep the result comes 17 or 18 cycles after the last leaf
 reference for leaf-done delays of 0 to 6 cycles, so there it waits for the final
@@ -637,6 +647,41 @@ part   waiter table: slot 60 owes entry 3      ``misses``: a ray alone in slot 6
                                                cache's section "Woken rays").
                                                Caught in ``misses``
 =====  ======================================  ==================================
+
+With the workload case of commit e2fa918 the tile's mutant check leaves one more
+change alive, tile 9, which the earlier draw numbered tile 8: in partition 3 the
+waiter table's term for slot 43 and entry 2 reads ``!woken[43] && entry[43] == 2``.
+An OK fill of entry 2 then frees the entry at once instead of after slot 43 has
+replayed, which costs that ray no more than a second miss. But once slot 43 has
+parked on entry 2 and replayed, every later OK fill of entry 2 leaves the entry held
+until slot 43 parks on another entry. The partition then has seven miss entries,
+keeps the filled way out of victim choice and never reads idle. The last part of
+``misses`` makes this happen in partition 3. The ray alone in slot 43 parks on miss
+slot 2 and replays, a ray in slot 44 then takes miss slot 2 for another line, and
+that fill is the later one. With every ray back, STATUS must show the partition
+idle, and eight rays on eight lines that the L1 holds back must have eight requests
+outstanding, one for each miss entry (the node cache's sections "Compare" and
+"Woken rays"). We applied the change to a scratch copy of the RTL, in partition 3
+alone (``u_part_3`` instantiates renamed copies of ``rt_part``, ``rt_node_cache``
+and ``rt_nc_waiters``), and ran ``make bench-misses`` on it in Verilator. Both
+checks fail there:
+
+::
+
+    BENCH ERROR cycle 35891: STATUS 0000f743 at rest: partitions 11110111 idle, tile idle 0
+    BENCH ERROR cycle 36891: partition 3 holds 7 node requests for eight missing lines, miss slots 0 1 3 4 5 6 7
+
+On the RTL the eight requests are outstanding 73 cycles after the rays are queued,
+and ``misses`` takes 36,251 cycles instead of 34,713 (36,246 instead of 34,716 in
+four states). A first version without the ray in slot 44 failed only in the STATUS
+check at the end of the run, after the eight rays' fills, because the change holds
+the entry only from a fill after slot 43 has replayed.
+
+In the four-state simulator the changed RTL already fails at the end of the first
+part of ``misses`` (partition 3 busy at rest) and then hangs at the next dispatch
+start. There the entry numbers, which have no reset, are unknown until a slot first
+parks. With them set to 0 at the start, the four-state run fails only in the new
+part, in the same two checks.
 
 Five partition changes still survive, and no test for them was found. Each acts
 only on timing or on values that no port shows:

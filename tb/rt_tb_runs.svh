@@ -554,6 +554,93 @@
       end
     end
     check_counters();
+
+    // A miss entry is free again once every ray woken by its fill has replayed, and a
+    // later fill of the entry frees it the same way. In partition 3, slots 0 to 42 wait
+    // on two lines that the L1 holds back (miss slots 0 and 1), and a ray alone in slot
+    // 43 waits on a third line in miss slot 2 until its fill. Once it has replayed, a
+    // ray in slot 44 misses on a fourth line, which takes miss slot 2 again and fills.
+    // With every ray back the partition must read idle, and eight rays on eight other
+    // lines held back by the L1 must have all eight miss slots outstanding.
+    begin
+      int part = 3;
+      int lone_id;
+      int next_id;
+      longint key [12];
+      root = scene_fan_out();
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_rays_done(5000);
+      dispatch_on(root, 8'(1 << part));
+      l1.latency_min = 4;
+      l1.latency_max = 8;
+      foreach (key[k]) key[k] = {32'(part), 32'(scene_fan[k])};
+
+      // root and gates
+      for (int k = 0; k < 12; k += 4) begin
+        int id = next_bench_id();
+        void'(bench_ray(id, ray_fan(k, 1'b1), root));
+        queue_ray(id);
+      end
+      disp.enable = 1'b1;
+      wait_rays_done(3000);
+
+      // slots 0 to 42 on lines 8 and 9, slot 43 on line 10, slot 44 on line 11
+      for (int k = 8; k < 11; k++) l1.hold_line_until[scene_fan[k]] = 64'h7fff_ffff_ffff;
+      // The lone ray's leaf-done comes late, so that it still holds slot 43 when the ray
+      // of line 11 arrives. In slot 43 that ray would be woken by its own fill.
+      prim.line_delay[scene_fan_leaf[10]] = 200;
+      for (int k = 8; k < 12; k++) begin
+        longint start = cycle;
+        if (k == 11) begin
+          l1.hold_line_until[scene_fan[10]] = cycle;
+          while (!prim.last_leaf_cycle.exists(lone_id) && cycle - start < 2000) @(posedge clk);
+        end
+        for (int r = 0; r < ((k == 8) ? 22 : (k == 9) ? 21 : 1); r++) begin
+          int id = next_bench_id();
+          void'(bench_ray(id, ray_fan(k, 1'b0), root));
+          queue_ray(id);
+          if (k == 10) lone_id = id;
+          if (k == 11) next_id = id;
+        end
+        while (!l1.part_requests.exists(key[k]) && cycle - start < 2000) @(posedge clk);
+        if (!l1.part_requests.exists(key[k]) || l1.part_miss_slot[key[k]] != ((k == 11) ? 2 : k - 8)) begin
+          fail($sformatf("line %0h was not requested with miss slot %0d", scene_fan[k], (k == 11) ? 2 : k - 8));
+        end
+      end
+      l1.hold_line_until.delete();
+      wait_rays_done(5000);
+      wait_links_quiet(2000);
+      prim.line_delay.delete();
+      if (!ray_slot.exists(lone_id) || ray_slot[lone_id] != part * 64 + 43 ||
+          !ray_slot.exists(next_id) || ray_slot[next_id] != part * 64 + 44) begin
+        fail($sformatf("the rays on miss slot 2 did not run in slots 43 and 44 of partition %0d", part));
+      end
+      check_counters();
+
+      for (int k = 0; k < 8; k++) begin
+        int id = next_bench_id();
+        l1.hold_line_until[scene_fan[k]] = 64'h7fff_ffff_ffff;
+        void'(bench_ray(id, ray_fan(k, 1'b0), root));
+        queue_ray(id);
+      end
+      begin
+        longint start = cycle;
+        while (l1.live_in_part[part] < 8 && cycle - start < 1000) @(posedge clk);
+        info($sformatf("misses: partition %0d, %0d node requests outstanding %0d cycles after the eight rays were queued",
+                       part, l1.live_in_part[part], cycle - start));
+      end
+      if (l1.live_in_part[part] < 8) begin
+        string slots = "";
+        foreach (l1.live[slot]) if (slot / 8 == part) slots = {slots, $sformatf(" %0d", slot % 8)};
+        fail($sformatf("partition %0d holds %0d node requests for eight missing lines, miss slots%s",
+                       part, l1.live_in_part[part], slots));
+      end
+      l1.hold_line_until.delete();
+      wait_rays_done(5000);
+      wait_links_quiet(2000);
+    end
+    check_counters();
   endtask
 
   // -------------------------------------------------------------------------

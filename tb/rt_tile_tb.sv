@@ -604,6 +604,40 @@ module rt_tile_tb;
     return make_ray(o[0], o[1], o[2], d[0], d[1], d[2], 0.0, 1000.0, 8'h0);
   endfunction
 
+  // Three gate nodes under the root, each over four lines side by side in y, each line
+  // with one leaf, so that rays can miss on up to twelve lines at once, in twelve sets.
+  // A +x ray at y = 64 g + 16 b + 6 reaches scene_fan[4 g + b]; one at y = 64 g + 14
+  // passes gate g between its lines and loads only the root and the gate.
+  int scene_fan [12];
+  int scene_fan_leaf [12];
+  function automatic int scene_fan_out();
+    int root = alloc_lines(1);
+    int gate_base = alloc_lines(6);
+    make_node(root, 0.0, 0.0, 0.0, 0, 0, 0, gate_base, 0);
+    for (int g = 0; g < 3; g++) begin
+      int line_base = alloc_lines(6);
+      real gate_low = 64.0 * g;
+      make_child(root, g, 1, 0, 100.0, 200.0, gate_low, gate_low + 60.0, 30.0, 70.0);
+      make_node(gate_base + g, 0.0, 0.0, 0.0, 0, 0, 0, line_base, root);
+      for (int b = 0; b < 4; b++) begin
+        int leaf_base = alloc_lines(6);
+        real low = gate_low + 16.0 * b;
+        scene_fan[4 * g + b] = line_base + b;
+        scene_fan_leaf[4 * g + b] = leaf_base;
+        make_child(gate_base + g, b, 1, 0, 100.0, 200.0, low, low + 12.0, 30.0, 70.0);
+        make_node(line_base + b, 0.0, 0.0, 0.0, 0, 0, 0, leaf_base, gate_base + g);
+        make_child(line_base + b, 0, 2, 1, 100.0, 200.0, low, low + 12.0, 30.0, 70.0);
+      end
+    end
+    return root;
+  endfunction
+
+  // +x ray of scene_fan_out to line k, or beside the lines of gate k / 4
+  function automatic bit [287:0] ray_fan(int k, bit beside);
+    real y = 64.0 * (k / 4) + (beside ? 14.0 : 16.0 * (k % 4) + 6.0);
+    return make_ray(10.0, y, 50.0, 1.0, 0.0, 0.0, 0.0, 1000.0, 8'h0);
+  endfunction
+
   int bench_id = 'hf00000;
 
   function automatic int next_bench_id();
