@@ -440,9 +440,9 @@ simulators. The other rows are from the earlier snapshot, in which the Verilator
 runs took 23.3 s together and the four-state runs 53.1 s, most of the increase
 being the error-fill scene of ``misses``. Cycle counts are Verilator's; the
 four-state runs differ by a few percent because the two simulators draw
-different random sequences. The sign-off command's lock, design and bench checks
-passed with this RTL and the earlier snapshot's bench, and have not been run with
-the workload case of the rows above.
+different random sequences. The sign-off
+command's bench, gatesim, mutant and coverage checks passed at both levels with
+this bench (runs ``rt_tile.mut9`` and ``rt_part.mut9``, ``runs/peak-load.rst``).
 
 In the leaf-done sweep the result comes 17 or 18 cycles after the last leaf
 reference for leaf-done delays of 0 to 6 cycles, so there it waits for the final
@@ -589,7 +589,13 @@ tile, with the checks scoped to function    29 of 30      18 of 20
 partition, with the checks scoped           26 of 30      18 of 20
 tile, scoped, with the survivor tests       30 of 30      20 of 20
 partition, scoped, with the survivor tests  27 of 30      18 of 20
+tile, workload case with steady misses      29 of 30      20 of 20
+tile, same, with the test for change 9      30 of 30      20 of 20
+partition, same, with that test             27 of 30      18 of 20
 ==========================================  ============  ============
+
+The last three rows are the runs ``rt_tile.bench``, ``rt_tile.mut9`` and
+``rt_part.mut9`` (``runs/peak-load.rst``).
 
 The last two rows are the runs ``rt_tile.scope`` and ``rt_part.scope`` of the
 sign-off command (``--only bench,gatesim,mutants,coverage``) on the RTL of

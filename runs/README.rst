@@ -41,4 +41,9 @@ record                          runs
                                 operation, and the gate-level runs that judged it
 ``release-1.1.rst``             the clean rebuild of release 1.1 with its sign-off
                                 runs, own checks and hand-off package
+``mutant-tests.rst``            tests for the survivors of the scoped mutant draw
+``parent-view.rst``             the port budgets as a parent times them, and the
+                                top's parent ECO
+``peak-load.rst``               the workload window with the fill bus busy, and the
+                                power and drop runs on it
 ==============================  ===============================================

@@ -94,3 +94,11 @@ signoff-part-10,rt_part,3,sign-off --release (release 1.1 rebuild; PASS),55752,3
 signoff-tile-8,rt_tile,3,sign-off --release (release 1.1 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.1.rst
 signoff-tile-mut,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (tests for the scoped draw's survivors; mutants 30 of 30 and 20 of 20)",,,,,,,,mutant-tests.rst
 signoff-part-mut,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (tests for the scoped draw's survivors; mutants 27 of 30 and 18 of 20)",,,,,,,,mutant-tests.rst
+tile-route-13,rt_tile,3,parent ECO (SLVT twins for the last cells before fill_ready and nreq_valid),55331,6.1,0.0,9.7,0,0,226850,parent-view.rst
+signoff-tile-parent,rt_tile,3,"sign-off --only slack,clocks,electrical (tile-route-13)",55331,7.5,,2.1,,,226850,parent-view.rst
+signoff-part-bench,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (workload case with steady misses; mutants 27 of 30 and 18 of 20)",,,,,,,,peak-load.rst
+signoff-tile-bench,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage,goals (workload case with steady misses; mutants 29 of 30 and 20 of 20; goals read no die area in a partial run)",,,,,,,,peak-load.rst
+signoff-part-11,rt_part,3,sign-off --record (part-finish-7; workload case with steady misses; PASS),55752,33.1,,15.3,0,0,15273,peak-load.rst
+signoff-tile-power,rt_tile,3,"sign-off --only power,ir (tile-route-13 after signoff-part-11; 280.4 mW at 0.280 fills a cycle)",55331,,,,,,226850,peak-load.rst
+signoff-tile-mut9,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (misses test for change 9; mutants 30 of 30 and 20 of 20)",,,,,,,,peak-load.rst
+signoff-part-mut9,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (misses test for change 9; mutants 27 of 30 and 18 of 20)",,,,,,,,peak-load.rst

@@ -1,10 +1,11 @@
 name,figure,value
-rt_part,bench_cycles,8119
-rt_part,bench_leaf_share,0.113
-rt_part,bench_node_tests_per_cycle,3.996
-rt_part,bench_offon_cycles,6051
-rt_part,bench_window_end_ns,5994
-rt_part,bench_window_start_ns,1549
+rt_part,bench_cycles,7996
+rt_part,bench_fills_per_cycle,0.28
+rt_part,bench_leaf_share,0.14
+rt_part,bench_node_tests_per_cycle,3.984
+rt_part,bench_offon_cycles,6081
+rt_part,bench_window_end_ns,5762
+rt_part,bench_window_start_ns,1439
 rt_part,cell_area_um2,6941.16
 rt_part,core_area_um2,26719.1
 rt_part,die_area_um2,27435.1
@@ -13,7 +14,7 @@ rt_part,exceptions,5
 rt_part,hold_slack_ns,0.015329
 rt_part,multicycles,3
 rt_part,period_ns,0.909
-rt_part,power_mw,33.2372
+rt_part,power_mw,33.1118
 rt_part,setup_slack_ns,0.033096
 rt_part,synth_cells,40799
 rt_part,timed_endpoints,47115
