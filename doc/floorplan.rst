@@ -322,5 +322,5 @@ beside them. For those runs the clock tree, detailed routing and sign-off of the
 top were not run, nor any drop analysis of the grid, and the partition's timing
 model came from its placed database with ideal clocks. All of these were run
 later: the top's back end is in ``doc/tile_backend.rst`` and the signed-off
-figures are in the release records (``runs/release-1.1.rst``). Every timing
+figures are in the release records (``runs/release-1.2.rst``). Every timing
 figure still rests on the SRAMs' single typical view and is an estimate.

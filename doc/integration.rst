@@ -268,11 +268,13 @@ clock-to-output delays of ``nreq_valid`` raised by 50 ps, a slack file with a
 word for a number, ``res_valid`` at -1 ps of setup in both the harness and the flat
 timing, and ``fill_ready`` at -1 ps in the off mode's flat timing.
 
-Results on tile-route-13 with part-finish-7, in our working build, are below. The
-manifest and pin checks passed (1,156 signal pins, 112 pads), no port had negative
-slack in the parent's view in any mode, and all seven spoilt copies were caught
-(``make handoff-check-spoilt``). The largest differences are those of release 1.0,
-since the parent ECO changed no path that sets one.
+Results in the clean rebuild of release 1.2 (tile-route-13 with part-finish-7,
+``runs/release-1.2.rst``) are below. The manifest and pin checks passed (1,156
+signal pins, 112 pads), and no port had negative slack in the parent's view in any
+mode. The check printed the same tables as on the build in which tile-route-13 was
+made, where ``make handoff-check-spoilt`` also ran and caught all seven spoilt
+copies; the rebuild did not run it. The largest differences are those of release
+1.0, since the parent ECO changed no path that sets one.
 
 ======  ===========  ====================  ====================  ======
 corner  port checks  setup, largest        hold, largest         result

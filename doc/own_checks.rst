@@ -159,7 +159,8 @@ and one in which fewer than 90% of the flop outputs were unknown after power-up.
 
 The run below used the routed top's netlist ``build/tile/6_final.v`` (run
 ``tile-route-13``) and the partition's ``build/part/6_final.v`` (run
-``part-finish-7``), with the workload case that keeps the caches missing
+``part-finish-7``) of the clean rebuild of release 1.2, within its ``make
+signoff``, with the workload case that keeps the caches missing
 (``runs/peak-load.rst``):
 
 ====================================  ============================================
@@ -175,7 +176,7 @@ rays, results                         600 taken, 600 results, none lost
 leaf references, node requests        1,653 and 1,088
 unknown outputs                       none
 verdict                               ``BENCH PASS``, ``OFFON PASS``
-wall time                             9.2 s on three threads
+wall time                             8.8 s on three threads
 ====================================  ============================================
 
 Flat timing
@@ -253,8 +254,9 @@ shift, FF     +9,341.1           +7.1                +9,341.3, +6.6
 The ``off`` mode gives the ``func`` figures at both levels. A partition session
 takes about two seconds, and a tile session 15 to 18 seconds and 2 GB.
 
-On the released top (run ``tile-route-12g``) and partition (``part-finish-7``), in
-the clean rebuild of release 1.0, ``make -f checks.mk flat-timing`` gives:
+On the released top (run ``tile-route-13``) and partition (``part-finish-7``), in
+the clean rebuild of release 1.2, ``make -f checks.mk flat-timing`` gives (all nine
+sessions within ``make signoff``, ``runs/release-1.2.rst``):
 
 ============  ============  ===========  =============================================
 mode, corner  setup (ps)    hold (ps)    verdict
@@ -271,9 +273,8 @@ off, FF       +193.2        +8.3         pass
 ============  ============  ===========  =============================================
 
 The ``off`` mode gives the same worst figures as ``func``; which paths set them in
-each mode was not compared. The clean rebuild of release 1.0 ran the check at SS
-and FF within ``make signoff``; TT was added to the check after it, and all nine
-sessions were then run again on that rebuild's databases (``runs/release-1.0.rst``).
+each mode was not compared. The figures equal those of releases 1.0 and 1.1: the
+parent ECO's two cells lie on port paths, not on the worst ones.
 
 On the first routed top (run ``tile-route-4``) the check had failed setup at SS in
 ``func`` and ``off`` by 93.7 ps (TNS -8,273 ps), the top's own misses, which its
@@ -465,8 +466,8 @@ Not covered
 -----------
 
 - The scan shift, the reset from all-X and the off/on run were last run on the
-  released tile and partition, in the clean rebuild of release 1.1 (the layouts
-  of ``tile-route-12g`` and ``part-finish-7`` built again); all three pass. The tile's chains 32 and 33 hold 3,183 and 3,184
+  released tile and partition, in the clean rebuild of release 1.2 (the layouts
+  of ``tile-route-13`` and ``part-finish-7`` built again); all three pass. The tile's chains 32 and 33 hold 3,183 and 3,184
   flops, with the column enable copies.
 - The simulations have no cell delays, so they show logic and connectivity, not
   shift timing, which the sign-off command times in its shift mode.

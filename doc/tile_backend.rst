@@ -289,16 +289,16 @@ which sign-off takes as black boxes.
 Results
 -------
 
-Run ``tile-route-12g`` is the released layout; the clean rebuild of release 1.0
-repeats it bit for bit (``runs/release-1.0.rst``). The runs before it are recorded
-in ``runs/tile-route.rst``, ``runs/closure-timing.rst`` and
-``runs/closure-second-pass.rst``. Our column is the layout tool's extraction after
-each stage; the sign-off column is the command's whole run ``rt_tile`` of the
-release (SIGNOFF OPEN, 27 passed, ``gatesim`` open on its ``tool:`` row). Slacks
-are in ps.
+Run ``tile-route-13`` is the released layout: ``tile-route-12g`` with the two cells
+of the parent ECO swapped, which changes no figure of this table. The clean rebuild
+of release 1.2 repeats it bit for bit (``runs/release-1.2.rst``). The runs before it
+are recorded in ``runs/tile-route.rst``, ``runs/closure-timing.rst``,
+``runs/closure-second-pass.rst`` and ``runs/parent-view.rst``. Our column is the
+layout tool's extraction after each stage; the sign-off column is the command's
+whole run ``rt_tile`` of that rebuild (SIGNOFF PASS, 29 passed). Slacks are in ps.
 
 ========================================  ============  ==============  ==============
-figure                                    target        tile-route-12g  sign-off
+figure                                    target        tile-route-13   sign-off
 ========================================  ============  ==============  ==============
 setup WNS, SS                             0             +6.1            +7.5
 hold WNS, FF                              0             +9.7            +2.1
@@ -309,9 +309,9 @@ violations after detailed routing                       32
 violations after the routing ECO,         0             0               0
 timing ECO rounds and port ECO
 DRC violations                            0                             0
-static drop, VDD, VDD_RT, VSS             1.9% at most                  0.646%, 1.108%,
-                                                                        1.156%
-power at peak load                                                      278.7 mW
+static drop, VDD, VDD_RT, VSS             1.9% at most                  0.711%, 1.104%,
+                                                                        1.152%
+power at peak load                                                      280.4 mW
 cells, synthesized                        45,000 at     15,288          15,288
                                           most
 cells, routed (taps in)                                 55,331
@@ -319,6 +319,9 @@ die area                                  312,000 um2   305,350 um2     305,350 
                                           at most
 signal wire length                                                      2,021,056 um
 ========================================  ============  ==============  ==============
+
+The power and the drop come from the workload window at peak load, with 3.984
+node tests and 0.280 fills a cycle (``runs/peak-load.rst``).
 
 The worst setup path at SS runs from the dispatch's input register into the
 column 3 ray slot, whose clock gate took delay cells in the timing ECO; the worst

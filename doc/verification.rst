@@ -595,7 +595,9 @@ partition, same, with that test             27 of 30      18 of 20
 ==========================================  ============  ============
 
 The last three rows are the runs ``rt_tile.bench``, ``rt_tile.mut9`` and
-``rt_part.mut9`` (``runs/peak-load.rst``).
+``rt_part.mut9`` (``runs/peak-load.rst``). The whole sign-off runs of the clean rebuild of
+release 1.2, with the same bench, gave the last two rows' figures again
+(``runs/release-1.2.rst``).
 
 The last two rows are the runs ``rt_tile.scope`` and ``rt_part.scope`` of the
 sign-off command (``--only bench,gatesim,mutants,coverage``) on the RTL of

@@ -46,4 +46,6 @@ record                          runs
                                 top's parent ECO
 ``peak-load.rst``               the workload window with the fill bus busy, and the
                                 power and drop runs on it
+``release-1.2.rst``             the clean rebuild of release 1.2 with its sign-off
+                                runs, own checks and hand-off package
 ==============================  ===============================================

@@ -102,3 +102,6 @@ signoff-part-11,rt_part,3,sign-off --record (part-finish-7; workload case with s
 signoff-tile-power,rt_tile,3,"sign-off --only power,ir (tile-route-13 after signoff-part-11; 280.4 mW at 0.280 fills a cycle)",55331,,,,,,226850,peak-load.rst
 signoff-tile-mut9,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (misses test for change 9; mutants 30 of 30 and 20 of 20)",,,,,,,,peak-load.rst
 signoff-part-mut9,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (misses test for change 9; mutants 27 of 30 and 18 of 20)",,,,,,,,peak-load.rst
+release-1.2,both,3,clean rebuild to GDS at 7459846 (part-finish-7 and tile-route-13 again; bit for bit),55331,6.1,0.0,9.7,0,0,226850,release-1.2.rst
+signoff-part-12,rt_part,3,sign-off --record (release 1.2 rebuild; PASS),55752,33.1,,15.3,0,0,15273,release-1.2.rst
+signoff-tile-9,rt_tile,3,sign-off --record (release 1.2 rebuild; PASS; 280.4 mW at 0.280 fills a cycle),55331,7.5,,2.1,0,0,226850,release-1.2.rst
