@@ -5,7 +5,7 @@ Release 1.2 of ``rt_tile`` was built from commit 7459846, once, from a fresh clo
 with an empty ``build/``, in a folder beside the locked limits as the project's
 own folder is, so that the lock check judged. This record gives the changes
 since release 1.1, the rebuild's run and its figures at both levels against
-release 1.1's, and what was not run.
+release 1.1's, the release bars run in the same clone, and what was not run.
 
 Changes since release 1.1
 -------------------------
@@ -151,14 +151,49 @@ harness) and least hold slack +8.6 ps at FF (``fill_data[335]``, harness).
 The pictures that ``make readme-image`` drew from the rebuild's databases are
 pixel for pixel those of release 1.1, and are committed as drawn.
 
+Release bars
+------------
+
+The release bars ran next in the same clone, on the rebuild's ``build/`` with no
+stage redone, one level after the other. The clone was first brought to commit
+eea2081, which adds this record's first version and changes only documents,
+pictures and ``runs/`` (``runs/signoff.csv`` as the ``record`` checks had
+written it), so that its tree was clean::
+
+    signoff run signoff/rt_part.toml --release -j 6 --out build/signoff/rt_part.release
+    signoff run signoff/rt_tile.toml --release -j 6 --out build/signoff/rt_tile.release
+
+The partition's ran from 05:58 to 06:54 UTC, with a CI run on the machine for its
+first 20 minutes::
+
+    SIGNOFF PASS rt_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that passed in the rebuild's run passed again with the same number of
+items, and every one of its 111 figures equals that run's except the RTL
+simulation time (19.87 s here, 19.36 s there). The ``record`` check, not
+applicable in a run with ``--record``, passed here: 22 items, every recorded
+figure measured and within its tolerance of ``runs/signoff.csv``. The lock check
+passed (2 of 2).
+
+The top's ran from 06:54 to 08:38 UTC::
+
+    SIGNOFF PASS rt_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Here too every check passed again with the same number of items, and every one of
+its 122 figures equals the rebuild's run except the RTL simulation time (25.38 s
+here, 19.00 s there). The ``record`` check passed with 23 items, the lock check with 2 of 2, and
+the ``levels`` check read the partition's passing run of the rebuild
+(``build/signoff/rt_part``). Neither run changed a file in the clone.
+
 Exit criteria
 -------------
 
 =====================================================  ====================================
 criterion                                              figure
 =====================================================  ====================================
-both levels close in func, shift and off with the      rt_part and rt_tile SIGNOFF PASS;
-UPF applied                                            flat timing passes in every mode and
+both levels close in func, shift and off with the      rt_part and rt_tile SIGNOFF PASS,
+UPF applied                                            and SIGNOFF PASS with --release;
+                                                       flat timing passes in every mode and
                                                        corner
 off/on four-state run on the final netlists            pass: 5,955 cycles, one off/on
                                                        cycle, no unknown past a clamp,
@@ -174,8 +209,6 @@ SLVT share, channel width, south-edge order            0% and 0.4%; 11.934 um; i
 Not run or not met
 ------------------
 
-- The release bars (``signoff run --release``) were not run on this rebuild at the
-  time of ``make signoff``; see below.
 - ``make handoff-check-spoilt`` and the other spoilt-copy checks are not part of
   ``make signoff`` and were not run in the rebuild's clone.
 - The DRC deck drew a fifth of each die's windows (617 of 3,081 at the top, 57 of

@@ -105,3 +105,5 @@ signoff-part-mut9,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (mis
 release-1.2,both,3,clean rebuild to GDS at 7459846 (part-finish-7 and tile-route-13 again; bit for bit),55331,6.1,0.0,9.7,0,0,226850,release-1.2.rst
 signoff-part-12,rt_part,3,sign-off --record (release 1.2 rebuild; PASS),55752,33.1,,15.3,0,0,15273,release-1.2.rst
 signoff-tile-9,rt_tile,3,sign-off --record (release 1.2 rebuild; PASS; 280.4 mW at 0.280 fills a cycle),55331,7.5,,2.1,0,0,226850,release-1.2.rst
+signoff-part-13,rt_part,3,sign-off --release (release 1.2 rebuild; PASS),55752,33.1,,15.3,0,0,15273,release-1.2.rst
+signoff-tile-10,rt_tile,3,sign-off --release (release 1.2 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.2.rst
