@@ -320,3 +320,42 @@ check-scope-spoilt: $(SCOPE)/obj/sim
 	@$(call must_fail,cache_inv with a ray in the node cache,! { $(call scope_caught,$(SCOPE)/spoilt/inv_busy.log); })
 	@$(call scope_run,inv_after_shift,$(SCOPE)/spoilt/inv_after_shift.log,$(SCOPE_SPOILT_ARGS))
 	@$(call must_fail,the same after a shift and a reset,! { $(call scope_caught,$(SCOPE)/spoilt/inv_after_shift.log); })
+
+# Bench faults: one RTL line changed in a copy of rtl/, and the run must end with BENCH
+# FAIL and the check's message as its first error
+BUILD ?= build
+FAULTS := $(BUILD)/faults
+FAULT_RTL_FILES := $(wildcard rtl/common/*.v) $(wildcard rtl/part/*.v) $(wildcard rtl/top/*.v)
+
+FAULT_FILE_held := rtl/top/rt_reg_bridge.v
+FAULT_LINE_held := 101
+FAULT_SED_held := s/held_q <= {HELD_BITS{1.b0}};/;/
+FAULT_RUN_held := core_reset
+FAULT_MESSAGE_held := RAYS reads [0-9]+ [0-9.]+ ns after rst_n rose, above the [0-9]+ counted since the core reset
+
+FAULT_FILE_settle := rtl/top/rt_dispatch_start.v
+FAULT_LINE_settle := 54
+FAULT_SED_settle := s/settle_q <= 2.d0;/;/
+FAULT_RUN_settle := fabric_reset
+FAULT_MESSAGE_settle := dispatch start took [0-9]+ clk cycles from the CTRL write to the first ray
+
+# $(call fault_caught,LOG,MESSAGE)
+fault_caught = grep -q '^BENCH FAIL' $(1) && grep -m 1 '^BENCH ERROR' $(1) | grep -qE '$(2)'
+
+.PHONY: bench-faults bench-fault-held bench-fault-settle
+
+bench-faults: bench-fault-held bench-fault-settle
+
+bench-fault-held bench-fault-settle: bench-fault-%:
+	@rm -rf $(FAULTS)/$* && mkdir -p $(FAULTS)/$*
+	cp -r rtl $(FAULTS)/$*/rtl
+	sed -i '$(FAULT_LINE_$*)$(FAULT_SED_$*)' $(FAULTS)/$*/$(FAULT_FILE_$*)
+	@diff $(FAULT_FILE_$*) $(FAULTS)/$*/$(FAULT_FILE_$*) > $(FAULTS)/$*/fault.diff; cat $(FAULTS)/$*/fault.diff; \
+	    [ "$$(head -n 1 $(FAULTS)/$*/fault.diff)" = "$(FAULT_LINE_$*)c$(FAULT_LINE_$*)" ] && [ "$$(grep -c '^[<>]' $(FAULTS)/$*/fault.diff)" = 2 ] \
+	    || { echo "$*: sed did not change exactly line $(FAULT_LINE_$*) of $(FAULT_FILE_$*)"; exit 1; }
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-$(FAULT_RUN_$*) SIM_DIR=$(FAULTS)/$* \
+	    SIM_RTL_FILES="$(addprefix $(FAULTS)/$*/,$(FAULT_RTL_FILES)) $(wildcard sim/models/*.v)" > $(FAULTS)/$*/build.log 2>&1 \
+	    || { tail -n 20 $(FAULTS)/$*/build.log; exit 1; }
+	@grep -hE '^BENCH (ERROR|PASS|FAIL)' $(FAULTS)/$*/logs/$(FAULT_RUN_$*).log | head -n 3; \
+	    echo "$(FAULT_RUN_$*): exit $$(cat $(FAULTS)/$*/logs/$(FAULT_RUN_$*).log.rc), $$(cat $(FAULTS)/$*/logs/$(FAULT_RUN_$*).time)"
+	@$(call must_fail,$* fault in $(FAULT_RUN_$*),! { $(call fault_caught,$(FAULTS)/$*/logs/$(FAULT_RUN_$*).log,$(FAULT_MESSAGE_$*)); })

@@ -26,6 +26,8 @@ target            what it runs
 ``m4-tips``       ``flow/tile/check_m4_tips.py`` on the merged tile GDS
 ``own-checks``    all seven
 ``*-spoilt``      each check on a spoilt copy of its input, which must fail
+``bench-faults``  the testbench on two copies of the RTL with a one-line fault
+                  each, which it must catch
 ================  ============================================================
 
 Each simulation target takes one level too (``scan-sim-rt_part``,

@@ -165,14 +165,26 @@ Each run is one ``+test=NAME`` of the same bench and ends with ``BENCH PASS`` or
        dispatch runs; a ray is offered through the reset and from its first cycle
        after. Then case ``first_hit`` with a second reset whose late updates are
        sent after it, and stale fills to every miss slot of every partition.
-     - R6, R14, R15 (second part), P4; reset alone with an access after it
+       Around both resets the counters are read back to back, one read an
+       ``hclk`` cycle, until 20 cycles after ``rst_n`` rises: RAYS alone at the
+       first reset, RESULTS, NODE_TESTS, LEAVES and MISSES in turn at the second.
+       From two ``hclk`` cycles after ``rst_n`` falls, no read may exceed what
+       the bench counted since the reset.
+     - R6, R14, R15 (second part), P4; reset alone with an access after it;
+       counters and shadows cleared by ``rst_n``
    * - ``fabric_reset``
      - ``hresetn`` alone in the middle of the workload, with a read of CTRL
        presented through the reset and taken in its first cycle after. The tile
        must drain and power down without losing a ray. Then four rounds of ROOT,
        CTRL and a poisoned ROOT written back to back, with ``hresetn`` 1, 3 and 5
-       ``hclk`` cycles after the enable.
-     - R15, P5; reset alone with an access after it
+       ``hclk`` cycles after the enable. The first start after power-up and three
+       restarts with the tile on are timed with a ray already offered: from the
+       ``hclk`` edge that completes the enabling CTRL write to the first ray taken
+       must be 9 or 10 ``clk`` cycles (two synchronizer stages, the rising edge,
+       two settle cycles, the quiet check, ``cache_inv``, the ``ray_ready`` flop
+       and the take, with one more when the synchronizer misses an edge).
+     - R15, P5; reset alone with an access after it; length of every dispatch
+       start
    * - ``backpressure``
      - Case ``updates`` with the table: ``res_ready`` at 40%, ``leaf_ready`` at
        50% with 40-cycle low windows, credits withheld for 150 cycles, fills with
@@ -374,15 +386,16 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - pass, 2.0 s
      - 600 rays, each returned once
    * - ``core_reset``
-     - 4,097
-     - pass, 1.1 s
-     - pass, 3.6 s
-     - 6 late updates dropped after the second reset (3 in four states)
+     - 5,400
+     - pass, 1.2 s
+     - pass, 2.7 s
+     - 4 late updates dropped after the second reset (3 in four states); 30
+       counter reads checked at each reset
    * - ``fabric_reset``
-     - 8,007
-     - pass, 1.3 s
-     - pass, 1.9 s
-     -
+     - 11,249
+     - pass, 2.6 s
+     - pass, 3.5 s
+     - every timed start 9 cycles from the CTRL write to the first ray
    * - ``backpressure``
      - 4,883
      - pass, 1.1 s
@@ -426,10 +439,13 @@ seconds on a loaded machine, for the run alone (the Verilator build takes 10 to
      - pass, 3.5 s
      -
 
-The rows of ``workload``, ``offon``, ``fabric_reset`` and ``backpressure``, the
-runs that use the workload case, come from ``make bench`` and the four-state runs
-of those four with this bench and workload case (3 threads, seeds 2 and 3 of
-``workload`` in Verilator only, ``runs/peak-load.rst``). Every run of
+The rows of ``core_reset`` and ``fabric_reset`` come from ``make bench`` and
+their two four-state runs (3 threads) with the checks for the two faults below
+(see "Counter reads through a reset and the start length"), in which every run passed. The rows of
+``workload``, ``offon`` and ``backpressure``, the other runs that use the
+workload case, come from ``make bench`` and the four-state runs of those three
+with the bench and workload case of ``runs/peak-load.rst`` (3 threads, seeds 2
+and 3 of ``workload`` in Verilator only). Every run of
 ``make bench`` passed there. The rows of ``updates`` and ``deep`` come from the
 bench with the tests for the surviving mutants (``runs/mutant-tests.rst``), run
 after release 1.1 with ``make bench`` and ``make bench-4state`` (2 and 3 threads)
@@ -706,6 +722,49 @@ only on timing or on values that no port shows:
   ``nreq_data`` changes only while ``nreq_valid`` is low.
 - 107, way 1 not marked pending at allocation. Its miss entry still keeps it from
   victim choice, and lookups join that entry.
+
+Counter reads through a reset and the start length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks of ``core_reset`` and ``fabric_reset`` each catch a one-line change of
+the top's RTL that no other check sees.
+
+The first change leaves the core side's held copy of the counters and status
+(``held_q`` in ``rt_reg_bridge``) out of ``rst_n``. The register block starts its
+refresh as soon as its own copy of the core reset ends and copies the held values
+as they are, so for 3 to 4 ``hclk`` cycles the counters read their counts from
+before the reset and then 0 again. In two-state simulation the held copy starts
+at 0, so only a core reset after traffic shows it. ``core_reset`` reads the
+counters back to back through both of its resets.
+
+The second no longer clears the settle count of ``rt_dispatch_start`` on a rising
+enable. The reset still clears it, so the first start is right, and every later
+start without a core reset skips the two settle cycles. In zero-delay simulation
+the root request arrives with the enable, so the pointer taken is still right and
+only the length of the start shows the change. ``fabric_reset`` times the first
+start after power-up and three restarts with the tile on.
+
+``make -f checks.mk bench-faults`` applies each change with ``sed`` to a copy of
+``rtl/`` under ``build/faults/``, checks that exactly that line changed, builds the
+bench on the copy and runs the one run. It passes only when the run ends with
+``BENCH FAIL`` and the new check's message as its first error. With ``make -j2``
+the two builds and runs took 51 minutes side by side, nearly all of it in the
+compile of one C++ file of each build.
+
+============================  ================  ====================================
+change                        run               first error
+============================  ================  ====================================
+``rt_reg_bridge.v`` line      ``core_reset``    RAYS reads 141 7.67 ns after rst_n
+101, ``held_q`` not reset                       rose, above the 0 counted since the
+                                                core reset
+``rt_dispatch_start.v`` line  ``fabric_reset``  dispatch start took 7 clk cycles
+54, ``settle_q`` not cleared                    from the CTRL write to the first
+on a rising enable                              ray, expected 9 or 10
+============================  ================  ====================================
+
+With these checks the sign-off command's bench, ``gatesim``, mutant and coverage
+checks pass on both levels with the same draw and figures as release 1.2
+(``runs/bench-faults.rst``).
 
 Coverage
 --------

@@ -42,6 +42,9 @@ module rt_tb_ahb_master (
   bit [31:0] result_data [int];
   bit        result_resp [int];
   bit        result_done [int];
+  // hclk edges that took a transfer's address phase and completed its data phase
+  realtime   address_at [int];
+  realtime   done_at [int];
 
   // address and data phases
   bit        ap_valid = 1'b0;
@@ -189,13 +192,17 @@ module rt_tb_ahb_master (
           result_data[dp_ticket] = hrdata;
           result_resp[dp_ticket] = dp_other ? 1'b0 : hresp;
           result_done[dp_ticket] = 1'b1;
+          done_at[dp_ticket] = $realtime;
           if (poll_ticket.exists(dp_ticket)) begin
             poll_ticket.delete(dp_ticket);
             result_data.delete(dp_ticket);
             result_resp.delete(dp_ticket);
             result_done.delete(dp_ticket);
+            address_at.delete(dp_ticket);
+            done_at.delete(dp_ticket);
           end
         end
+        if (ap_valid) address_at[ap_ticket] = $realtime;
         dp_valid = ap_valid;
         dp_ticket = ap_ticket;
         dp_write = ap_write;

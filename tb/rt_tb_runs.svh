@@ -151,7 +151,9 @@
     ahb.write(ROOT, 32'(POISON_LINE) << 6);
     info($sformatf("core reset with %0d rays in flight, %0d fills and %0d updates owed",
                    rays_in_flight(), l1.fills_owed(), prim.pending()));
+    post_reset_reads('{RAYS});
     core_reset(6);
+    check_reset_reads();
 
     // a ray stays offered through the reset and from its first cycle after it
     wait_power(PS_ON, 20000);
@@ -176,8 +178,10 @@
     // A leaf reference taken at the reset's first edge still adds an update, so the late
     // updates are counted from the reset's end: every one taken after it must be dropped.
     prim.keep_on_reset = 1'b1;
+    post_reset_reads('{RESULTS, NODE_TESTS, LEAVES, MISSES});
     core_reset(3);
     late = prim.taken_total;
+    check_reset_reads();
     wait_power(PS_ON, 20000);
     wait_status(32'hc0, 32'h40, 20000, "dispatch running after the second core reset");
     wait_links_quiet(3000);
@@ -207,9 +211,10 @@
     if (!load_case("workload")) return;
     root = case_root;
     apply_table = 1'b0;
-    start_tile(root);
+    tile_on();
     queue_case_rays(0, 300);
     disp.enable = 1'b1;
+    timed_start(root);
     clocks(1500);
 
     // a read of CTRL is presented through the reset and taken in its first cycle after
@@ -255,6 +260,20 @@
     end
     wait_rays_done(30000);
     wait_links_quiet(2000);
+    check_counters();
+
+    // restarts with the tile on, each at its own hclk phase
+    for (int k = 0; k < 3; k++) begin
+      disp.enable = 1'b0;
+      dispatch_off();
+      wait_status(32'h4f, 32'h0b, 2000, "tile on and idle");
+      hclocks(k + 1);
+      queue_case_rays(300 + 20 * k, 20);
+      disp.enable = 1'b1;
+      timed_start(root);
+      wait_rays_done(20000);
+      wait_links_quiet(2000);
+    end
     check_counters();
   endtask
 

@@ -7,6 +7,7 @@ module rt_tile_tb;
 
   // clocks and resets
   real  period_ns = 0.909;
+  localparam real HCLK_NS = 2.5;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
@@ -23,7 +24,7 @@ module rt_tile_tb;
 
   initial begin
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
   always @(negedge clk) cycle++;
@@ -209,6 +210,9 @@ module rt_tile_tb;
     repeat (n) @(posedge hclk);
   endtask
 
+  realtime core_reset_fell = 0.0;
+  realtime core_reset_rose = 0.0;
+
   // rst_n falls between edges and rises just after a falling edge, so the next rising
   // edge is the first cycle after the reset
   task automatic core_reset(int length);
@@ -216,6 +220,7 @@ module rt_tile_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_reset_active = 1'b1;
+    core_reset_fell = $realtime;
     // a transfer out of the tile at the first edge still counts, as its register clears there
     @(posedge clk);
     @(negedge clk);
@@ -227,6 +232,7 @@ module rt_tile_tb;
     rst_n = 1'b1;
     core_reset_active = 1'b0;
     core_outputs_reset = 1'b0;
+    core_reset_rose = $realtime;
   endtask
 
   task automatic fabric_reset(int length);
@@ -349,6 +355,147 @@ module rt_tile_tb;
     for (int k = 0; k < 200 && v == first; k++) ahb.read(addr, v);
     at_cycle = cycle;
     value = v;
+  endtask
+
+  function automatic string counter_name(int addr);
+    case (addr)
+      RAYS: return "RAYS";
+      RESULTS: return "RESULTS";
+      NODE_TESTS: return "NODE_TESTS";
+      MISSES: return "MISSES";
+      LEAVES: return "LEAVES";
+      FILL_DROPS: return "FILL_DROPS";
+      UPD_DROPS: return "UPD_DROPS";
+      default: return $sformatf("counter %02h", addr);
+    endcase
+  endfunction
+
+  // Upper bound of a counter since the last core reset, -1 for none. The bench keeps no
+  // count of node tests or misses, but neither can happen before a ray is taken.
+  function automatic longint counter_bound(int addr);
+    case (addr)
+      RAYS: return count_rays;
+      RESULTS: return count_results;
+      LEAVES: return count_leaves;
+      NODE_TESTS, MISSES: return (count_rays == 0) ? 0 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // counter reads through a core reset
+  int reset_read_tickets [$];
+  int reset_read_addresses [$];
+
+  // Back-to-back reads that take the addresses in turn, posted just before core_reset()
+  // so that they span it
+  function automatic void post_reset_reads(int addresses [$], int count = 32);
+    reset_read_tickets.delete();
+    reset_read_addresses.delete();
+    for (int k = 0; k < count; k++) begin
+      int addr = addresses[k % addresses.size()];
+      reset_read_addresses.push_back(addr);
+      reset_read_tickets.push_back(ahb.post(1'b0, addr, 32'h0));
+    end
+  endfunction
+
+  // Reads taken before the link reset synchronizer has cleared the shadows still show
+  // old counts, so the check starts two hclk cycles after rst_n falls. The bench's
+  // counts only grow after the reset, and each read is compared with them once its
+  // ticket is done.
+  task automatic check_reset_reads();
+    realtime cleared = core_reset_fell + 2.0 * HCLK_NS;
+    realtime previous = 0.0;
+    realtime last = 0.0;
+    int in_reset = 0;
+    int checked = 0;
+    foreach (reset_read_tickets[k]) begin
+      int t = reset_read_tickets[k];
+      int addr = reset_read_addresses[k];
+      realtime at;
+      bit [31:0] v;
+      longint bound;
+      ahb.wait_ticket(t);
+      at = ahb.address_at[t];
+      v = ahb.result_data[t];
+      if (k > 0 && at - previous > 1.5 * HCLK_NS) begin
+        fail($sformatf("counter reads around the core reset are %0.2f ns apart, not back to back", at - previous));
+      end
+      previous = at;
+      last = at;
+      if (at > core_reset_fell && at < core_reset_rose) in_reset++;
+      if (at >= cleared) begin
+        bound = counter_bound(addr);
+        checked++;
+        if (bound >= 0 && longint'(v) > bound) begin
+          fail($sformatf("%s reads %0d %0.2f ns after rst_n rose, above the %0d counted since the core reset",
+                         counter_name(addr), v, at - core_reset_rose, bound));
+        end
+      end
+    end
+    if (in_reset == 0) fail("no counter read had its address phase while rst_n was low");
+    if (last < core_reset_rose + 20.0 * HCLK_NS) begin
+      fail($sformatf("counter reads ended %0.2f ns after rst_n rose, before 20 hclk cycles", last - core_reset_rose));
+    end
+    info($sformatf("%0d counter reads through the core reset, %0d checked, %0d while rst_n was low",
+                   reset_read_tickets.size(), checked, in_reset));
+  endtask
+
+  // dispatch start length
+  // Nine clk edges from the enabling CTRL write to the first ray taken: two synchronizer
+  // stages, the rising edge, two settle cycles, the quiet check, cache_inv, the
+  // ray_ready flop and the take. The synchronizer can miss an edge close behind the
+  // hclk edge, so ten is allowed too.
+  localparam int START_CLOCKS = 9;
+
+  bit      start_watch = 1'b0;
+  realtime start_edges [$];
+  realtime start_take_at = -1.0;
+
+  always @(posedge clk) begin
+    if (start_watch) begin
+      start_edges.push_back($realtime);
+      if (start_take_at < 0.0 && ray_valid && ray_ready === 1'b1) start_take_at = $realtime;
+    end
+  end
+
+  // Dispatch start on a tile that is on and quiet, with a ray already offered. It is
+  // timed from the hclk edge that ends the CTRL write's data phase to the clk edge that
+  // takes the first ray.
+  task automatic timed_start(int root, bit [7:0] parts = partitions);
+    int t;
+    int length = 0;
+    realtime written;
+    realtime phase = -1.0;
+    longint start;
+    ahb.write(ROOT, 32'(root) << 6);
+    clocks(4);
+    if (ray_valid !== 1'b1) fail("bench: no ray offered for the timed dispatch start");
+    start_edges.delete();
+    start_take_at = -1.0;
+    start_watch = 1'b1;
+    t = ahb.post(1'b1, CTRL, {16'h0, parts, 8'h03});
+    ahb.wait_ticket(t);
+    written = ahb.done_at[t];
+    start = cycle;
+    while (start_take_at < 0.0 && cycle - start < 200) @(posedge clk);
+    start_watch = 1'b0;
+    if (start_take_at < 0.0) begin
+      fail("no ray taken within 200 cycles of the CTRL write that enabled dispatch");
+      return;
+    end
+    foreach (start_edges[k]) begin
+      if (start_edges[k] > written && start_edges[k] <= start_take_at) begin
+        if (length == 0) phase = start_edges[k] - written;
+        length++;
+      end
+    end
+    if (length < START_CLOCKS || length > START_CLOCKS + 1) begin
+      fail($sformatf("dispatch start took %0d clk cycles from the CTRL write to the first ray, expected %0d or %0d",
+                     length, START_CLOCKS, START_CLOCKS + 1));
+    end
+    info($sformatf("dispatch start: first ray %0d clk cycles after the CTRL write, first clk edge %0.3f ns after its hclk edge",
+                   length, phase));
+    wait_status(32'hc0, 32'h40, 20000, "dispatch running with the root taken");
   endtask
 
   task automatic queue_case_rays(int first = 0, int count = -1);
