@@ -48,4 +48,6 @@ record                          runs
                                 power and drop runs on it
 ``release-1.2.rst``             the clean rebuild of release 1.2 with its sign-off
                                 runs, own checks and hand-off package
+``bench-faults.rst``            checks for two faults at the top's crossings that
+                                passed every run, and their sign-off runs
 ==============================  ===============================================

@@ -107,3 +107,5 @@ signoff-part-12,rt_part,3,sign-off --record (release 1.2 rebuild; PASS),55752,33
 signoff-tile-9,rt_tile,3,sign-off --record (release 1.2 rebuild; PASS; 280.4 mW at 0.280 fills a cycle),55331,7.5,,2.1,0,0,226850,release-1.2.rst
 signoff-part-13,rt_part,3,sign-off --release (release 1.2 rebuild; PASS),55752,33.1,,15.3,0,0,15273,release-1.2.rst
 signoff-tile-10,rt_tile,3,sign-off --release (release 1.2 rebuild; PASS),55331,7.5,,2.1,0,0,226850,release-1.2.rst
+signoff-tile-faults,rt_tile,3,"sign-off --only bench,gatesim,mutants,coverage (reset reads and start length; mutants 30 of 30 and 20 of 20)",,,,,,,,bench-faults.rst
+signoff-part-faults,rt_part,3,"sign-off --only bench,gatesim,mutants,coverage (reset reads and start length; mutants 27 of 30 and 18 of 20)",,,,,,,,bench-faults.rst
